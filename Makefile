@@ -1,0 +1,35 @@
+SHELL := /bin/bash
+export TMPDIR := /tmp
+
+SIGNOFF_JOBS ?= 8
+LEVELS := rfs_slice rfs_top
+
+.PHONY: all kit check-kit model test-model bench early ci signoff views clean
+
+all: bench
+
+# kit
+kit:
+	sh kit/withdraw_sram.sh
+
+check-kit: kit
+	sh tests/kit/check_withdrawn.sh
+
+# protocol models, outside CI
+model:
+	$(MAKE) -C model
+
+# reference model
+test-model:
+	python3 -m pytest -q model
+
+# testbench sign-off on both levels
+bench: kit
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/$$level.bench || exit 1; \
+	done
+
+-include flow/flow.mk
+
+clean:
+	rm -rf build/signoff build/ci
