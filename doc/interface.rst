@@ -167,10 +167,10 @@ A motion item describes one reference block: a prediction unit, one motion vecto
      - top edge of the unit, luma samples
    * - [66:60]
      - ``width_m1``
-     - unit width in luma samples minus 1 (1 to 128)
+     - unit width in luma samples minus 1 (widths 1 to 128)
    * - [73:67]
      - ``height_m1``
-     - unit height in luma samples minus 1 (1 to 128)
+     - unit height in luma samples minus 1 (heights 1 to 128)
    * - [77:74]
      - ``ref_pic``
      - reference picture, index into ``BASE[0..15]``
@@ -407,7 +407,7 @@ Once the APB domain sees the release, it sends the whole configuration to the co
 
 ``apb_presetn`` resets the registers to their reset values. ``apb_pready`` is 0 during the reset and until the synchronized release. After the release the APB domain sends the whole configuration, reset values included, to the core, so ``CFG_VALID`` becomes 0 there and no new item is accepted until software programs the block again. Items already accepted complete with the values they captured.
 
-Both resets together behave as the two alone. An APB access in the first cycle after either release is held with ``apb_pready`` at 0 until the block can answer it, and completes normally unless the core domain is still in reset. A motion item offered in the first cycle after the core release waits until ``mv_ready`` rises.
+Both resets together behave as the two alone. An APB access in the first cycle after either release is held with ``apb_pready`` at 0 until the block can answer it, and completes normally unless the core domain is still in reset. The APB side counts the core domain as in reset until it has seen the core's release through its synchronizer, which takes up to six ``apb_pclk`` periods after ``core_rst_n`` rises, and ``STATUS.CORE_RESET`` reads 1 until then. A read during a core reset returns the register's value with ``apb_pslverr`` set. A motion item offered in the first cycle after the core release waits until ``mv_ready`` rises.
 
 Ports of rfs_slice
 ------------------

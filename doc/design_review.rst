@@ -1,0 +1,78 @@
+Design review
+=============
+
+The architecture was reviewed against the requirements before any design work, by working concrete cases through it and recomputing its budgets. Each fault below was shown with a failing case, and the fix is now part of specification.rst or interface.rst. R11 and R12 were found on a second reading of the fixed architecture. Later changes to the architecture are reviewed in the same way and added here.
+
+Testbench runs are named by their plusarg (``+test=rowhit``), and placement runs by their record under runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - serious
+     - Urgency was measured from the retire head with a cap of 64. In steady state every window entry lies 5 to 50 bursts from the head, so every entry was urgent and the pick fell back to oldest first. E1 (bank 0, row 5, older) and E2 (bank 0, row 7, open) gave two misses instead of a hit and a miss.
+     - An entry is urgent once ``AGE_CAP`` bursts have been dispatched after it (newest sequence number minus its own). The reset value is derived in the specification (Age cap).
+     - ``+test=rowhit`` (E2 issues first), ``+test=agecap`` (a bypassed entry issues within ``AGE_CAP`` dispatches, small caps and 0), model tests
+   * - R2
+     - serious
+     - Return credits were one per entry of a one-register return buffer. With a credit loop of about 4 cycles, one credit gives a quarter of a beat per cycle.
+     - No return buffer, because a slice never refuses a beat. 8 return credits, one returned for each beat forwarded.
+     - ``+test=workload`` with exactly 8 return credits reaches ``beats_per_kcycle`` 1000
+   * - R3
+     - serious
+     - A core reset alone in mid-traffic, with the memory controller and the interpolator running, dropped returns into a register held in reset, granted again the credits that the controller still held, let an old return land in a reused ROB slot, and left the interpolator short of a half-sent burst.
+     - ``core_rst_n`` also resets the controller's request and return channels and the interpolator's input. The testbench's partner models follow it.
+     - ``+test=core_reset``, ``+test=both_resets``, with every beat of the traffic after the reset checked
+   * - R4
+     - serious
+     - Two partners release their synchronized resets one or two cycles apart. Initial credits sent in the first cycle after a release were lost, and with 3 of 4 output credits the block never granted again.
+     - A receiver sends its initial credits no earlier than 8 cycles after its own release. ``apb_pready`` resets to 0.
+     - ``+test=release_skew`` (0 to 3 cycles of skew to each partner)
+   * - R5
+     - serious
+     - Configuration crossed by a toggle with no acknowledge. After an APB reset alone, the core kept or dropped the old settings depending on whether the number of earlier writes was odd or even. After a core reset alone, the core ran on reset values while APB read back the programmed ones. Writes made during a core reset were lost but completed normally.
+     - Toggle request and acknowledge. A core-visible write completes only on its acknowledge, and an access during a core reset completes with ``apb_pslverr``. After either reset the whole configuration is sent again.
+     - ``+test=apb_reset``, ``+test=core_reset``, ``+test=both_resets`` (each with a read-back, traffic on the programmed values and an access in the first cycle after the release), ``+test=config``
+   * - R6
+     - serious
+     - At 52% the slice's free area is 757,400 um2, but 89% of the cell area (about 350,000 um2) was placed in the northern band of 480,700 um2. That is 73% before the clock tree and repair and about 85% after. The window's 3,300 flip-flops alone took 44% of the band.
+     - ``rfs_rob_track`` and the return write path moved into the SRAM channel, now about 130 um high. The placed density of every region is at most 65%, and ``WINDOW_DEPTH`` is chosen against it. The specification's estimate after the move is still 69% in the band, so the first placement decides between moving more cells into the channel and a smaller window.
+     - First placement of ``rfs_slice`` with a density map per region (runs/), floorplan check in CI
+   * - R7
+     - minor
+     - The output loop from a grant to a reusable credit is about 14 cycles. With 8 interpolator credits the block delivered about 570 beats per 1,000 cycles.
+     - At least 16 interpolator credits, with the loop derived in the specification. The counter holds 32.
+     - ``+test=workload`` with exactly 16 interpolator credits
+   * - R8
+     - minor
+     - A picture base written during a 128x128 unit (about 2,500 cycles of bursts) split the unit between two pictures.
+     - Each motion item captures its bases when it is accepted.
+     - ``+test=base_write``
+   * - R9
+     - minor
+     - The slice and top outlines added up exactly, with no halo or core margin.
+     - The outlines include margins (slice about 1.62 by 0.87 mm, top about 4.1 by 2.05 mm) and are recomputed at the first placement.
+     - First placement of both levels (runs/)
+   * - R10
+     - minor
+     - The window depth was set on synthesized cells, but the requirement counts placed cells. Unshared tie cells for the SRAMs' unused pins (about 900 per slice) and the scan-enable and reset buffer trees add about 17%.
+     - Cells are counted at synthesis and at placement, ``WINDOW_DEPTH`` is set on the placed count, and the SRAM tie-offs share their tie cells.
+     - Cell counts at both stages in runs/
+   * - R11
+     - serious
+     - Motion items were accepted with reset-value picture bases after a reset of one domain. After a core reset alone, the core's copy held reset values at the release and nothing held ``mv_ready`` low while the APB side resent. After an APB reset alone, reset values were sent to the running core.
+     - ``CTRL.CFG_VALID``, reset to 0 in both domains, is set by software and sent last. ``mv_ready`` is 0 while the core's copy is 0.
+     - ``+test=core_reset``, ``+test=apb_reset``, ``+test=config``
+   * - R12
+     - serious
+     - The number of tiles for a footprint outside the picture was undefined. An 8x8 unit at luma x -40 to -33, widened to -43 to -29, lies wholly left of the picture. Clipping sends nothing, clamping both ends to 0 sends one column, and an interpolator that counts the widened footprint expects three.
+     - Each end is clamped on its own, so at least one tile is fetched, and the interpolator replicates edge samples. The order and count are in interface.rst.
+     - ``+test=corners``, ``+test=cases`` (case ``corners``), model tests
+
+The budgets recomputed in the review (the SRAM read path, the pick loop and the longest hop across the die), the pin counts, the east column, the SRAM gaps and the IR split were found to fit. They are derived again in the specification.

@@ -1,0 +1,480 @@
+Reference-fetch scheduler specification
+=======================================
+
+The reference-fetch scheduler (RFS) fetches the reference pixels of every prediction unit of a 1080p60 HEVC/VVC decoder from DDR3L and delivers them to the motion-compensation interpolator in block order. It turns each motion item into 32-byte tile bursts, issues the bursts to the memory controller in an order that favours open rows, and retires one 64-bit beat per cycle at 115 MHz, which is one burst every four cycles. The block is built on IHP SG13G2 as two levels. ``rfs_slice`` is a hardened partition placed four times, and ``rfs_top`` holds the footprint generator, the address map, the dispatcher, the request arbiter, the return router, the retire queue, the output gather and the APB registers.
+
+What is seen at the ports and in the registers is specified in interface.rst, which is binding and is not repeated here. Figures marked (est.) are estimates made before synthesis. They will be recomputed from the first synthesis and the first placement, and replaced here by the measured values.
+
+Data flow
+---------
+
+A motion item enters on the west edge. The footprint generator widens the unit's luma footprint by the margins of the 8-tap filter (3 samples before and 4 after, in each direction) and each chroma footprint by those of the 4-tap filter (1 before and 2 after). It clamps the footprint to the picture and walks it in tiles of 8 bytes by 4 lines, luma first. The address map turns each tile into a DDR3L bank, row and column. The bank is taken from the tile coordinates so that neighbouring tiles fall in different banks, and bank bits [2:1] name the slice, so slice n owns banks 2n and 2n+1.
+
+The dispatcher hands the bursts to the slices in block order, gives each a 10-bit sequence number, and writes one retire-queue entry (slice number and burst attributes) per burst. A slice allocates the next slot of its reorder buffer (ROB) to each burst it receives, so its bursts retire in dispatch order, and places the request in its pending window. The window issues the oldest request that hits an open row unless an entry has reached the age cap. The top arbiter merges the four slices' requests onto the memory request port, urgent requests first and then in round-robin order. Returns arrive on the west edge in any order between bursts. The return router passes each beat to the slice named in its tag, and the slice writes it into the burst's ROB slot.
+
+The retire controller reads the retire queue in order. When the head burst is complete in its slice and four output credits are held, the burst is granted, and its four beats leave the east edge on four consecutive cycles, a fixed 8 cycles after the grant.
+
+Footprints outside the picture
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each end of a widened footprint is clamped to the picture on its own. A footprint that lies wholly outside the picture therefore collapses to the edge column or row, so at least one tile is always fetched. The interpolator replicates the edge samples itself. For example, an 8x8 unit at luma x -40 to -33 is widened to -43 to -29, both ends clamp to 0, and exactly one tile column (tx 0) is fetched. Clipping the footprint to the picture would fetch nothing, and an interpolator that counted the widened footprint would expect three columns. The order and number of tiles are given in interface.rst (Footprint and tile order).
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Function
+     - Cells (est.)
+   * - ``rfs_window``
+     - slice
+     - pending window, age matrix, open-row hit bits, age cap, one-cycle pick
+     - 9,500
+   * - ``rfs_bank_state``
+     - slice
+     - open row of each of the slice's two banks
+     - 300
+   * - ``rfs_rob``
+     - slice
+     - ROB datapath on four SRAMs, bank decode, read registers, bank select
+     - 1,800
+   * - ``rfs_rob_track``
+     - slice
+     - slot allocation, per-slot arrival bits, head count
+     - 2,400
+   * - ``rfs_slice`` (rest)
+     - slice
+     - port registers, request output queue, status
+     - 2,000
+   * - ``rfs_footprint``
+     - top
+     - margins, clamp, tile walk
+     - 3,500
+   * - ``rfs_addr_map``
+     - top
+     - picture base table, bank, row and column
+     - 1,500
+   * - ``rfs_dispatch``
+     - top
+     - slice select, per-slice skid queues, retire-queue write
+     - 2,500
+   * - ``rfs_req_arb``
+     - top
+     - four request queues, four-to-one arbiter, urgent first, then round robin
+     - 1,400
+   * - ``rfs_ret_route``
+     - top
+     - return register, slice select, return credits
+     - 700
+   * - ``rfs_retire``
+     - top
+     - retire queue on two SRAMs, read-ahead, grant, output credits
+     - 1,700
+   * - ``rfs_gather``
+     - top
+     - per-slice channel registers, four-to-one select, output register
+     - 900
+   * - ``rfs_apb_regs``, ``rfs_cfg_cdc``
+     - top
+     - APB3 registers and the crossings to and from the core domain
+     - 1,600
+
+The figures are placed counts, and the slice totals 16,000 cells and the top 13,800 (est.). The arbiter is counted at 1,400 rather than 600 because its four request queues of four 44-bit entries alone hold 704 flip-flops. Cells are counted at the first synthesis and again at the first placement, where tie cells, the scan-enable and reset buffer trees and hold repair add about 17%. ``WINDOW_DEPTH`` (32 planned, 24 to 48 accepted) is set on the placed count, to bring the placed slice nearest 16,000 cells within the density bound given under Floorplan. Throughput does not depend on it. The SRAM tie-offs share their tie cells.
+
+Kit cells and macros are named only in the wrappers ``rfs_sram_512x32``, ``rfs_sram_512x16``, ``rfs_clock_gate`` (``sg13g2_slgcp_1``, test enable on ``scan_en``), ``rfs_sync`` (two flip-flops) and ``rfs_reset_sync``.
+
+Pending window
+--------------
+
+The pick is the slice's critical loop. In one cycle the window forms::
+
+    ready[i] = valid[i] & (any_urgent ? urgent[i] : (any_hit ? hit[i] : 1))
+    pick[i]  = ready[i] & ~|(ready & older_than[i])
+
+where ``older_than[i]`` is row i of a 32 by 32 age matrix. The winner's valid bit is cleared in the same cycle, so two hits to an open row can issue on consecutive cycles. Issuing a request to a new row changes the hit bits of that bank's entries for the next cycle. To keep the row comparison out of the loop, each entry holds a same-row vector against every other entry, written when the entry is allocated, and ``hit_next[i]`` is the winner's bit of that vector for the entries of the winner's bank. The winner's descriptor (44 bits) is selected by the one-hot grant through an AND-OR tree into the request output register, and the grant is replicated to limit its fanout.
+
+An entry is urgent once ``AGE_CAP`` or more bursts have been dispatched to any slice after it, which is the newest sequence number minus its own, modulo 1024. Urgency may be seen one cycle late because it only grows. The distance from the retire head is not used, because in steady state every window entry lies within a few dozen bursts of the head and would always be urgent.
+
+Age cap
+~~~~~~~
+
+``AGE_CAP`` comes from its APB register and is at most the retire-queue depth. Its reset value of 64 is derived from the memory latency. The controller's read latency under load, from the request transfer to the last beat, is taken as at most L = 256 cycles (2.2 us, est.), a pessimistic figure that covers a refresh, a write drain and row misses behind other clients. It must be replaced by the controller's own figure when that is known. An entry is made urgent once it has waited as long as one such access, so reordering can at most double a burst's latency. At the sustained rate of one burst every 4 cycles that wait is L / 4 = 64 dispatches. When the dispatcher runs faster, as it does after a stall, an entry turns urgent sooner, which only brings the order closer to dispatch order.
+
+The retire queue bounds the cap from above. A bypassed burst holds the retire head, and the dispatcher can run past it only until a slice runs out of ROB slots. A footprint one tile column wide maps onto two slices, so in the worst case 2 x 256 = 512 bursts can be dispatched past a stalled head. The cap, plus the bursts dispatched while the urgent entry makes its round trip ((L + 20) / 4 = 69, with about 20 cycles of the block's own pipeline, est.), must stay below that, so values above about 440 can stop the dispatcher on such traffic.
+
+Note that when every window is full and the traffic is spread over four slices, an entry ages by about 4 x 32 = 128 dispatches while its window turns over once in dispatch order. With the reset value, the older half of a full window is then urgent and the pick follows dispatch order until the windows drain below half. Software that prefers row hits under sustained back-pressure can raise ``AGE_CAP`` to between 128 and 440.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Count
+     - Organization
+   * - ``u_slice*/u_rob/u_bank{0,1}_{lo,hi}``
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 16
+     - per slice 1,024 beats of 64 bits (8 KB), two deep by two wide
+   * - ``u_retire/u_rq{0,1}``
+     - ``RM_IHPSG13_2P_512x16_c2_bm_bist``
+     - 2
+     - 1,024 entries of 16 bits, two deep
+
+ROB address bit 9 selects the deep bank and bits [8:0] address the macro. Port A writes returns and port B reads for retire. A read and a write never meet on one address, because a slot is read only after its arrival bit is set, which is at least three cycles after its last write. The read data is captured in a read register next to the macro's pins, and the bank select follows that register in the next stage. The retire queue is written by the dispatcher on port A and read ahead on port B into a four-entry register queue, so the macro's access time is not in the grant decision. ``A_DLY`` and ``B_DLY`` are tied to 1 and the BIST pins are tied off inside the wrapper. The kit script ``kit/withdraw_sram.sh`` removes every view of ``RM_IHPSG13_2P_1024x32_c2_bm_bist`` from the installed kit so that any reference to it fails to link, and the Makefile runs it before synthesis.
+
+Retire path and latency
+-----------------------
+
+The grant is decided in cycle 0 and beat 0 is on ``pix_data`` in cycle 8. Every slice's path has the same eight registers, so the latency does not depend on the slice, the bank or the traffic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Place
+     - Path into it
+   * - 1
+     - grant
+     - top, east column
+     - retire-queue register queue, head counts, output credits
+   * - 2
+     - slice read command
+     - slice, next to its pins
+     - across the channel from the east column, up to 2.4 mm (est.)
+   * - 3
+     - SRAM port B address (inside the macro)
+     - slice, SRAM
+     - from the north pins to the four macros, up to 1.5 mm (est.)
+   * - 4
+     - read register
+     - slice, channel between the SRAM rows
+     - SRAM access, 6.62 ns
+   * - 5
+     - slice output register, after the bank select
+     - slice, next to its pins
+     - bank select and the climb to the north pins, up to 1.5 mm (est.)
+   * - 6
+     - channel register of that slice
+     - top, central channel
+     - slice pin to the register beside it
+   * - 7
+     - gather register, after the four-to-one select
+     - top, east column
+     - along the channel, up to 2.0 mm (est.)
+   * - 8
+     - output register
+     - top, east edge
+     - gather to the east edge
+
+Nothing after the grant can stall, because port B serves only retire reads and the four output credits are taken at the grant. Each slice reports how many complete bursts stand at its ROB head through a registered output. The report reaches the retire controller five cycles after a grant, so the controller subtracts its own grants of the last four cycles. The retire-ready rule at the ports is given in interface.rst (Retire timing).
+
+Credit loops
+------------
+
+The return loop runs from a beat on ``mret_valid`` in cycle c to its credit on ``mret_credit`` in cycle c + 2 and then through the controller, which is taken to need two more cycles before it can send the beat that the credit pays for (est.). The loop is therefore about 4 cycles, and 4 credits would just sustain one beat per cycle. The block grants 8, which holds one beat per cycle for a controller that needs up to 6 cycles from a credit pulse to its beat. The block has no return buffer, because a slice never refuses a beat.
+
+The output loop runs from a grant to the cycle in which the credit of its last beat can pay for a new grant. That is 8 cycles to beat 0, 3 more to beat 3, one for the interpolator's pulse and two for the pulse to reach the counter, 14 cycles in all. At one beat per cycle 14 credits are the least that covers the loop. The interface asks for 16, which is four whole bursts and still holds one beat per cycle when the interpolator answers up to three cycles after a beat. The counter holds up to 32 credits. The table gives the retire rate for an interpolator that pulses d cycles after each beat, counted cycle by cycle with ``beats_per_kcycle`` in model/rfs_ref.py.
+
+=========  =========  =========  =========
+Credits    d = 1      d = 2      d = 3
+=========  =========  =========  =========
+8          568        536        500
+12         856        804        748
+14         1,000      924        856
+15         1,000      1,000      924
+16         1,000      1,000      1,000
+=========  =========  =========  =========
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Domain
+   * - ``core_clk``
+     - ``core_clk``
+     - 8.695 ns (115 MHz)
+     - every slice and most of the top
+   * - ``apb_pclk``
+     - ``apb_pclk``
+     - 20 ns (50 MHz)
+     - APB registers, asynchronous to ``core_clk``
+   * - ``core_clk``, ``apb_pclk`` in ``shift``
+     - both ports
+     - 40 ns (25 MHz)
+     - the same clock names in mode ``shift``
+
+Setup uncertainty is 0.26 ns and hold uncertainty 0.05 ns on every clock, with 5% OCV derates. Setup is checked at the slow corner (1.08 V, 125 C) and hold at the slow and the fast corner. The top's clock tree must balance the slices' internal insertion delay, which only their timing views and flat timing show.
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and ``scan_mode`` are 1, ``scan_mode`` bypasses both reset synchronizers so that the reset ports control every flip-flop directly, and every clock gate is forced open.
+
+``core_rst_n`` and ``apb_presetn`` are active low, asserted asynchronously and released through a reset synchronizer in their own domain. The slice's ``rst_n`` is driven by the top's synchronized core reset. ``core_rst_n`` is the decoder's core-domain reset and also resets the memory controller's request and return channels and the interpolator's input, so every credit and every burst in flight on those interfaces is dropped on both sides together. ``apb_pready`` comes from a flip-flop that resets to 0.
+
+Configuration crosses from ``apb_pclk`` to ``core_clk`` as held data with a toggle request and a toggle acknowledge. A write to a register that the core uses completes only when its acknowledge has returned, and an access while the core domain is in reset, seen through a synchronized flag, completes with ``apb_pslverr``. After either reset is released, the APB side sends the whole configuration once, so the core's copy equals the registers. Status counters return by a snapshot request and acknowledge. Each motion item captures its picture bases and picture size when it is accepted, so a base write applies only to items accepted after its acknowledge and never splits a prediction unit.
+
+Configuration valid
+~~~~~~~~~~~~~~~~~~~
+
+``CTRL.CFG_VALID`` is reset to 0 in both domains. Software sets it after the rest of the configuration, and every full resend sends ``CTRL`` last. ``mv_ready`` is 0 while the core's copy of ``CFG_VALID`` is 0. Without this rule, motion items were accepted with reset-value picture bases after a reset of one domain. After a core reset alone, the core's copy held reset values at the release and nothing held ``mv_ready`` low while the APB side resent. After an APB reset alone, reset values were sent to the running core. With the rule, a core reset alone stops motion input until the resend has restored the programmed values, and an APB reset alone stops it until software programs the block again.
+
+Reset length
+~~~~~~~~~~~~
+
+Each reset must be seen by the other domain, which samples it through a two-flop synchronizer. A pulse is caught only if it spans a full period of the sampling clock plus the setup and hold window of the first stage, and the slower clock is ``apb_pclk`` at 20 ns. The minimum of 80 ns in interface.rst (Resets) is four ``apb_pclk`` periods. The APB side therefore samples a core reset at least three times and registers it before the release, and a reset of the APB side spans nine ``core_clk`` periods.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The four ROB macros sit in the southern part of the slice as two rows facing each other. Bank 0 runs along the south edge, mirrored so that its pins face north, and bank 1 sits above a channel of about 130 um with its pins facing south. Each macro has all of its signal pins on one long edge (Metal2) and its supply pins on Metal4 (``VDD!``, ``VDDARRAY!``, ``VSS!``), and blocks Metal1 to Metal4. The low halves form the west column and the high halves the east column, with a gap of about 100 um between the columns and about 60 um at each side. The gaps carry the write data from the return registers down to the channel and the read data back up. The channel holds the ROB datapath, ``rfs_rob_track`` and the return write path. The window, the bank state, the dispatch input and the request output fill the northern band.
+
+The macro is 685.49 by 219.77 um. The core is sized from the macro rows and the cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - core width
+     - 2 x 685.49 + 100 + 2 x 60 = 1,591, rounded up
+     - 1,600 um
+   * - cell area (est.)
+     - 4,280 flip-flops x 63.5 um2 + 11,720 other cells x 10 um2
+     - 389,000 um2
+   * - free area needed
+     - 389,000 / 0.52
+     - 748,000 um2
+   * - core height
+     - (748,000 + 4 x 150,650) / 1,600 = 844, rounded up
+     - 850 um
+   * - core area
+     - 1,600 x 850
+     - 1,360,000 um2
+   * - free area
+     - 1,360,000 - 602,600
+     - 757,400 um2
+   * - utilization
+     - 389,000 / 757,400
+     - 51% (est.)
+   * - outline
+     - core and a 10 um margin on each side
+     - 1,620 x 870 um
+
+The rounding of the width adds 4.5 um to each side gap. The flow snaps the core to the site grid of 0.48 by 3.78 um (3,334 sites by 225 rows, 1,600.32 by 850.50 um). Utilization is standard-cell area over the core area left after the SRAMs, measured on the placed and on the final design against the 52% target.
+
+The band is the densest region, and the placed density of every region of the slice must stay at or below 65%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Area
+     - Contents
+     - Cell area (est.)
+     - Density (est.)
+   * - northern band
+     - 1,600 x 280.5 = 448,700 um2
+     - window, bank state, port registers, request output
+     - 311,500 um2
+     - 69%
+   * - SRAM channel
+     - 1,600 x 130 = 208,000 um2
+     - ROB datapath, ``rfs_rob_track``, return write path
+     - 77,500 um2
+     - 37%
+   * - gaps beside the SRAMs
+     - 100,700 um2
+     - routing and buffers
+     -
+     -
+
+This estimate is above the bound in the band. The band meets it if about 20,000 um2 of its cells (the request output queue, for example) are placed in the channel, which has room for about 57,000 um2 at 65%, or if ``WINDOW_DEPTH`` is lowered to 30, which gives about 64% in the band but only 48% utilization against the 52% target (est.). The first placement decides, and its record under runs/ gives the reason.
+
+Slice pins
+~~~~~~~~~~
+
+Every slice pin is on the north edge, on Metal2 and Metal4, and every slice port is registered next to its pin. The inputs from the west (``disp_``, ``ret_``) and ``req_`` are in the western third, 173 pins in 540 um. ``rob_`` and ``hd_`` are in the eastern third, and the clock, reset, configuration and scan pins are in the middle, 267 pins in all. The slice's own port budgets are 5.0 ns for inputs and 5.0 ns for outputs (est.).
+
+Top
+~~~
+
+The four slices form a two by two array with a central channel running west to east. ``u_slice0`` is south-west, ``u_slice1`` north-west, ``u_slice2`` south-east and ``u_slice3`` north-east. The southern slices are placed R0 and the northern slices MX, so every slice's pins face the channel in the same order from west to east. The west column holds the motion input, the footprint generator, the address map, the dispatcher, the request arbiter, the return router and, at its north end, the APB registers. The east column holds the retire-queue macros, the retire controller, the gather and the output register. The two retire-queue macros are placed one above the other at the east end of the channel with their pins facing it. The channel holds the return broadcast, the dispatch bus, the slices' request buses and the channel registers of the retire path, and nothing is routed over a slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - west column
+     - about 284,000 um2 of cells (est.) at 40%
+     - 350 um
+   * - east column
+     - 402.61 um retire-queue macro and about 24 um on each side
+     - 450 um
+   * - central channel
+     - see below
+     - 260 um
+   * - core width
+     - 350 + 20 + 2 x 1,620 + 20 + 450
+     - 4,080 um
+   * - core height
+     - 15 + 870 + 260 + 870 + 15
+     - 2,030 um
+   * - die
+     - core and a 10 um margin on each side
+     - 4,100 x 2,050 um
+
+The 20 um and 15 um spaces keep the slices clear of the columns and the core edge, and the die is twice as wide as tall. The busiest cut of the channel lies between the western and eastern slices. About 440 signals cross it (est.): the return broadcast (75), dispatch to the eastern slices (2 x 52), their requests (2 x 46), the ROB data of the western slices (2 x 65), their retire commands and head counts, configuration, status and scan. Metal3 and Metal5 give 4.76 horizontal tracks per um, so 260 um holds 1,238 tracks and the cut uses about 35% of them. The rest is left for the channel registers, the buffer trees of the return broadcast and the escape of the slices' pins. The gaps and the channel are set at the first global route.
+
+The top's ports sit as follows: the motion input in the north half of the west edge, both memory-controller ports in its south half, the clock and core reset in its middle, the interpolator output on the east edge, APB at the west end of the north edge and scan on the south edge.
+
+Timing budgets
+--------------
+
+The budgets are taken at the slow corner (1.08 V, 125 C) with 8.695 - 0.26 = 8.435 ns available in a ``core_clk`` period. Cell figures are read from the kit's slow Liberty files at 0.1 ns input slew. A register (``sg13g2_sdfrbpq_1``) has a clock-to-output time of 0.44 ns at 23 fF (0.50 ns is used for loaded outputs) and a setup time of about 0.37 ns. A level of two-input or AND-OR logic at a fanout of four takes 0.17 to 0.32 ns, and 0.28 ns is used per level (est.). A long wire repeated with ``sg13g2_buf_8`` on the platform's average signal-wire RC (2.07 ohm and 0.173 fF per um) takes about 0.45 ns per mm (est.).
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+=================================================================  =====
+Item                                                               ns
+=================================================================  =====
+available                                                          8.435
+``B_CLK`` to ``B_DOUT`` of the 512x32 macro at 0.107 ns and 10 fF  -6.62
+5% late derate on the access                                       -0.33
+setup of the read register                                         -0.37
+left for the wire from the pin and the clock skew                  1.12
+=================================================================  =====
+
+The read register is therefore placed at the macro's pins. The 512x16 macro of the retire queue has an access time of 6.42 ns, which leaves 1.32 ns. The macro's setup times at the slow corner are 0.32 to 0.45 ns on ``A_MEN``, ``B_MEN``, ``A_WEN`` and ``B_WEN`` and below zero on the address and data inputs, so the write side and the read command have several nanoseconds of slack.
+
+The hold times are large. At the slow corner ``A_DIN`` needs 0.98 ns and the addresses 0.85 ns, against 0.44 ns from a register at the pins, and the enables need 0.38 ns, which is within a few picoseconds of what the same register gives after derating. At the fast corner the figures are 0.36 ns against 0.20 ns. One ``sg13g2_dlygate4sd3_1`` (0.71 ns slow, 0.32 ns fast) on each timed input covers both corners, which is about 220 delay cells per slice and 75 in the top (est.).
+
+Pick loop
+~~~~~~~~~
+
+The longest path of the loop runs from the window's registers through the pick to the hit registers of the next cycle.
+
+======================================================  ======  =========
+Step                                                    Levels  ns (est.)
+======================================================  ======  =========
+clock to output of the valid, urgent and hit registers          0.50
+``any_urgent`` and ``any_hit`` over 32 entries          4       1.12
+ready select                                            2       0.56
+ready fan-out to 32 rows                                2       0.56
+age-matrix row, AND and 32-input NOR                    4       1.12
+grant replication                                       2       0.56
+``hit_next``, AND-OR over 32 and bank select            6       1.68
+setup of the hit register                                       0.37
+total                                                           6.47
+with 5% late derate                                             6.79
+left for the wires across the band                              1.64
+======================================================  ======  =========
+
+The descriptor path is one level shorter (6.19 ns before derating), and the valid clear leaves the loop two levels after the pick (4.79 ns). The window spans up to 1.6 mm of the band, so the wire margin of about 1.6 ns is the figure that the first placement must confirm.
+
+Top-level hops
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hop
+     - Length (est.)
+     - Arrival (est.)
+     - Budget
+   * - grant in the east column to ``rob_read`` of ``u_slice0``
+     - 2.4 mm
+     - 0.50 + 1.08 + 5% = 1.66 ns at the slice pin
+     - 5.0 ns (slice input)
+   * - return register in the west column to ``ret_`` of ``u_slice2``
+     - 2.2 mm and fanout to four slices
+     - 1.6 ns at the slice pin
+     - 5.0 ns (slice input)
+   * - dispatcher in the west column to port A of the retire queue
+     - 3.5 mm
+     - 0.50 + 1.58 + 5% + 0.45 setup = 2.61 ns
+     - 8.435 ns
+
+The longest hop into a slice takes about a third of the slice's 5.0 ns input budget, and the remainder covers the clock skew between the top's registers and the slices' internal clock trees. Flat timing is run on every slice instance, because the slice's pin budget must hold in all four placements.
+
+Power grid
+----------
+
+In the slice, the Metal1 rails are strapped to TopMetal1, which runs vertically and forms the slice's supply pins. Metal5 straps cross the SRAMs' Metal4 supply pins and join TopMetal1. The top adds TopMetal1 straps over its own logic and TopMetal2 straps across the die, which are the top's supply pins and join the slices' TopMetal1 through a macro grid with connections only. Slice signals use Metal1 to Metal5, and top-level signals Metal1 to TopMetal1, so TopMetal2 is left to the chip's power.
+
+The static IR drop limit of 3% per rail is shared between the levels, because their drops add along the path from the top's pins to a slice's cells.
+
+=========  =====  ============  ===================================================
+Level      Share  At 1.20 V     Path
+=========  =====  ============  ===================================================
+rfs_slice  2.0%   24 mV         TopMetal1 pins, Metal5 straps, Metal1 rails
+rfs_top    1.0%   12 mV         TopMetal2 pins and straps, TopMetal1, macro grid
+block      3.0%   36 mV
+=========  =====  ============  ===================================================
+
+The slice takes the larger share because the slices draw most of the current (64,000 of the 77,800 cells and 16 of the 18 SRAMs) and spread it through thin layers (0.135 ohm per square on Metal1 and 0.103 on Metal5). The top's share is spent mostly on TopMetal2, at 0.0145 ohm per square. Each level is checked against its own share.
+
+Scan and clock gating
+---------------------
+
+Every flip-flop is a scan flip-flop of the ``sg13g2_sdfrbpq`` family, and every register group of eight bits or more with a load enable is behind ``rfs_clock_gate``. Each slice has four chains, declared in its RTL. The top has nine chains at its ports, each within one clock domain. Chains 0 to 7 each hold two slice chains and a share of the top's own core flip-flops, and chain 8 holds the APB flip-flops. Chains are stitched by placement and never end on a synchronizer's first stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Contents
+     - Flip-flops per chain (est.)
+   * - slice, 0 to 3
+     - 4,280 slice flip-flops in four chains
+     - 1,070
+   * - top, 0 to 7
+     - two slice chains and one eighth of 2,900 top core flip-flops
+     - 2,140 + 360 = 2,500
+   * - top, 8
+     - APB flip-flops
+     - 800
+
+Chains 0 to 7 are balanced within 10%. Their slice parts are equal, so only the split of the top's own flip-flops varies, by at most 250 flip-flops per chain. The largest groups of top flip-flops are the four request queues (704), the core's copy of the configuration (about 550), the dispatcher's skid queues (about 420) and the gather's channel, select and output registers (390). At 25 MHz the longest chain takes 2,500 shift cycles, which is 100 us per load.
+
+Sign-off levels
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Configuration
+     - Limits
+     - Instances
+   * - ``rfs_slice``
+     - ``signoff/rfs_slice.toml``, ``designs/rfs_slice.json``
+     - ``signoff/rfs_slice.limits.toml`` (locked)
+     - ``u_slice0`` to ``u_slice3``
+   * - ``rfs_top``
+     - ``signoff/rfs_top.toml``, ``designs/rfs_top.json``
+     - ``signoff/rfs_top.limits.toml`` (locked)
+     - top
+
+The slice is tested where it stands, by the top's testbench (``instance = "dut.u_slice0"``). The workload run prints ``FIGURE beats_per_kcycle``, the beats retired in a steady window per 1,000 cycles, and every run that retires data prints ``FIGURE retire_latency_cycles``. A run fails when any burst's latency differs from 8. Flat timing across the hierarchy, utilization, clock-pin slew and the scan flush are checked by the project's own scripts.
+
+Reference model
+---------------
+
+model/rfs_ref.py holds the footprint with its margins and clamps, the tile walk in block order, the address map, the window's issue rule and the output credit loop. model/gen_cases.py writes the case files in tests/cases from it for the configuration used by ``+test=cases`` (``PIC_SIZE`` 1920 by 1080, ``AGE_CAP`` 64, ``BASE[n].LUMA`` = n x 0x0100, ``BASE[n].CHROMA`` = 0x8000 + n x 0x0100). Each line of NAME.items.hex is one ``mv_data`` word, and each line of NAME.bursts.hex one expected burst in block order as ``{5'b0, bank[2:0], row[15:0], col[7:0]}``. ``python3 -m pytest model/`` runs the model's tests, one of which regenerates the case files and compares them with those in the tree.
