@@ -403,9 +403,9 @@ Resets
 - the core's copy of the configuration returns to its reset values, with ``CFG_VALID`` 0;
 - every APB access completes with ``apb_pslverr``.
 
-Once the APB domain sees the release, it sends the whole configuration to the core again, ``CTRL`` last, so the core's copy equals the registers. ``mv_ready`` rises only after ``CFG_VALID`` has arrived.
+Once the APB domain sees the release, it sends the whole configuration to the core again, so the core's copy equals the registers. A resend begins with ``CTRL`` as 0, then sends every other register, and ends with ``CTRL`` as programmed. ``mv_ready`` rises only after ``CFG_VALID`` has arrived.
 
-``apb_presetn`` resets the registers to their reset values. ``apb_pready`` is 0 during the reset and until the synchronized release. After the release the APB domain sends the whole configuration, reset values included, to the core, so ``CFG_VALID`` becomes 0 there and no new item is accepted until software programs the block again. Items already accepted complete with the values they captured.
+``apb_presetn`` resets the registers to their reset values. ``apb_pready`` is 0 during the reset and until the synchronized release. After the release the APB domain sends the whole configuration, reset values included, to the core. The first register sent is ``CTRL`` as 0, so the core stops accepting items before any base changes, and no new item is accepted until software programs the block again. Items already accepted complete with the values they captured.
 
 Both resets together behave as the two alone. An APB access in the first cycle after either release is held with ``apb_pready`` at 0 until the block can answer it, and completes normally unless the core domain is still in reset. The APB side counts the core domain as in reset until it has seen the core's release through its synchronizer, which takes up to six ``apb_pclk`` periods after ``core_rst_n`` rises, and ``STATUS.CORE_RESET`` reads 1 until then. A read during a core reset returns the register's value with ``apb_pslverr`` set. A motion item offered in the first cycle after the core release waits until ``mv_ready`` rises.
 
@@ -516,7 +516,7 @@ The slice is hardened once and placed four times. Every slice input and output i
    * - [43:40]
      - ``row_pending``
 
-The slice takes every burst that the dispatcher sends. The dispatcher holds one credit for each window entry (32 after reset) and one for each of the slice's 256 reorder-buffer slots. It spends one of each on a dispatch, regains a window credit for each ``disp_credit`` pulse, and regains a slot credit with each retire grant to the slice. The slice gives bursts slots in dispatch order, from slot 0 after reset.
+The slice takes every burst that the dispatcher sends. The dispatcher holds one credit for each window entry (32 after reset) and one for each of the slice's 256 reorder-buffer slots. It spends one of each on a dispatch, regains a window credit for each ``disp_credit`` pulse, and regains a slot credit with each retire grant to the slice. Because bursts wait in per-slice queues after their retire entries are written, the dispatcher also holds at most 1,024 bursts between its intake and their retire grants, the depth of the retire queue. The slice gives bursts slots in dispatch order, from slot 0 after reset.
 
 The slice holds 4 request credits after reset, spends one on each ``req_valid`` and regains one with each ``req_credit`` pulse. Return beats of a burst arrive in order on ``ret_beat`` 0 to 3, and the slice writes beat b of slot s to reorder-buffer address {s, b}.
 

@@ -50,6 +50,7 @@ module rfs_apb_regs (
   logic resend_issue;
   logic resend_pending;
   logic [4:0] resend_index;
+  logic resend_clearing;
   logic commit;
   logic snapshot_request;
   logic snapshot_acknowledge;
@@ -176,22 +177,31 @@ module rfs_apb_regs (
     end
   end
 
-  // resend after either reset, ctrl last
+  // resend after either reset
+  // ctrl goes first as 0, so a running core stops taking items before the bases change, and last with
+  // its programmed value.
   always_ff @(posedge apb_pclk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       resend_pending <= 1'b1;
-      resend_index <= 5'd1;
+      resend_clearing <= 1'b1;
+      resend_index <= 5'd0;
     end else if (core_down) begin
       resend_pending <= 1'b1;
-      resend_index <= 5'd1;
+      resend_clearing <= 1'b1;
+      resend_index <= 5'd0;
     end else if (config_done && !config_by_write) begin
-      if (resend_index == 5'd0) begin
-        resend_pending <= 1'b0;
-      end
-      if (resend_index == 5'd2) begin
-        resend_index <= 5'd16;
+      if (resend_clearing) begin
+        resend_clearing <= 1'b0;
+        resend_index <= 5'd1;
       end else begin
-        resend_index <= resend_index + 5'd1;
+        if (resend_index == 5'd0) begin
+          resend_pending <= 1'b0;
+        end
+        if (resend_index == 5'd2) begin
+          resend_index <= 5'd16;
+        end else begin
+          resend_index <= resend_index + 5'd1;
+        end
       end
     end
   end
@@ -210,7 +220,7 @@ module rfs_apb_regs (
   // no reset, so an apb reset leaves the value still while the core may be taking it.
   always_ff @(posedge held_clock) begin
     held_index <= select_index;
-    held_value <= resend_issue ? config_read : apb_pwdata;
+    held_value <= resend_issue ? (resend_clearing ? 32'd0 : config_read) : apb_pwdata;
   end
 
   // configuration registers
