@@ -67,7 +67,7 @@ Testbench runs are named by their plusarg (``+test=rowhit``), and placement runs
    * - R11
      - serious
      - Motion items were accepted with reset-value picture bases after a reset of one domain. After a core reset alone, the core's copy held reset values at the release and nothing held ``mv_ready`` low while the APB side resent. After an APB reset alone, reset values were sent to the running core.
-     - ``CTRL.CFG_VALID``, reset to 0 in both domains, is set by software and sent last. ``mv_ready`` is 0 while the core's copy is 0.
+     - ``CTRL.CFG_VALID``, reset to 0 in both domains, is set by software, and a resend sends ``CTRL`` first as 0 and last as programmed. ``mv_ready`` is 0 while the core's copy is 0.
      - ``+test=core_reset``, ``+test=apb_reset``, ``+test=config``
    * - R12
      - serious

@@ -226,7 +226,7 @@ Configuration crosses from ``apb_pclk`` to ``core_clk`` as held data with a togg
 Configuration valid
 ~~~~~~~~~~~~~~~~~~~
 
-``CTRL.CFG_VALID`` is reset to 0 in both domains. Software sets it after the rest of the configuration, and every full resend sends ``CTRL`` last. ``mv_ready`` is 0 while the core's copy of ``CFG_VALID`` is 0. Without this rule, motion items were accepted with reset-value picture bases after a reset of one domain. After a core reset alone, the core's copy held reset values at the release and nothing held ``mv_ready`` low while the APB side resent. After an APB reset alone, reset values were sent to the running core. With the rule, a core reset alone stops motion input until the resend has restored the programmed values, and an APB reset alone stops it until software programs the block again.
+``CTRL.CFG_VALID`` is reset to 0 in both domains. Software sets it after the rest of the configuration. Every full resend sends ``CTRL`` first as 0, so that a running core stops taking items before any base changes, and last with its programmed value. ``mv_ready`` is 0 while the core's copy of ``CFG_VALID`` is 0. Without this rule, motion items were accepted with reset-value picture bases after a reset of one domain. After a core reset alone, the core's copy held reset values at the release and nothing held ``mv_ready`` low while the APB side resent. After an APB reset alone, reset values were sent to the running core. With the rule, a core reset alone stops motion input until the resend has restored the programmed values, and an APB reset alone stops it until software programs the block again.
 
 Reset length
 ~~~~~~~~~~~~
