@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture was reviewed against the requirements before any design work, by working concrete cases through it and recomputing its budgets. Each fault below was shown with a failing case, and the fix is now part of specification.rst or interface.rst. R11 and R12 were found on a second reading of the fixed architecture. Later changes to the architecture are reviewed in the same way and added here.
+The architecture was reviewed against the requirements before any design work, by working concrete cases through it and recomputing its budgets. Each fault below was shown with a failing case, and the fix is now part of specification.rst or interface.rst. R11 and R12 were found on a second reading of the fixed architecture, and R13 to R19 on a review of the interface specification that followed it. Later changes to the architecture are reviewed in the same way and added here.
 
 Testbench runs are named by their plusarg (``+test=rowhit``), and placement runs by their record under runs/.
 
@@ -74,5 +74,40 @@ Testbench runs are named by their plusarg (``+test=rowhit``), and placement runs
      - The number of tiles for a footprint outside the picture was undefined. An 8x8 unit at luma x -40 to -33, widened to -43 to -29, lies wholly left of the picture. Clipping sends nothing, clamping both ends to 0 sends one column, and an interpolator that counts the widened footprint expects three.
      - Each end is clamped on its own, so at least one tile is fetched, and the interpolator replicates edge samples. The order and count are in interface.rst.
      - ``+test=corners``, ``+test=cases`` (case ``corners``), model tests
+   * - R13
+     - serious
+     - After an APB reset alone, a resend with ``CTRL`` last sent the reset bases first. For about 110 core cycles the core kept ``CFG_VALID`` at 1, and items for reference picture 0 were fetched from row 0 upwards with no error.
+     - A resend sends ``CTRL`` as 0 first, so intake stops before any base changes.
+     - ``+test=apb_reset``, ``+test=both_resets``
+   * - R14
+     - serious
+     - The parser was not reset with the core. An item offered as ``core_rst_n`` fell was dropped by the block while the parser counted it as sent, and the interpolator then took the next item's pixels as this one's.
+     - ``core_rst_n`` also resets the parser's motion output, so an item in flight is dropped on both sides.
+     - ``+test=core_reset``
+   * - R15
+     - serious
+     - The outcome of an APB access that met the start of a core reset was open, since the APB side sees the reset two or three of its cycles late. A write acknowledged just before the reset could read back either value.
+     - An access that completes within three ``apb_pclk`` periods of the reset may end either way, a write reaches its register only when it completes without error, and the resend carries the register's value.
+     - ``+test=core_reset``, ``+test=both_resets``
+   * - R16
+     - serious
+     - The timing of ``disp_newest`` against ``disp_data`` was not fixed. A slice that saw an older ``disp_newest`` than a new burst's own number computed an age of 1023 and made every new entry urgent.
+     - ``disp_newest`` is never older than any burst already sent on ``disp_valid``. The dispatcher numbers bursts at intake.
+     - ``+test=rowhit``, ``+test=agecap``
+   * - R17
+     - serious
+     - The retire queue holds 1,024 entries, but four slices of 256 slots and the per-slice skid queues can hold 1,040 bursts after their entries are written. A smoke test of the dispatcher reached 1,025 entries.
+     - The dispatcher holds at most 1,024 bursts between intake and their retire grants.
+     - ``+test=starvation``
+   * - R18
+     - minor
+     - 16 interpolator credits sustain one beat a cycle only if the interpolator answers within 3 cycles. With a delay of 4, 16 credits give 940 beats per 1,000 cycles.
+     - The interface requires the credit of each beat within 3 cycles and states the loop as 13 + d.
+     - ``+test=workload``
+   * - R19
+     - minor
+     - Tie-breaks among urgent requests were open, so a fixed priority was conforming and at ``AGE_CAP`` 0 could starve one slice. Odd or zero picture sizes and the counting points of the status counters were undefined.
+     - Round robin among urgent and among other requests, pointer at slice 0 after reset. Odd or zero sizes are refused with ``apb_pslverr``. Each counter names its event, and the snapshot instant is bounded.
+     - ``+test=agecap``, ``+test=config``
 
 The budgets recomputed in the review (the SRAM read path, the pick loop and the longest hop across the die), the pin counts, the east column, the SRAM gaps and the IR split were found to fit. They are derived again in the specification.

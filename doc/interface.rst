@@ -271,7 +271,7 @@ The block is the receiver of a credit interface. One credit is one beat. The con
 Interpolator output
 -------------------
 
-The block is the sender of a credit interface. It starts with no credit after reset, and each ``pix_credit`` pulse gives one. The interpolator must grant at least 16 credits for the block to sustain one beat a cycle, and at most 32 may be outstanding. It must send its initial credits no earlier than 8 cycles after its own reset release, as ``core_rst_n`` resets both sides. ``pix_valid`` marks a beat, and the four beats of a burst leave on four consecutive cycles.
+The block is the sender of a credit interface. It starts with no credit after reset, and each ``pix_credit`` pulse gives one. The interpolator must grant at least 16 credits, and return the credit of each beat within 3 cycles of the beat, for the block to sustain one beat a cycle. At most 32 may be outstanding. It must send its initial credits no earlier than 8 cycles after its own reset release, as ``core_rst_n`` resets both sides. ``pix_valid`` marks a beat, and the four beats of a burst leave on four consecutive cycles.
 
 Retire timing
 -------------
@@ -282,7 +282,7 @@ A burst's retire slot is ready in the first cycle t in which all of these hold:
 - the last beat of the burst was on ``mret_valid`` in cycle t - 5 or earlier;
 - the number of ``pix_credit`` pulses in cycles up to t - 2, less four for each earlier grant, is at least 4.
 
-The burst is granted in that cycle, and its beat 0 is on ``pix_valid`` in cycle t + 8, beats 1 to 3 in cycles t + 9 to t + 11. The retire latency is exactly 8 cycles for every burst, whatever the slice, bank or traffic. At one beat a cycle the block needs 16 interpolator credits, because the loop from a grant to a credit that can be used again is 14 cycles: 8 to beat 0, 3 more to beat 3, one for the interpolator's pulse and two for the credit to reach the counter.
+The burst is granted in that cycle, and its beat 0 is on ``pix_valid`` in cycle t + 8, beats 1 to 3 in cycles t + 9 to t + 11. The retire latency is exactly 8 cycles for every burst, whatever the slice, bank or traffic. At one beat a cycle the block needs 13 + d interpolator credits, where d (at most 3) is the interpolator's delay from a beat to its credit pulse, because the loop from a grant to a credit that can be used again is 13 + d cycles: 8 to beat 0, 3 more to beat 3, d for the interpolator's pulse and two for the credit to reach the counter.
 
 Requests meeting on one resource
 --------------------------------
@@ -293,7 +293,7 @@ Requests meeting on one resource
    * - Case
      - Outcome
    * - Two bursts on one bank and row in one slice's window
-     - Both are issued, the older first unless the younger is the only row hit, urgent entries aside. Data for each goes to its own slot and leaves in block order.
+     - Both are issued, the older first, since both hit or miss together and the older is urgent no later than the younger. Data for each goes to its own slot and leaves in block order.
    * - Two bursts of one tile (overlapping footprints of two items)
      - Both are fetched. No burst is merged with another.
    * - A return beat and a retire read on one ROB slot
@@ -303,7 +303,7 @@ Requests meeting on one resource
    * - Returns for two slices in consecutive cycles
      - Each beat goes to its own slice, and neither waits.
    * - Two slices requesting in one cycle
-     - An urgent request goes first. Otherwise the arbiter takes the slices in round-robin order.
+     - An urgent request goes first. Among urgent requests, and among the others, the arbiter takes the slices in round-robin order: the pointer starts at slice 0 after reset and moves to the slice after each winner.
    * - An access in the first cycle after a reset ends
      - See Resets.
 
@@ -316,7 +316,7 @@ Each slice keeps up to 32 pending bursts (``WINDOW_DEPTH``). In each cycle in wh
 2. else, if any entry hits the open row of its bank, the oldest such entry;
 3. else, the oldest entry.
 
-An entry is urgent once ``AGE_CAP`` or more bursts have been dispatched to any slice after it, that is when ``(newest - own) mod 1024 >= AGE_CAP``, where ``newest`` is the sequence number of the most recent burst dispatched. With ``AGE_CAP`` 0 every entry is urgent and the window issues in dispatch order. The open row of a bank is the row of the last request that the slice issued to it, and no row is open after reset. Urgency may be seen one cycle late.
+An entry is urgent once ``AGE_CAP`` or more bursts have been dispatched to any slice after it, that is when ``(newest - own) mod 1024 >= AGE_CAP``, where ``newest`` is the sequence number of the most recent burst dispatched. With ``AGE_CAP`` 0 every entry is urgent from the cycle after its allocation and the window issues in dispatch order. The open row of a bank is the row of the last request that the slice issued to it, and no row is open after reset. Urgency may be seen one cycle late.
 
 APB registers
 -------------
@@ -340,7 +340,7 @@ The APB port is APB3. Every access takes at least one wait state. A write to a r
      - ``PIC_SIZE``
      - RW
      - 0x0438_0780
-     - [11:0] ``WIDTH``, [27:16] ``HEIGHT``, in luma samples (1920 by 1080)
+     - [11:0] ``WIDTH``, [27:16] ``HEIGHT``, in luma samples (1920 by 1080). A write with either field odd or 0 completes with ``apb_pslverr`` and changes nothing.
    * - 0x008
      - ``AGE_CAP``
      - RW
@@ -387,7 +387,7 @@ The APB port is APB3. Every access takes at least one wait state. A write to a r
      - 0x0
      - [15:0] ``LUMA``, [31:16] ``CHROMA``: first row of each plane of reference picture n
 
-Counters are 32 bits, count in the core domain from its reset, and wrap. The ``STAT_*`` registers read the last snapshot, and are 0 until the first. ``SNAPSHOT`` reads as 0 with ``apb_pslverr`` set.
+Counters are 32 bits, count in the core domain from its reset, and wrap. ``STAT_BURSTS`` counts retire grants, and ``STAT_ISSUED``, ``STAT_HITS`` and ``STAT_URGENT`` count requests as the slices issue them to the arbiter, ahead of the ``mreq`` port. A snapshot copies all of them in one core cycle between the start of the ``SNAPSHOT`` write and its completion. The ``STAT_*`` registers read the last snapshot, and are 0 until the first. ``SNAPSHOT`` reads as 0 with ``apb_pslverr`` set.
 
 Software programs ``PIC_SIZE``, ``AGE_CAP`` and the bases, then sets ``CTRL.CFG_VALID``. Registers are sent to the core domain one at a time, in the order they are written.
 
@@ -396,7 +396,7 @@ Resets
 
 ``core_rst_n`` and ``apb_presetn`` are asserted asynchronously and released through a two-stage synchronizer in their own domain. Each must be held low for at least 80 ns, which is four periods of ``apb_pclk`` and nine of ``core_clk`` in functional mode.
 
-``core_rst_n`` is the decoder's core-domain reset. It also resets the memory controller's request and return channels and the interpolator's input, so every credit and every burst in flight on those interfaces is dropped on both sides together. During a core reset and until the synchronized release:
+``core_rst_n`` is the decoder's core-domain reset. It also resets the parser's motion output, the memory controller's request and return channels and the interpolator's input, so every item, credit and burst in flight on those interfaces is dropped on both sides together. During a core reset and until the synchronized release:
 
 - ``mv_ready``, ``mreq_valid``, ``mret_credit`` and ``pix_valid`` are 0, and ``pix_credit`` and ``mret_valid`` are ignored;
 - every pending burst, return beat and retire entry is dropped, and the counters are cleared;
@@ -405,9 +405,9 @@ Resets
 
 Once the APB domain sees the release, it sends the whole configuration to the core again, so the core's copy equals the registers. A resend begins with ``CTRL`` as 0, then sends every other register, and ends with ``CTRL`` as programmed. ``mv_ready`` rises only after ``CFG_VALID`` has arrived.
 
-``apb_presetn`` resets the registers to their reset values. ``apb_pready`` is 0 during the reset and until the synchronized release. After the release the APB domain sends the whole configuration, reset values included, to the core. The first register sent is ``CTRL`` as 0, so the core stops accepting items before any base changes, and no new item is accepted until software programs the block again. Items already accepted complete with the values they captured.
+``apb_presetn`` resets the registers to their reset values. ``apb_pready`` is 0 during the reset and until the synchronized release. After the release the APB domain sends the whole configuration, reset values included, to the core. The first register sent is ``CTRL`` as 0, so the core stops accepting items before any base changes, and no new item is accepted until software programs the block again. Items accepted before that transfer arrives use the values from before the reset. Items already accepted complete with the values they captured.
 
-Both resets together behave as the two alone. An APB access in the first cycle after either release is held with ``apb_pready`` at 0 until the block can answer it, and completes normally unless the core domain is still in reset. The APB side counts the core domain as in reset until it has seen the core's release through its synchronizer, which takes up to six ``apb_pclk`` periods after ``core_rst_n`` rises, and ``STATUS.CORE_RESET`` reads 1 until then. A read during a core reset returns the register's value with ``apb_pslverr`` set. A motion item offered in the first cycle after the core release waits until ``mv_ready`` rises.
+Both resets together behave as the two alone. An APB access in the first cycle after either release is held with ``apb_pready`` at 0 until the block can answer it, and completes normally unless the core domain is still in reset. The APB side sees a core reset through a synchronizer. An access that completes within three ``apb_pclk`` periods after ``core_rst_n`` falls may complete either normally or with ``apb_pslverr``, and every later access completes with ``apb_pslverr`` until the APB side has seen the release, which takes up to six ``apb_pclk`` periods after ``core_rst_n`` rises. ``STATUS.CORE_RESET`` reads 1 until then. A write reaches its register only if it completes without ``apb_pslverr``, and the resend then carries the register's value. A read during a core reset returns the register's value with ``apb_pslverr`` set. A motion item offered in the first cycle after the core release waits until ``mv_ready`` rises.
 
 Ports of rfs_slice
 ------------------
@@ -432,7 +432,7 @@ The slice is hardened once and placed four times. Every slice input and output i
    * - ``disp_newest``
      - in
      - 10
-     - sequence number of the newest burst dispatched to any slice
+     - sequence number of the newest burst numbered by the dispatcher, never older than any burst already sent on ``disp_valid``, including one in the same cycle
    * - ``disp_credit``
      - out
      - 1
@@ -516,7 +516,7 @@ The slice is hardened once and placed four times. Every slice input and output i
    * - [43:40]
      - ``row_pending``
 
-The slice takes every burst that the dispatcher sends. The dispatcher holds one credit for each window entry (32 after reset) and one for each of the slice's 256 reorder-buffer slots. It spends one of each on a dispatch, regains a window credit for each ``disp_credit`` pulse, and regains a slot credit with each retire grant to the slice. Because bursts wait in per-slice queues after their retire entries are written, the dispatcher also holds at most 1,024 bursts between its intake and their retire grants, the depth of the retire queue. The slice gives bursts slots in dispatch order, from slot 0 after reset.
+The slice takes every burst that the dispatcher sends. The dispatcher holds one credit for each window entry (``WINDOW_DEPTH`` after reset, one constant shared by the slice and the dispatcher) and one for each of the slice's 256 reorder-buffer slots. It spends one of each on a dispatch, regains a window credit for each ``disp_credit`` pulse, and regains a slot credit with each retire grant to the slice. Because bursts wait in per-slice queues after their retire entries are written, the dispatcher also holds at most 1,024 bursts between its intake and their retire grants, the depth of the retire queue. The slice gives bursts slots in dispatch order, from slot 0 after reset.
 
 The slice holds 4 request credits after reset, spends one on each ``req_valid`` and regains one with each ``req_credit`` pulse. Return beats of a burst arrive in order on ``ret_beat`` 0 to 3, and the slice writes beat b of slot s to reorder-buffer address {s, b}.
 
@@ -532,8 +532,8 @@ Slice timing at the pins, in cycles after an input is at the pin in cycle 0:
    * - ``rob_read``
      - beats 0 to 3 on ``rob_valid`` and ``rob_data`` in cycles 4 to 7, and ``hd_count`` counts the burst as gone in cycle 3
    * - ``disp_valid``
-     - the burst may be requested on ``req_valid`` in cycle 4
+     - the burst is eligible for ``req_valid`` from cycle 4
    * - ``req_credit``
-     - the credit may be spent in cycle 2
+     - the credit can be spent from cycle 2
 
 The top registers ``hd_count`` once more, so a grant in cycle g is reflected in the retire controller's view in cycle g + 5. The controller subtracts its grants of the last four cycles from that view.

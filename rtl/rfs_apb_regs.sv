@@ -51,6 +51,7 @@ module rfs_apb_regs (
   logic resend_pending;
   logic [4:0] resend_index;
   logic resend_clearing;
+  logic size_invalid;
   logic commit;
   logic snapshot_request;
   logic snapshot_acknowledge;
@@ -109,6 +110,9 @@ module rfs_apb_regs (
   assign snapshot_select = word == 10'd4;
   assign counter_select = word >= 10'd5 && word <= 10'd9;
   assign readable = config_select || status_select || counter_select;
+
+  // picture sizes must be even and nonzero
+  assign size_invalid = access_index == 5'd1 && (apb_pwdata[0] || apb_pwdata[16] || apb_pwdata[11:0] == 12'd0 || apb_pwdata[27:16] == 12'd0);
   assign access = apb_psel && apb_penable && !apb_pready;
 
   // crossings
@@ -152,7 +156,7 @@ module rfs_apb_regs (
   assign config_idle = !config_pending && config_match;
   assign config_done = config_pending && config_match && config_match_last && core_ready;
   assign resend_issue = settled && core_ready && resend_pending && config_idle;
-  assign write_issue = settled && core_ready && access && apb_pwrite && config_select && !resend_pending && config_idle;
+  assign write_issue = settled && core_ready && access && apb_pwrite && config_select && !size_invalid && !resend_pending && config_idle;
   assign commit = config_done && config_by_write;
   assign config_busy = config_pending || (resend_pending && core_ready);
 
@@ -361,7 +365,7 @@ module rfs_apb_regs (
   // response
   // handshake writes answer on their acknowledge. configuration reads wait a cycle while the resend
   // holds the shared read select.
-  assign plain_response = settled && core_ready && access && !(apb_pwrite && (config_select || snapshot_select))
+  assign plain_response = settled && core_ready && access && !(apb_pwrite && ((config_select && !size_invalid) || snapshot_select))
                           && !(config_select && resend_issue);
   assign respond = (core_down && access) || commit || snapshot_done || plain_response;
   assign response_error = !core_ready || (plain_response && (apb_pwrite || !readable));
