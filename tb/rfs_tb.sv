@@ -1,0 +1,1235 @@
+module rfs_tb;
+  import rfs_tb_pkg::*;
+
+  // clocks
+  logic core_clk;
+  logic apb_pclk;
+  real core_period_ns;
+  real apb_period_ns;
+
+  // resets
+  logic core_rst_n;
+  logic apb_presetn;
+
+  // ports
+  logic mv_valid;
+  logic mv_ready;
+  logic [95:0] mv_data;
+  logic mreq_valid;
+  logic mreq_ready;
+  logic [47:0] mreq_data;
+  logic mret_valid;
+  logic [63:0] mret_data;
+  logic [9:0] mret_tag;
+  logic mret_credit;
+  logic pix_valid;
+  logic [63:0] pix_data;
+  logic pix_credit;
+  logic apb_psel;
+  logic apb_penable;
+  logic apb_pwrite;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic [8:0] scan_out;
+
+  string test_name;
+  int seed;
+  logic [95:0] case_items [0:4095];
+  logic [31:0] case_bursts [0:16383];
+  int bench_errors;
+  int next_item_id;
+
+  rfs_top dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .mv_valid(mv_valid),
+    .mv_ready(mv_ready),
+    .mv_data(mv_data),
+    .mreq_valid(mreq_valid),
+    .mreq_ready(mreq_ready),
+    .mreq_data(mreq_data),
+    .mret_valid(mret_valid),
+    .mret_data(mret_data),
+    .mret_tag(mret_tag),
+    .mret_credit(mret_credit),
+    .pix_valid(pix_valid),
+    .pix_data(pix_data),
+    .pix_credit(pix_credit),
+    .apb_pclk(apb_pclk),
+    .apb_presetn(apb_presetn),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .scan_en(1'b0),
+    .scan_mode(1'b0),
+    .scan_in(9'b0),
+    .scan_out(scan_out)
+  );
+
+  rfs_memory_model u_memory (
+    .clock(core_clk),
+    .reset_n(core_rst_n),
+    .request_valid(mreq_valid),
+    .request_ready(mreq_ready),
+    .request_data(mreq_data),
+    .return_valid(mret_valid),
+    .return_data(mret_data),
+    .return_tag(mret_tag),
+    .return_credit(mret_credit)
+  );
+
+  rfs_interpolator_model u_interpolator (
+    .clock(core_clk),
+    .reset_n(core_rst_n),
+    .beat_valid(pix_valid),
+    .credit(pix_credit)
+  );
+
+  rfs_motion_source u_motion (
+    .clock(core_clk),
+    .reset_n(core_rst_n),
+    .valid(mv_valid),
+    .ready(mv_ready),
+    .data(mv_data)
+  );
+
+  rfs_apb_master u_apb (
+    .pclk(apb_pclk),
+    .presetn(apb_presetn),
+    .psel(apb_psel),
+    .penable(apb_penable),
+    .pwrite(apb_pwrite),
+    .paddr(apb_paddr),
+    .pwdata(apb_pwdata),
+    .prdata(apb_prdata),
+    .pready(apb_pready),
+    .pslverr(apb_pslverr)
+  );
+
+  rfs_scoreboard u_scoreboard (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .mv_valid(mv_valid),
+    .mv_ready(mv_ready),
+    .mv_data(mv_data),
+    .mreq_valid(mreq_valid),
+    .mreq_ready(mreq_ready),
+    .mreq_data(mreq_data),
+    .mret_valid(mret_valid),
+    .mret_data(mret_data),
+    .mret_tag(mret_tag),
+    .mret_credit(mret_credit),
+    .pix_valid(pix_valid),
+    .pix_data(pix_data),
+    .pix_credit(pix_credit),
+    .apb_pclk(apb_pclk),
+    .apb_presetn(apb_presetn),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr)
+  );
+
+  // core clock from +period_ns
+  initial begin
+    core_clk = 0;
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 8.695;
+    forever begin
+      #(core_period_ns / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  // apb clock, 20 ns with a few ps of jitter so that it never locks to the core clock
+  initial begin
+    apb_pclk = 0;
+    apb_period_ns = 20.0;
+    #(3.1);
+    forever begin
+      #(apb_period_ns / 2.0 + 0.001 * ($urandom_range(6) - 3.0));
+      apb_pclk = ~apb_pclk;
+    end
+  end
+
+  // both resets fall after 100 ns, so the reset synchronizers have driven their outputs high first
+  // and every flip-flop behind a gated clock sees an asserting edge
+  initial begin
+    core_rst_n = 1;
+    apb_presetn = 1;
+    bench_errors = 0;
+    next_item_id = 1;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+    #100;
+    core_rst_n = 0;
+    apb_presetn = 0;
+
+    case (test_name)
+      "workload": test_workload();
+      "rowhit": test_rowhit();
+      "agecap": test_agecap();
+      "core_reset": test_core_reset();
+      "apb_reset": test_apb_reset();
+      "both_resets": test_both_resets();
+      "release_skew": test_release_skew();
+      "config": test_config();
+      "base_write": test_base_write();
+      "corners": test_corners();
+      "starvation": test_starvation();
+      "cases": test_cases();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  initial begin
+    #(1000.0 * 2000.0);
+    fail("watchdog: the run did not finish in 2 ms");
+    finish_run();
+  end
+
+  task automatic fail(string message);
+    bench_errors++;
+    $display("ERROR %0t: %s", $time, message);
+  endtask
+
+  task automatic finish_run();
+    int errors;
+    if (u_scoreboard.latency_count > 0) begin
+      $display("FIGURE retire_latency_cycles %0d", u_scoreboard.latency_max);
+      if (u_scoreboard.latency_min != u_scoreboard.latency_max)
+        fail($sformatf("retire latency ranged from %0d to %0d cycles", u_scoreboard.latency_min,
+                       u_scoreboard.latency_max));
+    end
+    errors = bench_errors + u_scoreboard.errors + u_apb.errors + u_memory.errors + u_interpolator.errors;
+    $display("run %s: %0d items, %0d bursts retired, %0d errors", test_name, u_scoreboard.items_total,
+             u_scoreboard.bursts_total, errors);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  endtask
+
+  // configurations
+  function automatic config_t standard_config();
+    config_t value;
+    value = reset_config();
+    value.cfg_valid = 1;
+    value.width = 12'd1920;
+    value.height = 12'd1080;
+    value.age_cap = 10'd64;
+    for (int n = 0; n < 16; n++) begin
+      value.luma_base[n] = 16'(n * 16'h0100);
+      value.chroma_base[n] = 16'(16'h8000 + n * 16'h0100);
+    end
+    return value;
+  endfunction
+
+  function automatic config_t shuffled_config(int width, int height, int age_cap);
+    config_t value;
+    value = standard_config();
+    value.width = 12'(width);
+    value.height = 12'(height);
+    value.age_cap = 10'(age_cap);
+    for (int n = 0; n < 16; n++) begin
+      value.luma_base[n] = 16'($urandom);
+      value.chroma_base[n] = 16'($urandom);
+    end
+    return value;
+  endfunction
+
+  // items
+  function automatic logic [95:0] random_item(config_t settings, int largest_shift, int reach, int pictures);
+    int width;
+    int height;
+    int pu_x;
+    int pu_y;
+    int mv_x;
+    int mv_y;
+    width = 4 << $urandom_range(largest_shift);
+    height = 4 << $urandom_range(largest_shift);
+    pu_x = $urandom_range(int'(settings.width) - width) & ~3;
+    pu_y = $urandom_range(int'(settings.height) - height) & ~3;
+    mv_x = int'($urandom_range(32 * reach)) - 16 * reach;
+    mv_y = int'($urandom_range(32 * reach)) - 16 * reach;
+    next_item_id++;
+    return motion_item(pu_x, pu_y, width, height, mv_x, mv_y, $urandom_range(pictures - 1), 1, 1, next_item_id);
+  endfunction
+
+  // an item whose luma footprint is tile column tx, tile rows ty and ty + 1
+  function automatic logic [95:0] tile_item(int tx, int ty);
+    next_item_id++;
+    return motion_item(8 * tx + 3, 4 * ty + 3, 1, 1, 0, 0, 0, 1, 0, next_item_id);
+  endfunction
+
+  function automatic int burst_total(logic [95:0] item, config_t settings);
+    burst_t bursts[$];
+    item_bursts(item, settings, settings, 0, bursts);
+    return bursts.size();
+  endfunction
+
+  // pushes random items until they hold the given number of bursts
+  task automatic push_random(config_t settings, int bursts, int largest_shift, int reach, int pictures);
+    int total;
+    total = 0;
+    while (total < bursts) begin
+      logic [95:0] item;
+      item = random_item(settings, largest_shift, reach, pictures);
+      total += burst_total(item, settings);
+      u_motion.push(item);
+    end
+  endtask
+
+  // units of 64x64 blocks in raster order, with motion near a shared vector, as a decoder sends them
+  task automatic push_ctu_walk(config_t settings, int bursts);
+    int total;
+    int ctu_x;
+    int ctu_y;
+    int global_x;
+    int global_y;
+    total = 0;
+    ctu_x = 0;
+    ctu_y = 64 * $urandom_range(int'(settings.height) / 64 - 1);
+    global_x = int'($urandom_range(64 * 16)) - 32 * 16;
+    global_y = int'($urandom_range(32 * 16)) - 16 * 16;
+    while (total < bursts) begin
+      int size;
+      size = 8 << $urandom_range(2);
+      for (int y = 0; y < 64; y += size) begin
+        for (int x = 0; x < 64; x += size) begin
+          for (int reference = 0; reference < 2; reference++) begin
+            logic [95:0] item;
+            next_item_id++;
+            item = motion_item(ctu_x + x, ctu_y + y, size, size, global_x + int'($urandom_range(128)) - 64,
+                               global_y + int'($urandom_range(128)) - 64, reference, 1, 1, next_item_id);
+            total += burst_total(item, settings);
+            u_motion.push(item);
+          end
+        end
+      end
+      ctu_x += 64;
+      if (ctu_x + 64 > int'(settings.width)) begin
+        ctu_x = 0;
+        ctu_y = (ctu_y + 64) % (int'(settings.height) - 63);
+      end
+    end
+  endtask
+
+  // apb helpers
+  task automatic write_register_checked(logic [11:0] address, logic [31:0] data);
+    bit error;
+    u_apb.write(address, data, error);
+    if (error) fail($sformatf("write of 0x%08h to 0x%03h ended with apb_pslverr", data, address));
+  endtask
+
+  task automatic read_register_checked(logic [11:0] address, logic [31:0] expected);
+    logic [31:0] data;
+    bit error;
+    u_apb.read(address, data, error);
+    if (error) fail($sformatf("read of 0x%03h ended with apb_pslverr", address));
+    else if ((data & field_mask(address)) != (expected & field_mask(address)))
+      fail($sformatf("read of 0x%03h gave 0x%08h, expected 0x%08h", address, data, expected));
+  endtask
+
+  task automatic program_config(config_t value);
+    write_register_checked(PIC_SIZE, {4'b0, value.height, 4'b0, value.width});
+    write_register_checked(AGE_CAP, {22'b0, value.age_cap});
+    for (int n = 0; n < 16; n++) write_register_checked(BASE + 12'(4 * n), {value.chroma_base[n], value.luma_base[n]});
+    write_register_checked(CTRL, {31'b0, value.cfg_valid});
+  endtask
+
+  task automatic read_back(config_t value);
+    read_register_checked(CTRL, read_register(value, CTRL));
+    read_register_checked(PIC_SIZE, read_register(value, PIC_SIZE));
+    read_register_checked(AGE_CAP, read_register(value, AGE_CAP));
+    for (int n = 0; n < 16; n++) read_register_checked(BASE + 12'(4 * n), read_register(value, BASE + 12'(4 * n)));
+  endtask
+
+  // polls STATUS until the core is out of reset and no transfer is under way
+  task automatic wait_core_ready();
+    logic [31:0] data;
+    bit error;
+    for (int attempt = 0; attempt < 400; attempt++) begin
+      u_apb.read(STATUS, data, error);
+      if (!error && data[1:0] == 2'b00) return;
+    end
+    fail("STATUS never showed the core out of reset with no transfer under way");
+  endtask
+
+  task automatic start(config_t value);
+    core_rst_n = 0;
+    apb_presetn = 0;
+    #(200.0);
+    apb_presetn = 1;
+    #(37.0);
+    core_rst_n = 1;
+    wait_core_ready();
+    read_back(reset_config());
+    program_config(value);
+  endtask
+
+  task automatic wait_core_cycles(int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic drain(int limit);
+    int waited;
+    waited = 0;
+    while (!(u_motion.pending() == 0 && u_scoreboard.idle())) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("traffic did not drain in %0d cycles: %0d items waiting, %0d bursts outstanding", limit,
+                       u_motion.pending(), u_scoreboard.outstanding()));
+        return;
+      end
+    end
+    if (u_scoreboard.initial_return_credits != RETURN_CREDITS)
+      fail($sformatf("%0d initial return credits since the core reset", u_scoreboard.initial_return_credits));
+  endtask
+
+  task automatic wait_accepted(int limit);
+    int waited;
+    waited = 0;
+    while (u_motion.pending() != 0) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%0d items still not accepted after %0d cycles", u_motion.pending(), limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic core_reset_pulse(real length_ns);
+    core_rst_n = 0;
+    #(length_ns);
+    core_rst_n = 1;
+  endtask
+
+  task automatic apb_reset_pulse(real length_ns);
+    apb_presetn = 0;
+    #(length_ns);
+    apb_presetn = 1;
+  endtask
+
+  // checks that an offered item stays refused while CFG_VALID is 0
+  task automatic expect_refused(int cycles);
+    logic [95:0] item;
+    int accepted;
+    item = random_item(standard_config(), 2, 8, 4);
+    accepted = u_scoreboard.items_accepted;
+    u_motion.push(item);
+    wait_core_cycles(cycles);
+    if (u_scoreboard.items_accepted != accepted || u_motion.pending() == 0)
+      fail("an item was accepted while CFG_VALID was 0");
+  endtask
+
+  task automatic snapshot_exact();
+    write_register_checked(SNAPSHOT, 32'h1);
+    read_register_checked(STAT_BURSTS, u_scoreboard.bursts_retired);
+    read_register_checked(STAT_ISSUED, u_scoreboard.requests_issued);
+    read_register_checked(STAT_HITS, u_scoreboard.requests_hit);
+    read_register_checked(STAT_URGENT, u_scoreboard.requests_urgent);
+    read_register_checked(STAT_ITEM, {16'b0, u_scoreboard.last_item_id});
+  endtask
+
+  task automatic set_workload_partners();
+    u_memory.hit_latency = 8;
+    u_memory.miss_latency = 20;
+    u_memory.jitter = 0;
+    u_memory.depth = 48;
+    u_memory.ready_low_percent = 0;
+    u_memory.gap_percent = 0;
+    u_memory.hold_ready_low = 0;
+    u_interpolator.initial_credits = 16;
+    u_interpolator.withhold = 0;
+    u_interpolator.withhold_percent = 0;
+  endtask
+
+  task automatic set_busy_partners();
+    u_memory.hit_latency = 6;
+    u_memory.miss_latency = 30;
+    u_memory.jitter = 12;
+    u_memory.depth = 24;
+    u_memory.ready_low_percent = 20;
+    u_memory.gap_percent = 15;
+    u_interpolator.initial_credits = 16;
+    u_interpolator.withhold_percent = 20;
+  endtask
+
+  // sustained workload
+  task automatic test_workload();
+    int bursts;
+    int first;
+    int last;
+    int rate;
+    config_t settings;
+    settings = standard_config();
+    set_workload_partners();
+    start(settings);
+
+    push_ctu_walk(settings, 20000);
+    drain(120000);
+
+    // the window opens once the reorder lag has built up and closes before the input runs dry,
+    // about a retire queue ahead of the end
+    bursts = u_scoreboard.burst_count();
+    first = bursts * 4 / 10;
+    last = bursts * 8 / 10;
+    if (bursts < 1000 || u_scoreboard.bursts_retired != bursts) begin
+      fail("the workload retired too few bursts to measure");
+      return;
+    end
+    rate = u_scoreboard.beats_per_kcycle(first, last);
+    $display("FIGURE beats_per_kcycle %0d", rate);
+    $display("steady window: bursts %0d to %0d, cycles %0d to %0d", first, last, u_scoreboard.output_cycle[first],
+             u_scoreboard.output_cycle[last]);
+    // the rate is judged as a figure against its goal, so that a short fall still records it
+    if (rate < 1000) $display("note: %0d beats per 1,000 cycles in the steady window, below one a cycle", rate);
+    snapshot_exact();
+  endtask
+
+  // request order of one slice at the port
+  function automatic string order_text(int slice, int base);
+    string text;
+    text = "";
+    foreach (u_scoreboard.request_order[i]) begin
+      int index;
+      index = u_scoreboard.request_order[i];
+      if (index >= base && u_scoreboard.expected[index].bank[2:1] == 2'(slice)) text = {text, $sformatf(" %0d", index)};
+    end
+    return text;
+  endfunction
+
+  task automatic expect_order(int slice, int base, int order[$], string what);
+    int position;
+    position = 0;
+    foreach (u_scoreboard.request_order[i]) begin
+      int index;
+      index = u_scoreboard.request_order[i];
+      if (index >= base && u_scoreboard.expected[index].bank[2:1] == 2'(slice)) begin
+        if (position >= order.size() || order[position] != index) begin
+          fail($sformatf("%s: slice %0d requested%s", what, slice, order_text(slice, base)));
+          return;
+        end
+        position++;
+      end
+    end
+    if (position != order.size()) fail($sformatf("%s: slice %0d requested only%s", what, slice, order_text(slice, base)));
+  endtask
+
+  // stalls the memory, offers tile items, then lets the window choose
+  task automatic stalled_round(int columns[$], int rows[$]);
+    u_memory.hold_ready_low = 1;
+    foreach (columns[i]) u_motion.push(tile_item(columns[i], rows[i]));
+    wait_accepted(4000);
+    wait_core_cycles(200);
+    u_memory.hold_ready_low = 0;
+    drain(6000);
+  endtask
+
+  // open-row preference
+  task automatic test_rowhit();
+    int columns[$];
+    int rows[$];
+    int order[$];
+    int base;
+    config_t settings;
+    settings = standard_config();
+    set_workload_partners();
+    start(settings);
+
+    // twelve fillers on bank 0 row 7, then E1 on row 5, E2 on row 7, and two items on one tile of row 9
+    for (int i = 0; i < 12; i++) begin
+      columns.push_back(192 + 4 * i);
+      rows.push_back(32 + 2 * i);
+    end
+    columns.push_back(64);
+    rows.push_back(32);
+    columns.push_back(200);
+    rows.push_back(40);
+    columns.push_back(64);
+    rows.push_back(64);
+    columns.push_back(64);
+    rows.push_back(64);
+    base = u_scoreboard.burst_count();
+    stalled_round(columns, rows);
+
+    for (int i = 0; i < 12; i++) order.push_back(base + 2 * i);
+    order.push_back(base + 26);
+    order.push_back(base + 24);
+    order.push_back(base + 28);
+    order.push_back(base + 30);
+    expect_order(0, base, order, "E2 on the open row before the older E1");
+
+    // free-running random traffic with row locality
+    set_busy_partners();
+    push_random(settings, 1500, 3, 16, 2);
+    drain(30000);
+  endtask
+
+  // age cap
+  task automatic agecap_round(int hits_after, bit urgent_expected);
+    int columns[$];
+    int rows[$];
+    int order[$];
+    int base;
+    base = u_scoreboard.burst_count();
+    for (int i = 0; i < 12; i++) begin
+      columns.push_back(192 + 4 * i);
+      rows.push_back(32 + 2 * i);
+    end
+    columns.push_back(64);
+    rows.push_back(32);
+    for (int i = 0; i < hits_after; i++) begin
+      columns.push_back(196 + 4 * i);
+      rows.push_back(50 + 2 * i);
+    end
+    stalled_round(columns, rows);
+
+    for (int i = 0; i < 12; i++) order.push_back(base + 2 * i);
+    if (urgent_expected) order.push_back(base + 24);
+    for (int i = 0; i < hits_after; i++) order.push_back(base + 26 + 2 * i);
+    if (!urgent_expected) order.push_back(base + 24);
+    expect_order(0, base, order, $sformatf("AGE_CAP %0d with %0d younger hits", u_scoreboard.registers.age_cap, hits_after));
+  endtask
+
+  // round robin while every slice has requests waiting at the arbiter
+  task automatic round_robin_round(string what);
+    int start;
+    int slices[$];
+    bit urgent[$];
+    int remaining[SLICES];
+    int checked;
+    u_memory.hold_ready_low = 1;
+    start = u_scoreboard.request_order.size();
+    for (int i = 0; i < 40; i++) u_motion.push(tile_item(4 * $urandom_range(50) + 2 * (i % 2), 2 * $urandom_range(100)));
+    wait_core_cycles(400);
+    u_memory.hold_ready_low = 0;
+    drain(20000);
+
+    // tile items alternate between slices 0 and 2 and slices 1 and 3, so every window holds about 20 entries
+    for (int i = start; i < u_scoreboard.request_order.size(); i++) begin
+      slices.push_back(int'(u_scoreboard.expected[u_scoreboard.request_order[i]].bank[2:1]));
+      urgent.push_back(u_scoreboard.request_urgent[i]);
+    end
+    foreach (remaining[s]) remaining[s] = 0;
+    foreach (slices[i]) remaining[slices[i]]++;
+
+    // the head of each slice's queue is its next request in port order, as long as no slice has just been
+    // drained by back-to-back grants and the heads are all urgent or all not
+    checked = 0;
+    for (int i = 0; i + 1 < slices.size(); i++) begin
+      bit head_urgent[SLICES];
+      int urgent_heads;
+      bit distinct;
+      remaining[slices[i]]--;
+      if (remaining[0] < 3 || remaining[1] < 3 || remaining[2] < 3 || remaining[3] < 3) break;
+      urgent_heads = 0;
+      foreach (head_urgent[s]) begin
+        head_urgent[s] = 0;
+        for (int j = i + 1; j < slices.size(); j++) begin
+          if (slices[j] == s) begin
+            head_urgent[s] = urgent[j];
+            break;
+          end
+        end
+        if (head_urgent[s]) urgent_heads++;
+      end
+      distinct = i >= 3;
+      for (int j = i - 3; j >= 0 && j < i; j++)
+        for (int k = j + 1; k <= i; k++)
+          if (slices[j] == slices[k]) distinct = 0;
+      if (!distinct || (urgent_heads != 0 && urgent_heads != SLICES)) continue;
+      if (slices[i + 1] != (slices[i] + 1) % SLICES) begin
+        string text;
+        text = "";
+        for (int j = 0; j < i + 2; j++) text = {text, $sformatf(" %0d%s", slices[j], urgent[j] ? "u" : "")};
+        fail($sformatf("%s round: the arbiter took slice %0d after slice %0d; slices in port order%s", what,
+                       slices[i + 1], slices[i], text));
+        break;
+      end
+      checked++;
+    end
+    $display("round robin of %s requests held on %0d grants", what, checked);
+    if (checked < 8) fail($sformatf("round robin of %s requests checked on only %0d requests", what, checked));
+  endtask
+
+  task automatic test_agecap();
+    config_t settings;
+    settings = standard_config();
+    settings.age_cap = 10'd8;
+    set_workload_partners();
+    start(settings);
+
+    // E1 is passed over by three hits, and is urgent after four (nine bursts younger)
+    agecap_round(3, 0);
+    agecap_round(4, 1);
+
+    // small cap under random traffic
+    set_busy_partners();
+    write_register_checked(AGE_CAP, 32'd3);
+    push_random(settings, 1200, 3, 16, 2);
+    drain(30000);
+
+    // AGE_CAP 0 issues in dispatch order
+    write_register_checked(AGE_CAP, 32'd0);
+    agecap_round(3, 1);
+
+    // arbiter order among urgent and among other requests
+    set_workload_partners();
+    round_robin_round("urgent");
+    write_register_checked(AGE_CAP, 32'd1023);
+    round_robin_round("non-urgent");
+
+    set_busy_partners();
+    write_register_checked(AGE_CAP, 32'd0);
+    push_random(settings, 1200, 3, 16, 2);
+    drain(30000);
+  endtask
+
+  // an access that completes within three apb periods of the fall may end either way, later ones before the rise end in error
+  task automatic apb_during_core_reset(real fall_time, real length);
+    logic [31:0] data;
+    bit error;
+    real done;
+    u_apb.write(BASE + 12'h014, 32'hDEAD_BEEF, error);
+    done = $realtime - 1.0;
+    if (!error && done > fall_time + 3.0 * apb_period_ns && done <= fall_time + length)
+      fail("a BASE write completing during the core reset ended without apb_pslverr");
+
+    if (length > 200.0) begin
+      u_apb.read(PIC_SIZE, data, error);
+      if (!error || data != read_register(u_scoreboard.registers, PIC_SIZE))
+        fail($sformatf("PIC_SIZE read during the core reset: 0x%08h, apb_pslverr %0d", data, error));
+      u_apb.read(STATUS, data, error);
+      if (!error || !data[0]) fail($sformatf("STATUS read during the core reset: 0x%08h, apb_pslverr %0d", data, error));
+      u_apb.write(BASE + 12'h018, 32'hBEEF_DEAD, error);
+      if (!error) fail("a BASE write during the core reset ended without apb_pslverr");
+    end
+  endtask
+
+  // core reset alone in mid-traffic
+  task automatic test_core_reset();
+    config_t settings;
+    settings = shuffled_config(1280, 720, 40);
+    set_busy_partners();
+    start(settings);
+
+    for (int round = 0; round < 3; round++) begin
+      logic [31:0] data;
+      bit error;
+      real length;
+      real fall_time;
+      length = round == 2 ? 600.0 : 80.0;
+
+      push_random(settings, 2000, 4, 32, 16);
+      wait_core_cycles(300 + $urandom_range(1200));
+      #(0.001 * $urandom_range(8000));
+
+      // apb accesses during the reset, and traffic and apb in the first cycle after it
+      fall_time = $realtime;
+      fork
+        core_reset_pulse(length);
+        apb_during_core_reset(fall_time, length);
+      join
+      fork
+        u_motion.push(random_item(settings, 3, 16, 16));
+        begin
+          u_apb.read(PIC_SIZE, data, error);
+          if (!error && data != read_register(settings, PIC_SIZE))
+            fail($sformatf("PIC_SIZE read 0x%08h in the first cycle after the core reset", data));
+        end
+      join
+
+      wait_core_ready();
+      settings = u_scoreboard.registers;
+      read_back(settings);
+      drain(20000);
+      if (u_scoreboard.items_accepted == 0) fail("the item offered in the first cycle after the core reset was not accepted");
+      push_random(settings, 800, 4, 32, 16);
+      drain(20000);
+      snapshot_exact();
+    end
+  endtask
+
+  // apb reset in each cycle of a transfer
+  task automatic apb_reset_round(config_t old_config, config_t new_config, int offset, bit with_core);
+    bit error;
+    logic [31:0] data;
+
+    push_random(old_config, 300, 3, 16, 4);
+    wait_core_cycles(50 + $urandom_range(200));
+    fork
+      begin
+        u_apb.write(BASE + 12'h00C, 32'h1234_5678, error);
+      end
+      begin
+        @(posedge apb_pclk);
+        repeat (offset) @(posedge apb_pclk);
+        #(2.0 + 0.001 * $urandom_range(15000));
+        if (with_core) begin
+          fork
+            apb_reset_pulse(80.0);
+            core_reset_pulse(80.0);
+          join
+        end else begin
+          apb_reset_pulse(80.0);
+        end
+      end
+    join
+
+    // an access in the first cycle after the release
+    u_apb.read(AGE_CAP, data, error);
+    if (!with_core && error) fail("AGE_CAP read in the first cycle after the APB reset ended with apb_pslverr");
+    if (!error && data[9:0] != AGE_CAP_RESET[9:0])
+      fail($sformatf("AGE_CAP read 0x%08h in the first cycle after the APB reset", data));
+
+    wait_core_ready();
+    read_back(reset_config());
+    read_register_checked(STATUS, 32'h0);
+    for (logic [11:0] address = STAT_BURSTS; address <= STAT_ITEM; address += 4) read_register_checked(address, 32'h0);
+    expect_refused(300);
+    program_config(new_config);
+    push_random(new_config, 200, 3, 16, 4);
+    drain(20000);
+  endtask
+
+  task automatic measure_transfer(output int cycles);
+    write_register_checked(AGE_CAP, 32'd64);
+    cycles = u_apb.last_wait_cycles + 2;
+    $display("a core register write takes %0d apb cycles", cycles);
+  endtask
+
+  task automatic test_apb_reset();
+    config_t first;
+    config_t second;
+    int transfer;
+    first = shuffled_config(1920, 1080, 64);
+    second = shuffled_config(1024, 576, 32);
+    set_busy_partners();
+    start(first);
+    measure_transfer(transfer);
+    for (int offset = 0; offset <= transfer + 1; offset++) begin
+      apb_reset_round(offset % 2 == 0 ? first : second, offset % 2 == 0 ? second : first, offset, 0);
+    end
+  endtask
+
+  task automatic test_both_resets();
+    config_t first;
+    config_t second;
+    int transfer;
+    first = shuffled_config(1920, 1080, 64);
+    second = shuffled_config(1280, 720, 24);
+    set_busy_partners();
+    start(first);
+    measure_transfer(transfer);
+
+    // random start in traffic
+    for (int round = 0; round < 2; round++) begin
+      push_random(first, 1500, 4, 32, 4);
+      wait_core_cycles(200 + $urandom_range(1500));
+      #(0.001 * $urandom_range(20000));
+      fork
+        apb_reset_pulse(80.0);
+        core_reset_pulse(80.0);
+      join
+      u_motion.push(random_item(first, 3, 16, 4));
+      wait_core_ready();
+      read_back(reset_config());
+      expect_refused(300);
+      program_config(first);
+      push_random(first, 400, 3, 16, 4);
+      drain(20000);
+    end
+
+    for (int offset = 0; offset <= transfer + 1; offset++) begin
+      apb_reset_round(offset % 2 == 0 ? first : second, offset % 2 == 0 ? second : first, offset, 1);
+    end
+  endtask
+
+  // partner releases after the block
+  task automatic test_release_skew();
+    config_t settings;
+    settings = standard_config();
+    set_workload_partners();
+    start(settings);
+    // every skew of each partner, with 4 output credits so that a lost one stops the block
+    for (int round = 0; round < 8; round++) begin
+      u_memory.skew = round % 4;
+      u_interpolator.skew = round < 4 ? round % 4 : 3 - round % 4;
+      u_interpolator.initial_credits = round % 2 == 0 ? 4 : 16;
+      push_random(settings, 300, 3, 16, 4);
+      wait_core_cycles($urandom_range(200));
+      #(0.001 * $urandom_range(8000));
+      core_reset_pulse(80.0);
+      wait_core_ready();
+      push_random(settings, 200, 3, 16, 4);
+      drain(8000);
+    end
+    u_memory.skew = 0;
+    u_interpolator.skew = 0;
+  endtask
+
+  // register file
+  task automatic test_config();
+    logic [11:0] unmapped[$];
+    logic [11:0] read_only[$];
+    logic [31:0] refused_sizes[$];
+    logic [31:0] data;
+    bit error;
+    config_t settings;
+    config_t pattern;
+    int issued_before;
+    int retired_before;
+    int issued_after;
+    int retired_after;
+
+    set_busy_partners();
+    core_rst_n = 0;
+    apb_presetn = 0;
+    #(150.0);
+    apb_presetn = 1;
+    core_rst_n = 1;
+
+    // an item offered before any configuration
+    u_motion.push(random_item(standard_config(), 2, 8, 4));
+    wait_core_ready();
+    read_back(reset_config());
+    read_register_checked(STATUS, 32'h0);
+    for (logic [11:0] address = STAT_BURSTS; address <= STAT_ITEM; address += 4) read_register_checked(address, 32'h0);
+    if (u_motion.pending() != 1 || u_scoreboard.items_accepted != 0) fail("an item was accepted before CFG_VALID");
+
+    // read-back of every writable field
+    refused_sizes = '{32'hFFFF_FFFF, 32'h0438_0781, 32'h0439_0780, 32'h0438_0000, 32'h0000_0780, 32'h0};
+    pattern = reset_config();
+    pattern.width = 12'hFFE;
+    pattern.height = 12'hFFE;
+    pattern.age_cap = 10'h3FF;
+    for (int n = 0; n < 16; n++) begin
+      pattern.luma_base[n] = 16'($urandom);
+      pattern.chroma_base[n] = 16'($urandom);
+    end
+    program_config(pattern);
+    read_back(pattern);
+    write_register_checked(AGE_CAP, 32'hFFFF_FFFF);
+    read_register_checked(AGE_CAP, 32'h0000_03FF);
+    write_register_checked(PIC_SIZE, 32'hF002_F002);
+    read_register_checked(PIC_SIZE, 32'h0002_0002);
+
+    // odd or zero picture sizes are refused
+    foreach (refused_sizes[i]) begin
+      u_apb.write(PIC_SIZE, refused_sizes[i], error);
+      if (!error) fail($sformatf("PIC_SIZE write of 0x%08h completed without apb_pslverr", refused_sizes[i]));
+    end
+    read_register_checked(PIC_SIZE, 32'h0002_0002);
+    pattern.width = 12'h002;
+    pattern.height = 12'h002;
+    if (u_scoreboard.items_accepted != 0) fail("an item was accepted before CFG_VALID");
+
+    // low address bits are ignored
+    write_register_checked(AGE_CAP + 12'h3, 32'h0000_0155);
+    read_register_checked(AGE_CAP + 12'h2, 32'h0000_0155);
+
+    // unmapped and read-only addresses
+    unmapped = '{12'h028, 12'h02C, 12'h0FC, 12'h140, 12'h200, 12'h800, 12'hFFC};
+    read_only = '{STATUS, STAT_BURSTS, STAT_ISSUED, STAT_HITS, STAT_URGENT, STAT_ITEM};
+    foreach (unmapped[i]) begin
+      u_apb.read(unmapped[i], data, error);
+      if (!error) fail($sformatf("read of unmapped 0x%03h completed without apb_pslverr", unmapped[i]));
+      u_apb.write(unmapped[i], 32'hFFFF_FFFF, error);
+      if (!error) fail($sformatf("write to unmapped 0x%03h completed without apb_pslverr", unmapped[i]));
+    end
+    foreach (read_only[i]) begin
+      u_apb.write(read_only[i], 32'hFFFF_FFFF, error);
+      if (!error) fail($sformatf("write to read-only 0x%03h completed without apb_pslverr", read_only[i]));
+    end
+    u_apb.read(SNAPSHOT, data, error);
+    if (!error) fail("read of SNAPSHOT completed without apb_pslverr");
+    read_register_checked(STATUS, 32'h0);
+    for (logic [11:0] address = STAT_BURSTS; address <= STAT_ITEM; address += 4) read_register_checked(address, 32'h0);
+    pattern.age_cap = 10'h155;
+    read_back(pattern);
+
+    // configuration, then the waiting item goes
+    settings = shuffled_config(1920, 1080, 48);
+    program_config(settings);
+    read_back(settings);
+    wait_accepted(2000);
+
+    // snapshot in traffic lies between the counts before and after the write
+    push_random(settings, 1500, 4, 32, 16);
+    wait_core_cycles(1500);
+    issued_before = u_scoreboard.requests_issued;
+    retired_before = u_scoreboard.bursts_retired;
+    write_register_checked(SNAPSHOT, 32'h0);
+    issued_after = u_scoreboard.requests_issued;
+    retired_after = u_scoreboard.bursts_retired;
+
+    // requests still queued between a slice and the port, and bursts between grant and output
+    u_apb.read(STAT_ISSUED, data, error);
+    if (error || int'(data) < issued_before || int'(data) > issued_after + 4 * SLICES + 4)
+      fail($sformatf("STAT_ISSUED %0d outside %0d to %0d", data, issued_before, issued_after + 4 * SLICES + 4));
+    u_apb.read(STAT_BURSTS, data, error);
+    if (error || int'(data) < retired_before || int'(data) > retired_after + 3)
+      fail($sformatf("STAT_BURSTS %0d outside %0d to %0d", data, retired_before, retired_after + 3));
+    drain(30000);
+    snapshot_exact();
+
+    // CFG_VALID cleared stops the input
+    settings.cfg_valid = 0;
+    write_register_checked(CTRL, 32'h0);
+    expect_refused(300);
+    write_register_checked(CTRL, 32'h1);
+    wait_accepted(2000);
+    drain(10000);
+    snapshot_exact();
+  endtask
+
+  // a base written while a large unit is walked
+  task automatic test_base_write();
+    config_t settings;
+    config_t later;
+    int big_bursts;
+    settings = standard_config();
+    set_workload_partners();
+    start(settings);
+
+    for (int round = 0; round < 2; round++) begin
+      logic [95:0] big;
+      int first_burst;
+      next_item_id++;
+      big = motion_item(600 + 40 * round, 300, 128, 128, 37, -21, 2, 1, 1, next_item_id);
+      big_bursts = burst_total(big, settings);
+      first_burst = u_scoreboard.burst_count();
+      u_motion.push(big);
+      for (int i = 0; i < 6; i++) begin
+        next_item_id++;
+        u_motion.push(motion_item(700 + 16 * i, 500, 16, 16, 0, 0, 2, 1, 1, next_item_id));
+      end
+      wait_core_cycles(2);
+      while (u_scoreboard.burst_count() == first_burst) @(posedge core_clk);
+      wait_core_cycles(20);
+
+      later = settings;
+      later.luma_base[2] = 16'h4000 + 16'(round * 16'h0800);
+      later.chroma_base[2] = 16'hC000 + 16'(round * 16'h0800);
+      write_register_checked(BASE + 12'h008, {later.chroma_base[2], later.luma_base[2]});
+      if (u_scoreboard.request_cycle[first_burst + big_bursts - 1] >= 0)
+        fail("the large unit was already requested when the BASE write completed");
+
+      for (int i = 0; i < 6; i++) begin
+        next_item_id++;
+        u_motion.push(motion_item(900 + 16 * i, 200, 16, 16, 0, 0, 2, 1, 1, next_item_id));
+      end
+      drain(20000);
+      settings = later;
+    end
+
+    // a PIC_SIZE write while a large unit is walked
+    begin
+      logic [95:0] big;
+      int first_burst;
+      next_item_id++;
+      big = motion_item(1800, 1000, 128, 128, 200, 120, 1, 1, 1, next_item_id);
+      first_burst = u_scoreboard.burst_count();
+      u_motion.push(big);
+      while (u_scoreboard.burst_count() == first_burst) @(posedge core_clk);
+      wait_core_cycles(20);
+      later = settings;
+      later.width = 12'd1280;
+      later.height = 12'd720;
+      write_register_checked(PIC_SIZE, {4'b0, later.height, 4'b0, later.width});
+      push_random(later, 300, 3, 16, 4);
+      drain(20000);
+    end
+  endtask
+
+  // picture edges, sizes and outside units
+  task automatic corner_items(config_t settings, bit with_large);
+    int width;
+    int height;
+    int id;
+    width = int'(settings.width);
+    height = int'(settings.height);
+    id = next_item_id;
+
+    // four corners, reaching outside
+    u_motion.push(motion_item(0, 0, 16, 16, -20 * 16, -20 * 16, 1, 1, 1, ++id));
+    u_motion.push(motion_item(width - 8, 0, 8, 8, 30 * 16, -7, 1, 1, 1, ++id));
+    u_motion.push(motion_item(0, height - 8, 8, 8, -9, 40 * 16, 1, 1, 1, ++id));
+    u_motion.push(motion_item(width - 16, height - 16, 16, 16, 17, 33, 1, 1, 1, ++id));
+
+    // wholly outside each edge
+    u_motion.push(motion_item(0, 64, 8, 8, -40 * 16, 0, 2, 1, 1, ++id));
+    u_motion.push(motion_item(64, 0, 8, 8, 0, -40 * 16, 2, 1, 1, ++id));
+    u_motion.push(motion_item(width - 8, 64, 8, 8, 200 * 16, 0, 2, 1, 1, ++id));
+    u_motion.push(motion_item(64, height - 8, 8, 8, 0, 200 * 16, 2, 1, 1, ++id));
+    u_motion.push(motion_item(4095, 4095, 8, 8, 0, 0, 2, 1, 1, ++id));
+    u_motion.push(motion_item(0, 0, 8, 8, -8192 * 16, -8192 * 16, 2, 1, 1, ++id));
+
+    // smallest and largest units
+    u_motion.push(motion_item(101, 57, 1, 1, -1, -1, 3, 1, 1, ++id));
+    u_motion.push(motion_item(100, 56, 4, 4, -15, -17, 3, 1, 1, ++id));
+    u_motion.push(motion_item(102, 58, 4, 8, -31, 33, 3, 1, 1, ++id));
+    u_motion.push(motion_item(103, 59, 8, 4, 31, -33, 3, 1, 1, ++id));
+    u_motion.push(motion_item(width - 64, height - 64, 128, 128, 1000, 1000, 15, 1, 1, ++id));
+    if (with_large) begin
+      u_motion.push(motion_item(0, 0, 128, 128, 0, 0, 4, 1, 1, ++id));
+      u_motion.push(motion_item(width - 128, height - 128, 128, 128, 5, 11, 4, 1, 1, ++id));
+    end
+
+    // one plane or none
+    u_motion.push(motion_item(333, 222, 32, 16, 3, 5, 15, 1, 0, ++id));
+    u_motion.push(motion_item(333, 222, 32, 16, 3, 5, 15, 0, 1, ++id));
+    u_motion.push(motion_item(333, 222, 32, 16, 3, 5, 15, 0, 0, ++id));
+    next_item_id = id;
+  endtask
+
+  task automatic test_corners();
+    config_t settings;
+    set_busy_partners();
+    settings = standard_config();
+    settings.luma_base[15] = 16'hFFF0;
+    settings.chroma_base[15] = 16'hFFFE;
+    start(settings);
+    corner_items(settings, 1);
+    drain(40000);
+
+    settings.width = 12'd200;
+    settings.height = 12'd120;
+    program_config(settings);
+    corner_items(settings, 0);
+    drain(40000);
+
+    settings.width = 12'd4094;
+    settings.height = 12'd2160;
+    program_config(settings);
+    corner_items(settings, 1);
+    drain(40000);
+
+    settings.width = 12'd520;
+    settings.height = 12'd4094;
+    program_config(settings);
+    corner_items(settings, 0);
+    drain(40000);
+  endtask
+
+  // long stalls on both sides
+  task automatic test_starvation();
+    config_t settings;
+    int refused;
+    settings = standard_config();
+    settings.age_cap = 10'd32;
+    set_busy_partners();
+    u_memory.depth = 64;
+    start(settings);
+
+    // output credits withheld until the retire queue and reorder buffers fill
+    u_interpolator.withhold = 1;
+    refused = u_motion.refused_cycles;
+    push_random(settings, 2400, 4, 32, 4);
+    wait_core_cycles(6000);
+    if (u_motion.refused_cycles - refused < 1000) fail("the input was never held back while output credits were withheld");
+    u_interpolator.withhold = 0;
+
+    // memory requests refused in long stretches
+    for (int i = 0; i < 4; i++) begin
+      wait_core_cycles(300);
+      u_memory.hold_ready_low = 1;
+      wait_core_cycles(500);
+      u_memory.hold_ready_low = 0;
+    end
+    drain(40000);
+
+    // one slice pair loaded through narrow units, with both kinds of stall
+    for (int i = 0; i < 200; i++) u_motion.push(tile_item(4 * $urandom_range(127), 2 * $urandom_range(130)));
+    for (int i = 0; i < 6; i++) begin
+      u_memory.hold_ready_low = 1;
+      wait_core_cycles(400);
+      u_memory.hold_ready_low = 0;
+      u_interpolator.withhold = 1;
+      wait_core_cycles(300);
+      u_interpolator.withhold = 0;
+    end
+    drain(40000);
+  endtask
+
+  // reference model cases
+  task automatic test_cases();
+    string list;
+    string names[$];
+    int from;
+    config_t settings;
+
+    if (!$value$plusargs("cases=%s", list)) begin
+      fail("no +cases=NAME,NAME given");
+      return;
+    end
+    from = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        if (i > from) names.push_back(list.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+
+    settings = standard_config();
+    set_busy_partners();
+    start(settings);
+
+    foreach (names[c]) begin
+      int item_count;
+      int burst_count;
+      int first;
+      int mismatches;
+
+      foreach (case_items[i]) case_items[i] = {96{1'b1}};
+      foreach (case_bursts[i]) case_bursts[i] = 32'hFFFF_FFFF;
+      $readmemh({"tests/cases/", names[c], ".items.hex"}, case_items);
+      $readmemh({"tests/cases/", names[c], ".bursts.hex"}, case_bursts);
+      item_count = 0;
+      while (item_count < 4096 && case_items[item_count] != {96{1'b1}}) item_count++;
+      burst_count = 0;
+      while (burst_count < 16384 && case_bursts[burst_count] != 32'hFFFF_FFFF) burst_count++;
+      if (item_count == 0 || burst_count == 0) begin
+        fail($sformatf("case %s: no items or no bursts read", names[c]));
+        continue;
+      end
+
+      first = u_scoreboard.burst_count();
+      for (int i = 0; i < item_count; i++) u_motion.push(case_items[i]);
+      drain(60000);
+
+      // every burst that left, in block order, against the file
+      if (u_scoreboard.burst_count() - first != burst_count)
+        fail($sformatf("case %s: %0d bursts in the file, %0d retired", names[c], burst_count,
+                       u_scoreboard.burst_count() - first));
+      mismatches = 0;
+      for (int i = 0; i < burst_count && first + i < u_scoreboard.burst_count(); i++) begin
+        burst_t burst;
+        burst = u_scoreboard.expected[first + i];
+        if (case_bursts[i] != {5'b0, burst.bank, burst.row, burst.col} || u_scoreboard.output_cycle[first + i] < 0) begin
+          mismatches++;
+          if (mismatches <= 5)
+            fail($sformatf("case %s burst %0d: file 0x%08h, retired 0x%08h", names[c], i, case_bursts[i],
+                           {5'b0, burst.bank, burst.row, burst.col}));
+        end
+      end
+      $display("case %s: %0d items, %0d bursts, %0d differ from the file", names[c], item_count, burst_count, mismatches);
+    end
+  endtask
+
+endmodule
