@@ -316,7 +316,7 @@ Each slice keeps up to 32 pending bursts (``WINDOW_DEPTH``). In each cycle in wh
 2. else, if any entry hits the open row of its bank, the oldest such entry;
 3. else, the oldest entry.
 
-An entry is urgent once ``AGE_CAP`` or more bursts have been dispatched to any slice after it, that is when ``(newest - own) mod 1024 >= AGE_CAP``, where ``newest`` is the sequence number of the most recent burst dispatched. Urgency is registered, so an entry can be urgent from its second cycle in the window, and a request issued in its first cycle is never marked urgent. With ``AGE_CAP`` 0 the window issues in dispatch order. The open row of a bank is the row of the last request that the slice issued to it, and no row is open after reset. Urgency may be seen one cycle late.
+An entry is urgent once ``AGE_CAP`` or more bursts have been dispatched to any slice after it, that is when ``(newest - own) mod 1024 >= AGE_CAP``, where ``newest`` is the sequence number of the most recent burst dispatched. Urgency is registered, so an entry can be urgent from its second cycle in the window, and a request issued in its first cycle is never marked urgent. With ``AGE_CAP`` 0 the window issues in dispatch order. An entry that other entries pass over is issued after at most ``AGE_CAP`` + ``WINDOW_DEPTH`` - 1 other requests of its slice, since other slices keep dispatching while it waits behind older urgent entries. The open row of a bank is the row of the last request that the slice issued to it, and no row is open after reset. Urgency may be seen one cycle late.
 
 APB registers
 -------------
