@@ -27,6 +27,7 @@ module rfs_memory_model (
   int ready_low_percent = 0;
   int gap_percent = 0;
   bit hold_ready_low = 0;
+  int pass_requests = 0;
   int skew = 0;
 
   // state
@@ -129,6 +130,7 @@ module rfs_memory_model (
         queue.push_back(entry);
         accepted++;
         waiting = 0;
+        if (hold_ready_low && pass_requests > 0) pass_requests--;
       end else if (request_valid) begin
         if (waiting && request_data != waiting_data) report("mreq_data changed while mreq_valid waited for mreq_ready");
         waiting = 1;
@@ -148,7 +150,9 @@ module rfs_memory_model (
       request_ready = 0;
       return_valid = 0;
     end else begin
-      request_ready = !hold_ready_low && queue.size() < depth && !($urandom_range(99) < ready_low_percent);
+      // requests let through while the port is held
+      request_ready = (!hold_ready_low || pass_requests > 0) && queue.size() < depth &&
+                      !($urandom_range(99) < ready_low_percent);
 
       // return channel
       return_valid = 0;

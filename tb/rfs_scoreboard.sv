@@ -58,8 +58,14 @@ module rfs_scoreboard (
   int age_cap_high;
 
   // core reset
+  // the core logic leaves reset two edges after the first edge that sees core_rst_n high
+  localparam int SYNC_STAGES = 2;
+  // a resend sends CTRL twice, PIC_SIZE, AGE_CAP and sixteen bases one at a time, and mv_ready waits for the last
+  localparam int RESEND_REGISTERS = 20;
   bit in_reset;
   int release_cycle;
+  int first_cycle;
+  int unrequested_total;
 
   // expected bursts in block order since the last core reset
   burst_t expected[$];
@@ -125,6 +131,7 @@ module rfs_scoreboard (
     pending_data = '0;
     in_reset = 1;
     release_cycle = 0;
+    first_cycle = SYNC_STAGES;
     latency_min = 1 << 30;
     latency_max = -1;
     latency_count = 0;
@@ -166,6 +173,7 @@ module rfs_scoreboard (
     beat_one_ago = 0;
     beat_two_ago = 0;
     initial_return_credits = 0;
+    unrequested_total = 0;
     items_accepted = 0;
     bursts_retired = 0;
     requests_issued = 0;
@@ -236,8 +244,13 @@ module rfs_scoreboard (
       if (in_reset) begin
         in_reset = 0;
         release_cycle = cycle;
+        first_cycle = cycle + SYNC_STAGES;
       end
-      if (cycle <= release_cycle + 1) idle_in_reset("before the synchronized release");
+      if (cycle < first_cycle) idle_in_reset("before the synchronized release");
+      if (cycle < first_cycle + RESEND_REGISTERS - 1 && mv_ready)
+        report($sformatf("mv_ready is 1 in cycle %0d after the synchronized release, before the resend can end",
+                         cycle - first_cycle));
+      if (mreq_valid && unrequested_total == 0) report("mreq_valid while every accepted burst has been requested");
       if (trace) print_trace();
       track_age_cap();
       accept_item();
@@ -327,6 +340,7 @@ module rfs_scoreboard (
       last_return_cycle.push_back(-1);
       output_cycle.push_back(-1);
     end
+    unrequested_total += bursts.size();
     items_accepted++;
     items_total++;
     last_item_id = mv_data[95:80];
@@ -377,6 +391,7 @@ module rfs_scoreboard (
       return;
     end
     request_cycle[index] = cycle;
+    unrequested_total--;
     request_order.push_back(index);
     request_urgent.push_back(urgent);
 
@@ -473,8 +488,9 @@ module rfs_scoreboard (
     if (mret_credit) begin
       if (!beat_two_ago && initial_return_credits < RETURN_CREDITS) begin
         initial_return_credits++;
-        if (cycle < release_cycle + 8)
-          report($sformatf("initial mret_credit %0d cycles after the core reset release", cycle - release_cycle));
+        if (cycle < first_cycle + 8)
+          report($sformatf("initial mret_credit in cycle %0d after the synchronized core reset release",
+                           cycle - first_cycle));
       end else if (!beat_two_ago) begin
         report("mret_credit with no return beat two cycles earlier, beyond the 8 initial credits");
       end

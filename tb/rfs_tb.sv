@@ -273,6 +273,16 @@ module rfs_tb;
     return motion_item(8 * tx + 3, 4 * ty + 3, 1, 1, 0, 0, 0, 1, 0, next_item_id);
   endfunction
 
+  // one chroma tile on the even bank of a slice, in one of 64 rows that differ under standard_config
+  function automatic logic [95:0] window_item(int slice, int row_index, int column);
+    int tx;
+    int ty;
+    tx = 4 * (16 * (row_index / 16) + column % 16) + 2 * (slice % 2);
+    ty = slice / 2;
+    next_item_id++;
+    return motion_item(8 * tx + 2, 8 * ty + 2, 1, 1, 0, 0, row_index % 16, 0, 1, next_item_id);
+  endfunction
+
   function automatic int burst_total(logic [95:0] item, config_t settings);
     burst_t bursts[$];
     item_bursts(item, settings, settings, 0, bursts);
@@ -540,6 +550,44 @@ module rfs_tb;
     drain(6000);
   endtask
 
+  // deep window on distinct rows behind a stalled memory
+  // five prefix bursts leave before the fill arrives, four on the request credits and one more when the
+  // arbiter moves the first to the port, so the whole fill waits in the window
+  task automatic deep_window_round(int slice, int depth, int hole);
+    int base;
+    int order[$];
+    base = u_scoreboard.burst_count();
+    u_memory.hold_ready_low = 1;
+
+    for (int i = 0; i < 5; i++) u_motion.push(window_item(slice, 63, i));
+    wait_accepted(1000);
+    wait_core_cycles(40);
+
+    for (int i = 0; i < depth; i++) u_motion.push(window_item(slice, i == hole ? 63 : i, i));
+    wait_accepted(1000);
+    wait_core_cycles(40);
+
+    // the hole is the only hit on the prefix row, so one request let through issues it,
+    // and a younger burst is dispatched into the freed entry
+    if (hole >= 0) begin
+      u_memory.pass_requests = 1;
+      wait_core_cycles(40);
+      u_motion.push(window_item(slice, 40, 9));
+      wait_accepted(1000);
+      wait_core_cycles(40);
+    end
+    u_memory.hold_ready_low = 0;
+    drain(8000);
+
+    for (int i = 0; i < 5; i++) order.push_back(base + i);
+    if (hole >= 0) order.push_back(base + 5 + hole);
+    for (int i = 0; i < depth; i++)
+      if (i != hole) order.push_back(base + 5 + i);
+    if (hole >= 0) order.push_back(base + 5 + depth);
+    expect_order(slice, base, order, hole >= 0 ? $sformatf("window of %0d with the hit at %0d", depth, hole) :
+                                                 $sformatf("window of %0d", depth));
+  endtask
+
   // open-row preference
   task automatic test_rowhit();
     int columns[$];
@@ -573,6 +621,25 @@ module rfs_tb;
     order.push_back(base + 28);
     order.push_back(base + 30);
     expect_order(0, base, order, "E2 on the open row before the older E1");
+
+    // deep windows, the last bursts next to the newest sequence number
+    for (int pad = 0; pad < 2; pad++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        deep_window_round(slice, 25, -1);
+        deep_window_round(slice, 26, -1);
+        deep_window_round(slice, 32, -1);
+      end
+      // a pass holds a multiple of eight bursts, so these four shift the second pass by four
+      for (int i = 0; i < 4; i++) u_motion.push(window_item(1, 50, i));
+      drain(2000);
+    end
+
+    // younger burst in a freed low entry
+    for (int slice = 0; slice < SLICES; slice++) begin
+      deep_window_round(slice, 21, 10);
+      deep_window_round(slice, 26, 20);
+      deep_window_round(slice, 32, 0);
+    end
 
     // free-running random traffic with row locality
     set_busy_partners();

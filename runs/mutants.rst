@@ -1,0 +1,40 @@
+Mutants on the top-level bench
+==============================
+
+``signoff run signoff/rfs_top.toml --only mutants`` draws 30 mutants over all modules and 20 more in control logic, and runs the twelve bench runs on each. The first run, at commit 4e3cfd5, passed both bars with seven survivors. Each survivor was answered with a stronger test where a check at the ports can see it.
+
+.. code-block:: text
+
+   before:  all 86.667 % (26 of 30 caught), control 85 % (17 of 20)
+   after:   all pass 93.333 % (at least 85), 28 of 30 caught (2 others proved equivalent)
+            control pass 85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Now
+     - Reason
+   * - 8, ``rfs_slice.sv``: ``disp_credit`` never reset
+     - survives
+     - The flop is loaded from the issue strobe, which is 0 while the slice is in reset. The reset synchronizer holds the logic in reset for at least two core edges after ``core_rst_n`` rises, so the flop is 0 before any logic runs. No port can tell it from a reset flop in functional use.
+   * - 14, ``rfs_ret_route.sv``: ``credit_phase[2]`` stuck at 1 in ``credit_phase >= 8``
+     - survives
+     - Bit 2 never decides that comparison, so the mutant changes no output. The first credit comes 9 cycles after the synchronized release with or without it.
+   * - 30, ``rfs_window.sv``: sequence bit 2 of window entry 24 in slice 2 stuck at 1
+     - caught by ``+test=rowhit``
+     - Deep-window rounds fill each slice's window to 25, 26 and 32 entries behind a stalled memory, and check the issue order and the urgent flag.
+   * - 31, ``rfs_window.sv``: age order between entries 10 and 20 of slice 0
+     - caught by ``+test=rowhit``
+     - The same rounds make two entries win one pick, which the scoreboard sees as a request that matches no outstanding burst.
+   * - 91, ``rfs_footprint.sv``: ``tail_valid_next`` stuck at 1 in the ``mv_ready`` logic
+     - survives
+     - The motion input holds three items ahead of the tile walk instead of four. Only the timing of ``mv_ready`` changes, and it still accepts 3 one-burst items every 4 cycles, far above the rate the block retires. The interface gives no intake depth.
+   * - 101, ``rfs_slice.sv``: ``rob_valid`` never reset
+     - survives
+     - As survivor 8: loaded from a strobe that is 0 in reset.
+   * - 102, ``rfs_retire.sv``: ``read_pending`` never reset
+     - survives
+     - As survivor 8: loaded from the read strobe, which is 0 while both retire pointers are held at 0.
+
+The bench still passes with no mutant, in 9.3 s of simulation (``rtl_simulation_s``).
