@@ -50,7 +50,7 @@
   "spec": "doc/specification.rst",
   "model": "model/rfs_ref.py",
   "platform": "ihp-sg13g2",
-  "flow": null,
+  "flow": {"config": "flow/rfs_slice/config.mk", "sdc": ["constraints/rfs_slice.sdc"]},
   "goal": null,
   "lineage": {"kind": "own", "documents": []}
 }

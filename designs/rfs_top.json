@@ -66,7 +66,7 @@
   "spec": "doc/specification.rst",
   "model": "model/rfs_ref.py",
   "platform": "ihp-sg13g2",
-  "flow": null,
+  "flow": {"config": "flow/rfs_top/config.mk", "sdc": ["constraints/rfs_top_func.sdc", "constraints/rfs_top_shift.sdc"]},
   "goal": null,
   "lineage": {"kind": "own", "documents": []}
 }

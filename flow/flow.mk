@@ -1,0 +1,166 @@
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_WORK := $(abspath build/flow)
+FLOW_STAMPS := $(FLOW_WORK)/stamps
+FLOW_CORES ?= 4
+
+# sources of each level
+SLICE_RTL ?= $(addprefix rtl/, rfs_pkg.sv rfs_clock_gate.sv rfs_sram_512x32.sv \
+  rfs_bank_state.sv rfs_window.sv rfs_rob_track.sv rfs_rob.sv rfs_slice.sv)
+TOP_RTL ?= $(addprefix rtl/, rfs_pkg.sv rfs_clock_gate.sv rfs_sync.sv rfs_reset_sync.sv \
+  rfs_sram_512x16.sv rfs_footprint.sv rfs_addr_map.sv rfs_dispatch.sv rfs_req_arb.sv \
+  rfs_ret_route.sv rfs_retire.sv rfs_gather.sv rfs_cfg_cdc.sv rfs_apb_regs.sv rfs_top.sv)
+
+# results of each level
+flow_results = $(FLOW_WORK)/results/ihp-sg13g2/$(1)/base
+SLICE_VIEWS := $(addprefix $(call flow_results,rfs_slice)/, rfs_slice.lef rfs_slice_slow.lib rfs_slice_typ.lib rfs_slice_fast.lib)
+
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) \
+  RFS_RTL="$(abspath $(2))"
+
+# inputs of each stage, besides the stage before
+stage_synth_rfs_slice = $(SLICE_RTL) flow/rfs_slice/config.mk constraints/rfs_slice.sdc
+stage_synth_rfs_top = $(TOP_RTL) flow/rfs_top/config.mk constraints/rfs_top_func.sdc
+stage_floorplan = flow/$(1)/config.mk flow/common/tracks.tcl flow/common/fastroute.tcl flow/common/floorplan.tcl \
+  flow/common/keepout.tcl flow/$(1)/pins.tcl flow/$(1)/macros.tcl flow/$(1)/pdn.tcl
+stage_place = flow/$(1)/config.mk flow/common/scan_chains.tcl flow/common/ties.tcl flow/common/place_repair.tcl flow/$(1)/global_place.tcl
+stage_cts = flow/$(1)/config.mk flow/common/post_cts.tcl
+stage_route = flow/$(1)/config.mk flow/common/global_route.tcl
+stage_final = flow/$(1)/config.mk
+
+# ORFS targets and results of each stage
+orfs_synth = clean_synth synth
+orfs_floorplan = do-floorplan
+orfs_place = do-place
+orfs_cts = do-cts
+orfs_route = do-route
+orfs_final = do-finish
+result_synth = 1_synth.odb
+result_floorplan = 2_floorplan.odb
+result_place = 3_place.odb
+result_cts = 4_cts.odb
+result_route = 5_route.odb
+result_final = 6_final.odb
+
+# A stage is redone when the hash of its inputs and of the stamp before it changes.
+# $(1) level, $(2) stage, $(3) stamp before, $(4) input files, $(5) sources, $(6) other prerequisites
+define flow_stage
+$(FLOW_STAMPS)/$(1).$(2): $(3) $(4) $(6) FORCE
+	@mkdir -p $(FLOW_STAMPS)
+	@hash=$$$$( { sha256sum $(4); cat $(3) /dev/null; } | sha256sum | cut -c1-64 ); \
+	if [ -f $$@ ] && [ "$$$$(cat $$@)" = "$$$$hash" ] && [ -f $(call flow_results,$(1))/$(result_$(2)) ]; then \
+	  echo "flow: $(1) $(2) is up to date"; \
+	else \
+	  rm -f $$@; \
+	  echo "flow: $(1) $(2)"; \
+	  $(call orfs,$(1),$(5)) $(orfs_$(2)) && echo $$$$hash > $$@; \
+	fi
+	@test -f $$@
+
+.PHONY: $(1)-$(2)
+$(1)-$(2): $(FLOW_STAMPS)/$(1).$(2)
+endef
+
+$(eval $(call flow_stage,rfs_slice,synth,,$(stage_synth_rfs_slice),$(SLICE_RTL),kit))
+$(eval $(call flow_stage,rfs_slice,floorplan,$(FLOW_STAMPS)/rfs_slice.synth,$(call stage_floorplan,rfs_slice),$(SLICE_RTL)))
+$(eval $(call flow_stage,rfs_slice,place,$(FLOW_STAMPS)/rfs_slice.floorplan,$(call stage_place,rfs_slice),$(SLICE_RTL)))
+$(eval $(call flow_stage,rfs_slice,cts,$(FLOW_STAMPS)/rfs_slice.place,$(call stage_cts,rfs_slice),$(SLICE_RTL)))
+$(eval $(call flow_stage,rfs_slice,route,$(FLOW_STAMPS)/rfs_slice.cts,$(call stage_route,rfs_slice),$(SLICE_RTL)))
+$(eval $(call flow_stage,rfs_slice,final,$(FLOW_STAMPS)/rfs_slice.route,$(call stage_final,rfs_slice),$(SLICE_RTL)))
+
+$(eval $(call flow_stage,rfs_top,synth,$(FLOW_STAMPS)/rfs_slice.views,$(stage_synth_rfs_top),$(TOP_RTL),kit))
+$(eval $(call flow_stage,rfs_top,floorplan,$(FLOW_STAMPS)/rfs_top.synth,$(call stage_floorplan,rfs_top),$(TOP_RTL)))
+$(eval $(call flow_stage,rfs_top,place,$(FLOW_STAMPS)/rfs_top.floorplan,$(call stage_place,rfs_top),$(TOP_RTL)))
+$(eval $(call flow_stage,rfs_top,cts,$(FLOW_STAMPS)/rfs_top.place,$(call stage_cts,rfs_top),$(TOP_RTL)))
+$(eval $(call flow_stage,rfs_top,route,$(FLOW_STAMPS)/rfs_top.cts,$(call stage_route,rfs_top),$(TOP_RTL)))
+$(eval $(call flow_stage,rfs_top,final,$(FLOW_STAMPS)/rfs_top.route,$(call stage_final,rfs_top),$(TOP_RTL)))
+
+# Slice views for the top, one session a corner, since a session with both corners loaded
+# writes the slow clock-to-output into the fast view. Views from the built tree until the slice is routed,
+# since before the tree one wire carries the clock to every sink and its delay swamps the view.
+SLICE_ABSTRACT_SOURCE ?= 4_cts
+SLICE_ABSTRACT_STAGE := $(if $(filter 6_final,$(SLICE_ABSTRACT_SOURCE)),final,cts)
+slice_view = $(call orfs,rfs_slice,$(SLICE_RTL)) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl \
+  RUN_LOG_NAME_STEM=abstract_$(1) RFS_ABSTRACT_SOURCE=$(SLICE_ABSTRACT_SOURCE) CORNERS=$(1)
+$(FLOW_STAMPS)/rfs_slice.views: $(FLOW_STAMPS)/rfs_slice.$(SLICE_ABSTRACT_STAGE) flow/common/abstract.tcl FORCE
+	@hash=$$( { echo $(SLICE_ABSTRACT_SOURCE); sha256sum flow/common/abstract.tcl; cat $<; } | sha256sum | cut -c1-64 ); \
+	if [ -f $@ ] && [ "$$(cat $@)" = "$$hash" ] && ls $(SLICE_VIEWS) >/dev/null 2>&1; then \
+	  echo "flow: rfs_slice views are up to date"; \
+	else \
+	  rm -f $@; \
+	  echo "flow: rfs_slice views from $(SLICE_ABSTRACT_SOURCE)"; \
+	  $(call slice_view,slow) && $(call slice_view,typ) && $(call slice_view,fast) && echo $$hash > $@; \
+	fi
+	@test -f $@
+
+.PHONY: rfs_slice-views
+rfs_slice-views: $(FLOW_STAMPS)/rfs_slice.views
+
+# slice through global placement, with its constraint, macro and supply checks
+FLOW_CI := $(FLOW_WORK)/ci
+.PHONY: flow-ci
+flow-ci: $(FLOW_STAMPS)/rfs_slice.floorplan
+	$(call orfs,rfs_slice,$(SLICE_RTL)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	@mkdir -p $(FLOW_CI)
+	FLOW_HOME=$(FLOW_HOME) RFS_ODB=$(call flow_results,rfs_slice)/3_3_place_gp.odb RFS_SDC=$(CURDIR)/constraints/rfs_slice.sdc \
+	  openroad -no_init -no_splash -threads $(FLOW_CORES) -exit flow/common/ci_checks.tcl 2>&1 | tee $(FLOW_CI)/rfs_slice.log
+	@if grep -E "not found|^Warning: There (is|are)|^CHECK FAIL" $(FLOW_CI)/rfs_slice.log; then \
+	  echo "flow-ci: FAIL"; exit 1; \
+	fi
+	@grep -q "^CHECK DONE" $(FLOW_CI)/rfs_slice.log
+	@echo "flow-ci: PASS"
+
+# early sign-off of each level on its placed database
+.PHONY: early early-rfs_slice early-rfs_top
+early: early-rfs_slice early-rfs_top
+early-rfs_slice: $(FLOW_STAMPS)/rfs_slice.place
+	signoff run signoff/rfs_slice.toml --early $(call flow_results,rfs_slice)/3_place.odb
+early-rfs_top: $(FLOW_STAMPS)/rfs_top.place
+	signoff run signoff/rfs_top.toml --early $(call flow_results,rfs_top)/3_place.odb
+
+# floorplan and scan targets on the placed databases
+.PHONY: check-floorplan check-floorplan-rfs_slice check-floorplan-rfs_top
+check-floorplan: check-floorplan-rfs_slice check-floorplan-rfs_top
+check-floorplan-rfs_slice check-floorplan-rfs_top: check-floorplan-%: $(FLOW_STAMPS)/%.place
+	RFS_LEVEL=$* RFS_ODB=$(FLOW_WORK)/results/ihp-sg13g2/$*/base/3_place.odb RFS_CONFIG=flow/$*/config.mk \
+	  openroad -no_init -no_splash -threads $(FLOW_CORES) -exit scripts/check_floorplan.tcl
+
+.PHONY: FORCE
+FORCE:
+
+# layout pictures of the placed levels
+FLOW_RECORDS := $(FLOW_WORK)/records
+picture_lefs = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x16_c2_bm_bist.lef \
+  $(call flow_results,rfs_slice)/rfs_slice.lef
+.PHONY: flow-pictures
+flow-pictures: $(FLOW_STAMPS)/rfs_slice.place $(FLOW_STAMPS)/rfs_top.place
+	@mkdir -p $(FLOW_RECORDS)
+	for level in rfs_slice rfs_top; do \
+	  echo "read_db $(FLOW_WORK)/results/ihp-sg13g2/$$level/base/3_place.odb; write_def $(FLOW_RECORDS)/$$level.def" > $(FLOW_RECORDS)/$$level.tcl; \
+	  openroad -no_init -no_splash -exit $(FLOW_RECORDS)/$$level.tcl > /dev/null || exit 1; \
+	  klayout -zz -rd def_file=$(FLOW_RECORDS)/$$level.def -rd png_file=$(FLOW_RECORDS)/$$level.png \
+	    -rd lefs="$(picture_lefs)" -rd layer_properties=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
+	    -rd width=1600 -rd height=$$( [ $$level = rfs_slice ] && echo 860 || echo 800 ) -r flow/common/picture.py || exit 1; \
+	  rm -f $(FLOW_RECORDS)/$$level.def $(FLOW_RECORDS)/$$level.tcl; \
+	done
+
+# the floorplan check must fail on a flipped SRAM and on a slice routed above Metal5
+FLOW_FAULTS := $(FLOW_WORK)/faults
+.PHONY: check-floorplan-faults
+check-floorplan-faults: $(FLOW_STAMPS)/rfs_slice.place
+	@mkdir -p $(FLOW_FAULTS)
+	RFS_ODB=$(call flow_results,rfs_slice)/3_place.odb RFS_BAD_ODB=$(FLOW_FAULTS)/flipped_bank.odb \
+	  openroad -no_init -no_splash -exit tests/cases/check_floorplan/flip_bank.tcl > $(FLOW_FAULTS)/flip_bank.log
+	sed 's/^export MAX_ROUTING_LAYER = .*/export MAX_ROUTING_LAYER = TopMetal1/' flow/rfs_slice/config.mk > $(FLOW_FAULTS)/wrong_layer.mk
+	@if RFS_LEVEL=rfs_slice RFS_ODB=$(FLOW_FAULTS)/flipped_bank.odb RFS_CONFIG=flow/rfs_slice/config.mk \
+	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(FLOW_FAULTS)/flipped_bank.log; then \
+	  echo "check-floorplan-faults: a flipped bank passed"; exit 1; \
+	fi
+	grep "^FAIL u_rob/u_bank1_lo" $(FLOW_FAULTS)/flipped_bank.log
+	@if RFS_LEVEL=rfs_slice RFS_ODB=$(call flow_results,rfs_slice)/3_place.odb RFS_CONFIG=$(FLOW_FAULTS)/wrong_layer.mk \
+	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(FLOW_FAULTS)/wrong_layer.log; then \
+	  echo "check-floorplan-faults: a slice routed above Metal5 passed"; exit 1; \
+	fi
+	grep "^FAIL MAX_ROUTING_LAYER" $(FLOW_FAULTS)/wrong_layer.log

@@ -1,0 +1,67 @@
+export RFS_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export RFS_FLOW := $(RFS_ROOT)/flow
+export RFS_SDC := $(RFS_ROOT)/constraints/rfs_slice.sdc
+export RFS_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+export DESIGN_NAME = rfs_slice
+export DESIGN_NICKNAME = rfs_slice
+export PLATFORM = ihp-sg13g2
+
+# sources, listed in flow.mk
+export VERILOG_FILES = $(RFS_RTL)
+export SDC_FILE = $(RFS_SDC)
+
+# views and corners
+export ADDITIONAL_LEFS = $(RFS_SRAM)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+export ADDITIONAL_SLOW_LIBS = $(RFS_SRAM)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(RFS_SRAM)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(RFS_SRAM)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib
+export CORNERS = slow fast
+export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 200
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8695
+
+# floorplan
+export DIE_AREA = 0 0 1620 870
+export CORE_AREA = 10 10 1610 860
+export REMOVE_ABC_BUFFERS = 1
+export MAKE_TRACKS = $(RFS_FLOW)/common/tracks.tcl
+export FASTROUTE_TCL = $(RFS_FLOW)/common/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+# Pins are placed by script at the floorplan, which also skips the flow's own pin placement.
+# The pad views that a footprint script would load are not wanted.
+export LOAD_ADDITIONAL_FILES = 0
+export FOOTPRINT_TCL = $(RFS_FLOW)/rfs_slice/pins.tcl
+export POST_FLOORPLAN_TCL = $(RFS_FLOW)/common/floorplan.tcl
+# tie cells stay shared until global placement, which regroups them in eights
+export SKIP_REPAIR_TIE_FANOUT = 1
+export MACRO_PLACEMENT_TCL = $(RFS_FLOW)/rfs_slice/macros.tcl
+export TAPCELL_TCL = $(RFS_FLOW)/common/keepout.tcl
+export PDN_TCL = $(RFS_FLOW)/rfs_slice/pdn.tcl
+
+# placement
+# Routability mode inflated the window's cells by a quarter and raised the target to 0.68, which
+# packed the northern band past 65%. Without it the band places at 60%.
+export PLACE_DENSITY = 0.58
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(RFS_FLOW)/rfs_slice/global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(RFS_FLOW)/common/place_repair.tcl
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(RFS_FLOW)/common/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.05
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(RFS_FLOW)/common/global_route.tcl
+
+# finishing
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
