@@ -29,6 +29,7 @@ module rfs_memory_model (
   bit hold_ready_low = 0;
   int pass_requests = 0;
   int skew = 0;
+  int held_tag = -1;
 
   // state
   pending_t queue[$];
@@ -93,12 +94,13 @@ module rfs_memory_model (
     return_valid <= 0;
   end
 
-  // the request whose data is ready first
+  // the request whose data is ready first, leaving out a held tag
   function automatic int pick();
     int best;
     best = -1;
     for (int i = 0; i < queue.size(); i++)
-      if (queue[i].ready_cycle <= cycle && (best < 0 || queue[i].ready_cycle < queue[best].ready_cycle)) best = i;
+      if (queue[i].ready_cycle <= cycle && int'(queue[i].tag) != held_tag &&
+          (best < 0 || queue[i].ready_cycle < queue[best].ready_cycle)) best = i;
     return best;
   endfunction
 

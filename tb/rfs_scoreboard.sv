@@ -79,6 +79,7 @@ module rfs_scoreboard (
   int slice_unrequested[SLICES];
   int request_order[$];
   bit request_urgent[$];
+  bit request_hit[$];
 
   // items accepted since the last core reset
   logic [95:0] item_data[$];
@@ -155,6 +156,7 @@ module rfs_scoreboard (
     output_cycle.delete();
     request_order.delete();
     request_urgent.delete();
+    request_hit.delete();
     item_data.delete();
     item_choice.delete();
     for (int s = 0; s < SLICES; s++) begin
@@ -394,6 +396,7 @@ module rfs_scoreboard (
     unrequested_total--;
     request_order.push_back(index);
     request_urgent.push_back(urgent);
+    request_hit.push_back(row_hit);
 
     // fields
     if (expected[index].has_alt && item_choice[burst_item[index]] < 0)

@@ -213,13 +213,17 @@ module rfs_tb;
         fail($sformatf("retire latency ranged from %0d to %0d cycles", u_scoreboard.latency_min,
                        u_scoreboard.latency_max));
     end
-    errors = bench_errors + u_scoreboard.errors + u_apb.errors + u_memory.errors + u_interpolator.errors;
+    errors = error_total();
     $display("run %s: %0d items, %0d bursts retired, %0d errors", test_name, u_scoreboard.items_total,
              u_scoreboard.bursts_total, errors);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", errors);
     $finish;
   endtask
+
+  function automatic int error_total();
+    return bench_errors + u_scoreboard.errors + u_apb.errors + u_memory.errors + u_interpolator.errors;
+  endfunction
 
   // configurations
   function automatic config_t standard_config();
@@ -422,6 +426,56 @@ module rfs_tb;
     end
   endtask
 
+  // tag of a slice's burst that is still to come, since slots are given in dispatch order
+  function automatic int next_tag(int slice, int ahead);
+    return slice * SLOTS + (u_scoreboard.slice_bursts[slice].size() + ahead) % SLOTS;
+  endfunction
+
+  function automatic string list_text(int values[$]);
+    string text;
+    text = "";
+    foreach (values[i]) text = {text, $sformatf(" %0d", values[i])};
+    return text;
+  endfunction
+
+  function automatic int request_position(int index);
+    foreach (u_scoreboard.request_order[i])
+      if (u_scoreboard.request_order[i] == index) return i;
+    return -1;
+  endfunction
+
+  task automatic wait_requested(int index, int limit);
+    int waited;
+    waited = 0;
+    while (u_scoreboard.burst_count() <= index || u_scoreboard.request_cycle[index] < 0) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("burst %0d was not requested in %0d cycles", index, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_returned(int index, int limit);
+    int waited;
+    waited = 0;
+    while (u_scoreboard.burst_count() <= index || u_scoreboard.last_return_cycle[index] < 0) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("burst %0d did not return in %0d cycles", index, limit));
+        return;
+      end
+    end
+  endtask
+
+  // lets one request through the stalled port, so that one request credit returns
+  task automatic pass_one_request();
+    u_memory.pass_requests = 1;
+    wait_core_cycles(40);
+  endtask
+
   task automatic core_reset_pulse(real length_ns);
     core_rst_n = 0;
     #(length_ns);
@@ -588,6 +642,95 @@ module rfs_tb;
                                                  $sformatf("window of %0d", depth));
   endtask
 
+  // A and C on row 1, B on row 2, with C written to the window about when A issues
+  // the port takes one request offset cycles before C is offered (after, when negative), so that one request
+  // credit lets A issue, and the sweep puts C's allocation in the cycle of A's issue and in the cycle after
+  task automatic issue_meets_alloc_round(int slice, int offset);
+    int base;
+    int order[$];
+    int position;
+    base = u_scoreboard.burst_count();
+    u_memory.hold_ready_low = 1;
+    for (int i = 0; i < 5; i++) u_motion.push(window_item(slice, 63, i));
+    wait_accepted(1000);
+    wait_core_cycles(40);
+    u_motion.push(window_item(slice, 1, 0));
+    u_motion.push(window_item(slice, 2, 1));
+    wait_accepted(1000);
+    wait_core_cycles(40);
+
+    fork
+      begin
+        if (offset < 0) wait_core_cycles(-offset);
+        u_memory.pass_requests = 1;
+      end
+      begin
+        if (offset > 0) wait_core_cycles(offset);
+        u_motion.push(window_item(slice, 1, 2));
+      end
+    join
+    wait_core_cycles(40);
+    u_memory.hold_ready_low = 0;
+    drain(4000);
+
+    for (int i = 0; i < 5; i++) order.push_back(base + i);
+    order.push_back(base + 5);
+    order.push_back(base + 7);
+    order.push_back(base + 6);
+    expect_order(slice, base, order, $sformatf("C on the row of A, offered %0d cycles from the credit that issues A, must come before B", offset));
+    position = request_position(base + 7);
+    if (position >= 0 && !u_scoreboard.request_hit[position])
+      fail($sformatf("C on the row of A, offered %0d cycles from the credit that issues A, was requested with row_hit 0", offset));
+  endtask
+
+  // X waits on row 63 while the entry of W, also on row 63, is refilled by Y on row 5
+  // with AGE_CAP 33 and one request credit at a time: W issues as the oldest hit, Z makes V urgent but not X,
+  // V issues and opens row 5, then Y issues as a hit and X is left on a closed row
+  task automatic refilled_entry_round(int slice);
+    int base;
+    int order[$];
+    int position;
+    write_register_checked(AGE_CAP, 32'd33);
+    base = u_scoreboard.burst_count();
+    u_memory.hold_ready_low = 1;
+    for (int i = 0; i < 5; i++) u_motion.push(window_item(slice, 63, i));
+    wait_accepted(1000);
+    wait_core_cycles(40);
+
+    // V, W, X and 29 misses fill the window
+    u_motion.push(window_item(slice, 5, 0));
+    u_motion.push(window_item(slice, 63, 1));
+    u_motion.push(window_item(slice, 63, 2));
+    for (int i = 0; i < WINDOW_DEPTH - 3; i++) u_motion.push(window_item(slice, 10 + i, 3 + i));
+    wait_accepted(1000);
+    wait_core_cycles(40);
+
+    pass_one_request();
+    u_motion.push(window_item(slice, 5, 7));
+    u_motion.push(window_item(slice, 40, 8));
+    wait_accepted(1000);
+    wait_core_cycles(40);
+    pass_one_request();
+    pass_one_request();
+    u_memory.hold_ready_low = 0;
+    drain(8000);
+    write_register_checked(AGE_CAP, 32'd64);
+
+    // prefix, W, V, Y, X, the misses, Z
+    for (int i = 0; i < 5; i++) order.push_back(base + i);
+    order.push_back(base + 6);
+    order.push_back(base + 5);
+    order.push_back(base + 5 + WINDOW_DEPTH);
+    order.push_back(base + 7);
+    for (int i = 0; i < WINDOW_DEPTH - 3; i++) order.push_back(base + 8 + i);
+    order.push_back(base + 6 + WINDOW_DEPTH);
+    expect_order(slice, base, order, "X behind a refilled entry");
+    position = request_position(base + 7);
+    if (position >= 0 && u_scoreboard.request_hit[position])
+      fail($sformatf("X on row 63 of slice %0d was requested as a row hit after Y on row 5 issued from the entry that W left",
+                     slice));
+  endtask
+
   // open-row preference
   task automatic test_rowhit();
     int columns[$];
@@ -640,6 +783,12 @@ module rfs_tb;
       deep_window_round(slice, 26, 20);
       deep_window_round(slice, 32, 0);
     end
+
+    // allocation in the cycle of an issue to its row, and in the cycle after
+    for (int offset = -14; offset <= 2; offset++) issue_meets_alloc_round((offset + 16) % SLICES, offset);
+
+    // same-row bits of a refilled entry
+    for (int slice = 0; slice < SLICES; slice++) refilled_entry_round(slice);
 
     // free-running random traffic with row locality
     set_busy_partners();
@@ -734,6 +883,39 @@ module rfs_tb;
     if (checked < 8) fail($sformatf("round robin of %s requests checked on only %0d requests", what, checked));
   endtask
 
+  // P and Q on the open row while the slice has no request credit
+  // the port takes one request offset cycles before P and Q are offered (after, when negative),
+  // and the sweep returns that credit to the slice in the cycle Q enters the window
+  task automatic older_first_round(int slice, int age_cap, int offset);
+    int base;
+    int order[$];
+    write_register_checked(AGE_CAP, age_cap);
+    base = u_scoreboard.burst_count();
+    u_memory.hold_ready_low = 1;
+    for (int i = 0; i < 5; i++) u_motion.push(window_item(slice, 63, i));
+    wait_accepted(1000);
+    wait_core_cycles(40);
+
+    fork
+      begin
+        if (offset < 0) wait_core_cycles(-offset);
+        u_memory.pass_requests = 1;
+      end
+      begin
+        if (offset > 0) wait_core_cycles(offset);
+        u_motion.push(window_item(slice, 63, 5));
+        u_motion.push(window_item(slice, 63, 6));
+      end
+    join
+    wait_core_cycles(40);
+    u_memory.hold_ready_low = 0;
+    drain(4000);
+
+    for (int i = 0; i < 7; i++) order.push_back(base + i);
+    expect_order(slice, base, order, $sformatf("AGE_CAP %0d, two bursts on the open row and a credit %0d cycles from their offer: the older must issue first",
+                                               age_cap, offset));
+  endtask
+
   task automatic test_agecap();
     config_t settings;
     settings = standard_config();
@@ -765,6 +947,13 @@ module rfs_tb;
     write_register_checked(AGE_CAP, 32'd0);
     push_random(settings, 1200, 3, 16, 2);
     drain(30000);
+
+    // no urgency in an entry's first cycle, at AGE_CAP 1 and at AGE_CAP 2, where the older never turns urgent
+    set_workload_partners();
+    for (int offset = -14; offset <= 2; offset++) begin
+      older_first_round((offset + 16) % SLICES, 1, offset);
+      older_first_round((offset + 17) % SLICES, 2, offset);
+    end
   endtask
 
   // an access that completes within three apb periods of the fall may end either way, later ones before the rise end in error
@@ -788,12 +977,72 @@ module rfs_tb;
     end
   endtask
 
+  // core reset after the port has taken a request and before its first beat, then the same slot again
+  // the burst must be the slice's first since a reset, so that the next one after this reset reuses its slot
+  task automatic reset_before_beat_round(config_t settings, int slice);
+    int errors;
+    int index;
+    int tag;
+    errors = error_total();
+    index = u_scoreboard.burst_count();
+    tag = next_tag(slice, 0);
+    if (tag % SLOTS != 0) fail($sformatf("bench: the burst before the core reset has slot %0d, not 0", tag % SLOTS));
+    u_memory.held_tag = tag;
+    u_motion.push(window_item(slice, 3, 5));
+    wait_requested(index, 2000);
+    wait_core_cycles(4);
+    if (u_scoreboard.return_beats[index] != 0) fail("bench: a beat returned before the core reset");
+    #(2.0);
+
+    core_reset_pulse(80.0);
+    u_memory.held_tag = -1;
+    wait_core_ready();
+    u_motion.push(window_item(slice, 9, 12));
+    push_random(settings, 200, 3, 16, 16);
+    drain(8000);
+    if (error_total() != errors)
+      fail($sformatf("core reset between a request and its first beat: traffic to slot 0 of slice %0d afterwards was not clean",
+                     slice));
+  endtask
+
+  // core reset after beat 1 of a burst has reached the block, before beat 2
+  task automatic reset_after_beat_round(int slice);
+    int errors;
+    int tag;
+    int beats;
+    int waited;
+    errors = error_total();
+    tag = next_tag(slice, 0);
+    u_motion.push(window_item(slice, 4, 6));
+    beats = 0;
+    waited = 0;
+    while (beats < 2 && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+      if (mret_valid && int'(mret_tag) == tag) beats++;
+    end
+    if (beats < 2) fail($sformatf("bench: %0d beats of tag %0d returned in %0d cycles", beats, tag, waited));
+    #(2.0);
+
+    core_reset_pulse(80.0);
+    wait_core_ready();
+    u_motion.push(window_item(slice, 10, 3));
+    u_motion.push(window_item(slice, 11, 4));
+    drain(4000);
+    if (error_total() != errors)
+      fail($sformatf("core reset after beat 1 of a burst: the next bursts of slice %0d did not land as beats 0 to 3", slice));
+  endtask
+
   // core reset alone in mid-traffic
   task automatic test_core_reset();
     config_t settings;
     settings = shuffled_config(1280, 720, 40);
     set_busy_partners();
     start(settings);
+
+    reset_before_beat_round(settings, 1);
+    reset_after_beat_round(2);
+    reset_after_beat_round(0);
 
     for (int round = 0; round < 3; round++) begin
       logic [31:0] data;
@@ -1194,10 +1443,106 @@ module rfs_tb;
     drain(40000);
   endtask
 
+  // two bursts of one slice, the second held in the memory until delay cycles after the first has returned
+  task automatic late_second_round(int slice, int delay, ref int offsets[$]);
+    int first;
+    int second;
+    int first_grant;
+    int second_grant;
+    int last_beat;
+    int ready;
+    first = u_scoreboard.burst_count();
+    second = first + 1;
+    u_memory.held_tag = next_tag(slice, 1);
+    u_motion.push(window_item(slice, 7, 0));
+    u_motion.push(window_item(slice, 7, 1));
+    wait_returned(first, 2000);
+    wait_core_cycles(delay);
+    u_memory.held_tag = -1;
+    drain(2000);
+    if (u_scoreboard.output_cycle[second] < 0) return;
+
+    // a burst that leaves before its data lets the drain end with the data still held
+    first_grant = u_scoreboard.output_cycle[first] - RETIRE_LATENCY;
+    second_grant = u_scoreboard.output_cycle[second] - RETIRE_LATENCY;
+    last_beat = u_scoreboard.last_return_cycle[second];
+    if (last_beat < 0 || u_scoreboard.output_cycle[second] <= last_beat) begin
+      fail($sformatf("second burst of slice %0d, its data held back: beat 0 in cycle %0d, before its last beat returned (cycle %0d)",
+                     slice, u_scoreboard.output_cycle[second], last_beat));
+      return;
+    end
+    offsets.push_back(last_beat - first_grant);
+
+    // retire timing, with the credit term although credits are to spare
+    ready = first_grant + 4;
+    if (last_beat + 5 > ready) ready = last_beat + 5;
+    if (u_scoreboard.credit_cycles[4 * second + 3] + 2 > ready) ready = u_scoreboard.credit_cycles[4 * second + 3] + 2;
+    if (second_grant != ready)
+      fail($sformatf("second burst of slice %0d completing %0d cycles after the first grant: beat 0 in cycle %0d, expected %0d",
+                     slice, last_beat - first_grant, u_scoreboard.output_cycle[second], ready + RETIRE_LATENCY));
+  endtask
+
+  // six bursts of one slice, all complete when the head burst's data is let through last
+  task automatic complete_head_round(int slice);
+    int first;
+    first = u_scoreboard.burst_count();
+    u_memory.held_tag = next_tag(slice, 0);
+    for (int i = 0; i < 6; i++) u_motion.push(window_item(slice, 8, i));
+    for (int i = 1; i < 6; i++) wait_returned(first + i, 2000);
+    wait_core_cycles(10);
+    u_memory.held_tag = -1;
+    drain(2000);
+
+    for (int i = 1; i < 6; i++) begin
+      if (u_scoreboard.output_cycle[first + i] < 0) return;
+      if (u_scoreboard.last_return_cycle[first + i] + 5 > u_scoreboard.output_cycle[first] - RETIRE_LATENCY)
+        fail($sformatf("bench: burst %0d was not complete when the head burst of slice %0d was granted", first + i, slice));
+      if (u_scoreboard.output_cycle[first + i] - u_scoreboard.output_cycle[first + i - 1] != 4)
+        fail($sformatf("complete bursts at the head of slice %0d with credits to spare: burst %0d left %0d cycles after the one before, not 4",
+                       slice, i, u_scoreboard.output_cycle[first + i] - u_scoreboard.output_cycle[first + i - 1]));
+    end
+  endtask
+
+  // a closed-row burst behind more hits to its bank's open row than the bound, at AGE_CAP 64
+  // the memory is held until the window is full, so hits are always waiting once it runs
+  task automatic passed_over_round(int slice);
+    int base;
+    int closed;
+    int passed;
+    int bound;
+    write_register_checked(AGE_CAP, 32'd64);
+    bound = 64 + WINDOW_DEPTH - 1;
+    base = u_scoreboard.burst_count();
+    closed = base + 5;
+    u_memory.hold_ready_low = 1;
+    for (int i = 0; i < 5; i++) u_motion.push(window_item(slice, 20, i));
+    wait_accepted(1000);
+    wait_core_cycles(40);
+    u_motion.push(window_item(slice, 21, 0));
+    for (int i = 0; i < bound + 25; i++) u_motion.push(window_item(slice, 20, i % 16));
+    wait_core_cycles(300);
+    u_memory.hold_ready_low = 0;
+    drain(10000);
+    write_register_checked(AGE_CAP, 32'd32);
+
+    passed = 0;
+    foreach (u_scoreboard.request_order[i]) begin
+      int index;
+      index = u_scoreboard.request_order[i];
+      if (index == closed) break;
+      if (index > closed && u_scoreboard.expected[index].bank[2:1] == 2'(slice)) passed++;
+    end
+    $display("closed-row burst of slice %0d passed over by %0d requests", slice, passed);
+    if (passed > bound)
+      fail($sformatf("closed-row burst of slice %0d behind a stream of hits was passed over by %0d requests, more than AGE_CAP + WINDOW_DEPTH - 1 = %0d",
+                     slice, passed, bound));
+  endtask
+
   // long stalls on both sides
   task automatic test_starvation();
     config_t settings;
     int refused;
+    int offsets[$];
     settings = standard_config();
     settings.age_cap = 10'd32;
     set_busy_partners();
@@ -1232,6 +1577,22 @@ module rfs_tb;
       u_interpolator.withhold = 0;
     end
     drain(40000);
+
+    // a second burst whose data is held back, then returned late around the first grant
+    set_workload_partners();
+    offsets.delete();
+    for (int delay = 0; delay <= 10; delay++) late_second_round(delay % SLICES, delay, offsets);
+    late_second_round(3, 40, offsets);
+    $display("late second bursts completed at these cycles after the first grant:%s", list_text(offsets));
+    for (int offset = 0; offset <= 3; offset++)
+      if (!(offset inside {offsets}))
+        fail($sformatf("bench: no late return completed a second burst %0d cycles after the first grant", offset));
+
+    // grant spacing with complete bursts at the head
+    for (int slice = 0; slice < SLICES; slice++) complete_head_round(slice);
+
+    // starvation bound
+    for (int slice = 0; slice < SLICES; slice++) passed_over_round(slice);
   endtask
 
   // reference model cases
