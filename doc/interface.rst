@@ -310,7 +310,7 @@ Requests meeting on one resource
 Pending window
 --------------
 
-Each slice keeps up to 32 pending bursts (``WINDOW_DEPTH``). In each cycle in which it may send a request, the slice issues one entry:
+Each slice keeps up to 26 pending bursts (``WINDOW_DEPTH``). In each cycle in which it may send a request, the slice issues one entry:
 
 1. if any entry is urgent, the oldest urgent entry;
 2. else, if any entry hits the open row of its bank, the oldest such entry;

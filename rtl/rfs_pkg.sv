@@ -1,7 +1,7 @@
 package rfs_pkg;
 
   // sizes
-  localparam int WINDOW_DEPTH = 32;
+  localparam int WINDOW_DEPTH = 26;
   localparam int SLICES = 4;
   localparam int ROB_SLOTS = 256;
   localparam int RETIRE_DEPTH = 1024;

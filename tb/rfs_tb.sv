@@ -684,20 +684,20 @@ module rfs_tb;
   endtask
 
   // X waits on row 63 while the entry of W, also on row 63, is refilled by Y on row 5
-  // with AGE_CAP 33 and one request credit at a time: W issues as the oldest hit, Z makes V urgent but not X,
+  // with AGE_CAP WINDOW_DEPTH + 1 and one request credit at a time: W issues as the oldest hit, Z makes V urgent but not X,
   // V issues and opens row 5, then Y issues as a hit and X is left on a closed row
   task automatic refilled_entry_round(int slice);
     int base;
     int order[$];
     int position;
-    write_register_checked(AGE_CAP, 32'd33);
+    write_register_checked(AGE_CAP, 32'(WINDOW_DEPTH + 1));
     base = u_scoreboard.burst_count();
     u_memory.hold_ready_low = 1;
     for (int i = 0; i < 5; i++) u_motion.push(window_item(slice, 63, i));
     wait_accepted(1000);
     wait_core_cycles(40);
 
-    // V, W, X and 29 misses fill the window
+    // V, W, X and the misses fill the window
     u_motion.push(window_item(slice, 5, 0));
     u_motion.push(window_item(slice, 63, 1));
     u_motion.push(window_item(slice, 63, 2));
@@ -768,9 +768,9 @@ module rfs_tb;
     // deep windows, the last bursts next to the newest sequence number
     for (int pad = 0; pad < 2; pad++) begin
       for (int slice = 0; slice < SLICES; slice++) begin
-        deep_window_round(slice, 25, -1);
-        deep_window_round(slice, 26, -1);
-        deep_window_round(slice, 32, -1);
+        deep_window_round(slice, WINDOW_DEPTH - 6, -1);
+        deep_window_round(slice, WINDOW_DEPTH - 1, -1);
+        deep_window_round(slice, WINDOW_DEPTH, -1);
       end
       // a pass holds a multiple of eight bursts, so these four shift the second pass by four
       for (int i = 0; i < 4; i++) u_motion.push(window_item(1, 50, i));
@@ -780,8 +780,8 @@ module rfs_tb;
     // younger burst in a freed low entry
     for (int slice = 0; slice < SLICES; slice++) begin
       deep_window_round(slice, 21, 10);
-      deep_window_round(slice, 26, 20);
-      deep_window_round(slice, 32, 0);
+      deep_window_round(slice, WINDOW_DEPTH, 20);
+      deep_window_round(slice, WINDOW_DEPTH, 0);
     end
 
     // allocation in the cycle of an issue to its row, and in the cycle after

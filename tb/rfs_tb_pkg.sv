@@ -4,7 +4,7 @@ package rfs_tb_pkg;
   localparam int SLOTS = 256;
   localparam int RETURN_CREDITS = 8;
   localparam int RETIRE_LATENCY = 8;
-  localparam int WINDOW_DEPTH = 32;
+  localparam int WINDOW_DEPTH = 26;
 
   // register offsets
   localparam logic [11:0] CTRL = 12'h000;
