@@ -4,7 +4,7 @@ export TMPDIR := /tmp
 SIGNOFF_JOBS ?= 8
 LEVELS := rfs_slice rfs_top
 
-.PHONY: all kit check-kit model test-model bench early ci signoff views clean
+.PHONY: all kit check-kit model test-model bench ci clean
 
 all: bench
 
@@ -29,7 +29,11 @@ bench: kit
 	  signoff run signoff/$$level.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/$$level.bench || exit 1; \
 	done
 
--include flow/flow.mk
+# landing checks, as CI runs them
+ci:
+	bash scripts/ci.sh
+
+include flow/flow.mk
 
 clean:
 	rm -rf build/signoff build/ci
