@@ -1240,6 +1240,14 @@ module rfs_tb;
     end
     program_config(pattern);
     read_back(pattern);
+
+    // every base bit at both levels
+    for (int n = 0; n < 16; n++) begin
+      write_register_checked(BASE + 12'(4 * n), 32'hFFFF_FFFF);
+      read_register_checked(BASE + 12'(4 * n), 32'hFFFF_FFFF);
+      write_register_checked(BASE + 12'(4 * n), {pattern.chroma_base[n], pattern.luma_base[n]});
+    end
+    read_back(pattern);
     write_register_checked(AGE_CAP, 32'hFFFF_FFFF);
     read_register_checked(AGE_CAP, 32'h0000_03FF);
     write_register_checked(PIC_SIZE, 32'hF002_F002);
