@@ -38,3 +38,5 @@ Mutants on the top-level bench
      - As survivor 8: loaded from the read strobe, which is 0 while both retire pointers are held at 0.
 
 The bench still passes with no mutant, in 9.3 s of simulation (``rtl_simulation_s``).
+
+After ``WINDOW_DEPTH`` was set to 26 the draw moved. Run at commit 12a4d6a (depth 26) it passed with survivor 29, ``rfs_apb_regs.sv``: bit 22 of ``BASE[15]`` stuck at 0, since the random read-back never set that bit. The config run now writes every ``BASE`` register as all ones and reads it back. Survivors 8, 14, 91, 100 (the former 101) and 101 (the former 102) are the ones explained above.
