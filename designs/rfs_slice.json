@@ -45,7 +45,7 @@
     "data": null,
     "seconds": 3,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=rowhit", "+test=starvation"]
   },
   "spec": "doc/specification.rst",
   "model": "model/rfs_ref.py",

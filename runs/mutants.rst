@@ -40,3 +40,30 @@ Mutants on the top-level bench
 The bench still passes with no mutant, in 9.3 s of simulation (``rtl_simulation_s``).
 
 After ``WINDOW_DEPTH`` was set to 26 the draw moved. Run at commit 12a4d6a (depth 26) it passed with survivor 29, ``rfs_apb_regs.sv``: bit 22 of ``BASE[15]`` stuck at 0, since the random read-back never set that bit. The config run now writes every ``BASE`` register as all ones and reads it back. Survivors 8, 14, 91, 100 (the former 101) and 101 (the former 102) are the ones explained above.
+
+Slice level
+-----------
+
+``signoff run signoff/rfs_slice.toml --only mutants`` draws its mutants in the slice RTL and runs them through ``dut.u_slice0`` of the top-level bench. At commit b557355 its bench listed only ``+test=workload``, and three mutants survived:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Now
+     - Reason
+   * - 19, ``rfs_window.sv``: bit 2 of ``ref_pic`` in window entry 11 stuck at 0
+     - caught by ``+test=workload`` and ``+test=rowhit``
+     - The deep-window fill now has a mirrored variant, so every entry carries every ``ref_pic`` bit at 1 and at 0.
+   * - 98, ``rfs_slice.sv``: ``ret_valid_q`` never reset
+     - survives
+     - Its input comes from a flop of the return router that the same reset holds at 0, so it reloads 0 at the first edge in reset. The one stale write at that edge goes to a slot that is written again before it can be read.
+   * - 106, ``rfs_rob.sv``: a deep-bank write also writes the shallow bank
+     - caught by ``+test=workload`` and ``+test=starvation``
+     - A new round withholds output credits until one slice holds more than 128 returned bursts, then checks every beat.
+
+.. code-block:: text
+
+   slice, after:  mutants_percent=100.0, control_mutants_percent=95.0, survivor 98 only
+
+The slice bench now lists ``+test=workload``, ``+test=rowhit`` and ``+test=starvation``.

@@ -562,6 +562,11 @@ module rfs_tb;
              u_scoreboard.output_cycle[last]);
     // the rate is judged as a figure against its goal, so that a short fall still records it
     if (rate < 1000) $display("note: %0d beats per 1,000 cycles in the steady window, below one a cycle", rate);
+
+    // slice 0 in depth after the measured window, since the slice's own bench runs this test alone
+    deep_window_round(0, WINDOW_DEPTH, -1);
+    deep_window_round(0, WINDOW_DEPTH, -1, 1);
+    deep_rob_round(0, 200);
     snapshot_exact();
   endtask
 
@@ -607,7 +612,9 @@ module rfs_tb;
   // deep window on distinct rows behind a stalled memory
   // five prefix bursts leave before the fill arrives, four on the request credits and one more when the
   // arbiter moves the first to the port, so the whole fill waits in the window
-  task automatic deep_window_round(int slice, int depth, int hole);
+  // a mirrored fill gives entry e the reference picture 15 - e % 16, the complement of the plain fill,
+  // so that both fills together set and clear every ref_pic bit in every entry
+  task automatic deep_window_round(int slice, int depth, int hole, bit mirrored = 0);
     int base;
     int order[$];
     base = u_scoreboard.burst_count();
@@ -617,7 +624,11 @@ module rfs_tb;
     wait_accepted(1000);
     wait_core_cycles(40);
 
-    for (int i = 0; i < depth; i++) u_motion.push(window_item(slice, i == hole ? 63 : i, i));
+    for (int i = 0; i < depth; i++) begin
+      int row_index;
+      row_index = mirrored ? 16 * (i / 16) + 15 - i % 16 : i;
+      u_motion.push(window_item(slice, i == hole ? 63 : row_index, i));
+    end
     wait_accepted(1000);
     wait_core_cycles(40);
 
@@ -731,6 +742,29 @@ module rfs_tb;
                      slice));
   endtask
 
+  // more bursts held in one slice's reorder buffer than its shallow bank has slots
+  // the slot pointer is first brought to 0, so that every deep slot is written while the shallow slot 128 below it
+  // still waits for its grant
+  task automatic deep_rob_round(int slice, int bursts);
+    int pad;
+    int base;
+    pad = (SLOTS - u_scoreboard.slice_bursts[slice].size() % SLOTS) % SLOTS;
+    for (int i = 0; i < pad; i++) u_motion.push(window_item(slice, i % 64, i / 64));
+    drain(8000);
+
+    // output credits held until every burst has returned
+    u_interpolator.withhold = 1;
+    base = u_scoreboard.burst_count();
+    for (int i = 0; i < bursts; i++) u_motion.push(window_item(slice, i % 64, 4 + i / 64));
+    wait_accepted(4000);
+    for (int i = 0; i < bursts; i++) wait_returned(base + i, 8000);
+    if (u_scoreboard.outstanding() <= SLOTS / 2)
+      fail($sformatf("bench: slice %0d held only %0d returned bursts, not more than %0d", slice,
+                     u_scoreboard.outstanding(), SLOTS / 2));
+    u_interpolator.withhold = 0;
+    drain(8000);
+  endtask
+
   // open-row preference
   task automatic test_rowhit();
     int columns[$];
@@ -765,12 +799,12 @@ module rfs_tb;
     order.push_back(base + 30);
     expect_order(0, base, order, "E2 on the open row before the older E1");
 
-    // deep windows, the last bursts next to the newest sequence number
+    // deep windows, the last bursts next to the newest sequence number, mirrored in the second pass
     for (int pad = 0; pad < 2; pad++) begin
       for (int slice = 0; slice < SLICES; slice++) begin
-        deep_window_round(slice, WINDOW_DEPTH - 6, -1);
-        deep_window_round(slice, WINDOW_DEPTH - 1, -1);
-        deep_window_round(slice, WINDOW_DEPTH, -1);
+        deep_window_round(slice, WINDOW_DEPTH - 6, -1, pad == 1);
+        deep_window_round(slice, WINDOW_DEPTH - 1, -1, pad == 1);
+        deep_window_round(slice, WINDOW_DEPTH, -1, pad == 1);
       end
       // a pass holds a multiple of eight bursts, so these four shift the second pass by four
       for (int i = 0; i < 4; i++) u_motion.push(window_item(1, 50, i));
@@ -1601,6 +1635,9 @@ module rfs_tb;
 
     // starvation bound
     for (int slice = 0; slice < SLICES; slice++) passed_over_round(slice);
+
+    // deep reorder slots
+    for (int slice = 0; slice < SLICES; slice++) deep_rob_round(slice, 200);
   endtask
 
   // reference model cases
