@@ -22,7 +22,7 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 stage_synth_rfs_slice = $(SLICE_RTL) flow/rfs_slice/config.mk constraints/rfs_slice.sdc
 stage_synth_rfs_top = $(TOP_RTL) flow/rfs_top/config.mk constraints/rfs_top_func.sdc
 stage_floorplan = flow/$(1)/config.mk flow/common/tracks.tcl flow/common/fastroute.tcl flow/common/floorplan.tcl \
-  flow/common/keepout.tcl flow/$(1)/pins.tcl flow/$(1)/macros.tcl flow/$(1)/pdn.tcl
+  flow/common/keepout.tcl flow/$(1)/pins.tcl flow/$(1)/macros.tcl $(wildcard flow/$(1)/regions.tcl) flow/$(1)/pdn.tcl
 stage_place = flow/$(1)/config.mk flow/common/scan_chains.tcl flow/common/ties.tcl flow/common/place_repair.tcl flow/$(1)/global_place.tcl
 stage_cts = flow/$(1)/config.mk flow/common/post_cts.tcl
 stage_route = flow/$(1)/config.mk flow/common/global_route.tcl
@@ -42,12 +42,13 @@ result_cts = 4_cts.odb
 result_route = 5_route.odb
 result_final = 6_final.odb
 
-# A stage is redone when the hash of its inputs and of the stamp before it changes.
+# A stage is redone when the hash of its inputs' content and of the stamp before it changes.
+# Paths are left out, so that a copy of a source with the same content changes nothing.
 # $(1) level, $(2) stage, $(3) stamp before, $(4) input files, $(5) sources, $(6) other prerequisites
 define flow_stage
 $(FLOW_STAMPS)/$(1).$(2): $(3) $(4) $(6) FORCE
 	@mkdir -p $(FLOW_STAMPS)
-	@hash=$$$$( { sha256sum $(4); cat $(3) /dev/null; } | sha256sum | cut -c1-64 ); \
+	@hash=$$$$( { for input in $(4); do sha256sum < $$$$input; done; cat $(3) /dev/null; } | sha256sum | cut -c1-64 ); \
 	if [ -f $$@ ] && [ "$$$$(cat $$@)" = "$$$$hash" ] && [ -f $(call flow_results,$(1))/$(result_$(2)) ]; then \
 	  echo "flow: $(1) $(2) is up to date"; \
 	else \
@@ -142,14 +143,14 @@ flow-pictures: $(FLOW_STAMPS)/rfs_slice.place $(FLOW_STAMPS)/rfs_top.place
 	  openroad -no_init -no_splash -exit $(FLOW_RECORDS)/$$level.tcl > /dev/null || exit 1; \
 	  klayout -zz -rd def_file=$(FLOW_RECORDS)/$$level.def -rd png_file=$(FLOW_RECORDS)/$$level.png \
 	    -rd lefs="$(picture_lefs)" -rd layer_properties=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
-	    -rd width=1600 -rd height=$$( [ $$level = rfs_slice ] && echo 860 || echo 800 ) -r flow/common/picture.py || exit 1; \
+	    -rd width=1600 -r flow/common/picture.py || exit 1; \
 	  rm -f $(FLOW_RECORDS)/$$level.def $(FLOW_RECORDS)/$$level.tcl; \
 	done
 
-# the floorplan check must fail on a flipped SRAM and on a slice routed above Metal5
+# the floorplan check must fail on a flipped SRAM, on a slice routed above Metal5 and on a stretched top
 FLOW_FAULTS := $(FLOW_WORK)/faults
 .PHONY: check-floorplan-faults
-check-floorplan-faults: $(FLOW_STAMPS)/rfs_slice.place
+check-floorplan-faults: $(FLOW_STAMPS)/rfs_slice.place $(FLOW_STAMPS)/rfs_top.place
 	@mkdir -p $(FLOW_FAULTS)
 	RFS_ODB=$(call flow_results,rfs_slice)/3_place.odb RFS_BAD_ODB=$(FLOW_FAULTS)/flipped_bank.odb \
 	  openroad -no_init -no_splash -exit tests/cases/check_floorplan/flip_bank.tcl > $(FLOW_FAULTS)/flip_bank.log
@@ -164,3 +165,10 @@ check-floorplan-faults: $(FLOW_STAMPS)/rfs_slice.place
 	  echo "check-floorplan-faults: a slice routed above Metal5 passed"; exit 1; \
 	fi
 	grep "^FAIL MAX_ROUTING_LAYER" $(FLOW_FAULTS)/wrong_layer.log
+	RFS_ODB=$(call flow_results,rfs_top)/3_place.odb RFS_BAD_ODB=$(FLOW_FAULTS)/stretched_top.odb \
+	  openroad -no_init -no_splash -exit tests/cases/check_floorplan/stretch_top.tcl > $(FLOW_FAULTS)/stretch_top.log
+	@if RFS_LEVEL=rfs_top RFS_ODB=$(FLOW_FAULTS)/stretched_top.odb RFS_CONFIG=flow/rfs_top/config.mk \
+	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(FLOW_FAULTS)/stretched_top.log; then \
+	  echo "check-floorplan-faults: a stretched top passed"; exit 1; \
+	fi
+	grep "^FAIL outline aspect" $(FLOW_FAULTS)/stretched_top.log

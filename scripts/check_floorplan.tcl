@@ -25,13 +25,14 @@ foreach line [split [read $stream] "\n"] {
 }
 close $stream
 
-# Targets of each level. The slice is planned at 52% utilization: below 45% its outline is larger than
-# the logic needs, and above 60% the tree and the repairs, which add 7 to 10 points, leave less than
-# the roughly 30% of free rows that routing on Metal1 to Metal5 needs. The top's own logic has no target.
+# Targets of each level. The slice's core height is set for 52% of the placed cell area, and one of its
+# 193 rows is worth 1.1 points, so the bounds allow a row either way and the spread of the placement
+# repairs (under 1 point between runs). The top's own logic has no target: at most 60% leaves room for
+# the tree and the repairs.
 if {$level eq "rfs_slice"} {
   set top_layer Metal5
   set supply_layer TopMetal1
-  set utilization_bounds {45.0 60.0}
+  set utilization_bounds {50.5 53.5}
 } else {
   set top_layer TopMetal1
   set supply_layer TopMetal2
@@ -55,11 +56,33 @@ set core_top [microns [$core yMax]]
 puts [format "die %.2f x %.2f um, core %.2f x %.2f um" [expr {$die_right - $die_left}] [expr {$die_top - $die_bottom}] \
   [expr {$core_right - $core_left}] [expr {$core_top - $core_bottom}]]
 
-# The outline is about twice as wide as tall. The planned slice outline of 1.62 by 0.87 mm gives 1.86.
+# The slice is about twice as wide as tall: its width is set by the SRAM columns and its height by the
+# utilization, which gives 2.15. The top's outline follows from the slice's, two slices and the columns
+# wide and two slices and the channel tall, so its aspect is held within 5% of the aspect that the placed
+# slice and the planned columns (350 and 450 um), channel (260 um) and margins give.
 set aspect [expr {($die_right - $die_left) / ($die_top - $die_bottom)}]
-puts [format "outline aspect %.2f" $aspect]
-if {$aspect < 1.8 || $aspect > 2.2} {
-  fail [format "outline aspect %.2f, 2 expected" $aspect]
+if {$level eq "rfs_slice"} {
+  set aspect_bounds {1.8 2.3}
+} else {
+  set slice_master ""
+  foreach inst [$block getInsts] {
+    if {[$inst getName] eq "u_slice0"} {
+      set slice_master [$inst getMaster]
+    }
+  }
+  if {$slice_master eq ""} {
+    fail "no u_slice0 to derive the outline from"
+    set derived $aspect
+  } else {
+    set slice_width [microns [$slice_master getWidth]]
+    set slice_height [microns [$slice_master getHeight]]
+    set derived [expr {(350.0 + 2.0 * $slice_width + 450.0 + 20.0) / (2.0 * $slice_height + 260.0 + 20.0)}]
+  }
+  set aspect_bounds [list [expr {0.95 * $derived}] [expr {1.05 * $derived}]]
+}
+puts [format "outline aspect %.2f, %.2f to %.2f allowed" $aspect {*}$aspect_bounds]
+if {$aspect < [lindex $aspect_bounds 0] || $aspect > [lindex $aspect_bounds 1]} {
+  fail [format "outline aspect %.2f outside %.2f to %.2f" $aspect {*}$aspect_bounds]
 }
 
 # routing layers
@@ -99,7 +122,7 @@ puts [format "utilization %.1f%% (cells %.0f um2, core %.0f um2, macros %.0f um2
   $utilization $cell_area $core_area $macro_area [llength $cells] [llength $macros]]
 lassign $utilization_bounds low high
 if {$utilization < $low || $utilization > $high} {
-  fail [format "utilization %.1f%% outside %.0f to %.0f%%" $utilization $low $high]
+  fail [format "utilization %.1f%% outside %.1f to %.1f%%" $utilization $low $high]
 }
 
 # placed density in square bins over the rows

@@ -18,4 +18,8 @@ view.load_layout(def_file, options, True)
 view.load_layer_props(layer_properties)
 view.max_hier()
 view.zoom_fit()
-view.save_image(png_file, int(width), int(height))
+
+# height from the outline, so that the die fills the picture
+outline = view.cellview(0).layout().top_cell().dbbox()
+height = round(int(width) * outline.height() / outline.width())
+view.save_image(png_file, int(width), height)

@@ -1,6 +1,7 @@
-# setup repair on placement parasitics, so that the tree starts from a timed netlist
+# Setup repair on placement parasitics, so that the tree starts from a timed netlist. Repair stops
+# at 0.15 ns of margin, since without it the pick loop was left a few picoseconds short.
 estimate_parasitics -placement
-repair_timing_helper -setup
+repair_timing_helper -setup -setup_margin 0.15
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max

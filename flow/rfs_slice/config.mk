@@ -27,8 +27,10 @@ export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8695
 
 # floorplan
-export DIE_AREA = 0 0 1620 870
-export CORE_AREA = 10 10 1610 860
+# The SRAM columns and gaps set the width. The height gives 52% utilization at the placed cell
+# area (about 294,000 um2 at WINDOW_DEPTH 26): 193 rows of 3.78 um, so the northern band is 157 um tall.
+export DIE_AREA = 0 0 1620 752
+export CORE_AREA = 10 10 1610 742
 export REMOVE_ABC_BUFFERS = 1
 export MAKE_TRACKS = $(RFS_FLOW)/common/tracks.tcl
 export FASTROUTE_TCL = $(RFS_FLOW)/common/fastroute.tcl
@@ -46,9 +48,11 @@ export TAPCELL_TCL = $(RFS_FLOW)/common/keepout.tcl
 export PDN_TCL = $(RFS_FLOW)/rfs_slice/pdn.tcl
 
 # placement
-# Routability mode inflated the window's cells by a quarter and raised the target to 0.68, which
-# packed the northern band past 65%. Without it the band places at 60%.
-export PLACE_DENSITY = 0.58
+# The band alone cannot hold the window at 65%, so about a third of it is placed below the band, and
+# its nets reach the band only through the column gap and the sides, since the SRAMs block Metal1 to
+# Metal4. A target at the uniform density spreads the cells most evenly and left the least global-route
+# overflow (3,381 against 7,245 to 8,512 at 0.58 to 0.65). Routability mode made it worse (10,905).
+export PLACE_DENSITY = 0.54
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(RFS_FLOW)/rfs_slice/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(RFS_FLOW)/common/place_repair.tcl

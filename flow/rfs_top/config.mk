@@ -29,8 +29,10 @@ export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8695
 
 # floorplan
-export DIE_AREA = 0 0 4080 2020
-export CORE_AREA = 10 10 4070 2010
+# The die is the 350 um west column, two slices of 1620 um and the 470 um east column wide, and two slices
+# of 752 um and the 261 um central channel tall (467 rows), with a 10 um margin all round.
+export DIE_AREA = 0 0 4080 1788
+export CORE_AREA = 10 10 4070 1778
 export REMOVE_ABC_BUFFERS = 1
 export MAKE_TRACKS = $(RFS_FLOW)/common/tracks.tcl
 export FASTROUTE_TCL = $(RFS_FLOW)/common/fastroute.tcl

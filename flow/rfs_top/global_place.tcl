@@ -1,3 +1,8 @@
+# The retire region steers global placement only, so that legalization and repair move its cells freely.
+set block [ord::get_db_block]
+odb::dbGroup_destroy [$block findGroup retire]
+odb::dbRegion_destroy [$block findRegion retire]
+
 source $::env(RFS_FLOW)/common/scan_chains.tcl
 source $::env(RFS_FLOW)/common/ties.tcl
 

@@ -50,3 +50,5 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus FIRM
   }
 }
+
+source $::env(RFS_FLOW)/rfs_top/regions.tcl

@@ -11,7 +11,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
-add_pdn_stripe -grid core -layer TopMetal2 -width 5.0 -pitch 75.6 -offset 20.0 -extend_to_boundary
+# At an offset of 20 um one strap overlapped the ends of the TopMetal1 straps beside retire queue 1 by
+# half a micron and got no via there (PDN-0110). At 30 um every strap crosses them fully.
+add_pdn_stripe -grid core -layer TopMetal2 -width 5.0 -pitch 75.6 -offset 30.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
