@@ -5,6 +5,41 @@ The reference-fetch scheduler (RFS) fetches the reference pixels of every predic
 
 What is seen at the ports and in the registers is specified in interface.rst, which is binding and is not repeated here. Figures marked (est.) are estimates made before synthesis. They will be recomputed from the first synthesis and the first placement, and replaced here by the measured values.
 
+Measured figures
+----------------
+
+The first synthesis and placement of both levels (runs/placement.rst, commit 4c6d517) replace these estimates. Where a section below still gives an estimate, the measured figure here holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Estimate
+     - Measured at placement
+   * - ``WINDOW_DEPTH``
+     - 32
+     - 26, the depth that brings the placed slice nearest 16,000 cells (24 gives 14,800, 32 gives 20,490)
+   * - Slice cells, placed
+     - 16,000
+     - 16,088 (window 10,765, ROB tracking 1,709, ROB 486, slice ports 718, repair buffers 2,410)
+   * - Slice outline
+     - 1,620 x 870 um
+     - 1,620 x 752 um, core 1,599.84 x 729.54 um (193 rows), for 52.3% utilization
+   * - Slice region densities
+     - band 69%
+     - band 57.0%, channel 50.0%, column gap 52.0%, sides 57.8% and 54.3%
+   * - Top cells of its own, placed
+     - 13,800
+     - 17,626 (APB registers 4,498, footprint 4,153, dispatch 3,140, arbiter 2,648, gather 1,348)
+   * - Top outline
+     - 4,100 x 2,050 um
+     - 4,080 x 1,788 um, channel 261 um, west column 350 um, east column 469 um
+   * - Worst setup slack at placement, slow corner
+     -
+     - slice +0.11 ns, top +0.18 ns
+
+The top's own logic is 36% above its estimate, mostly in the APB registers (both copies of the configuration and of the snapshot) and the arbiter's request queues. The outline is 2.28 times as wide as tall, not 2, because its height follows from the slice's, and the slice's width is set by its SRAM columns. With the band 157 um tall the window no longer fits in it at 65%, so a third of the window is placed below bank 1 and global routing of the slice overflows (3,381). That trade is open and is recorded in runs/placement.rst.
+
 Data flow
 ---------
 
@@ -82,7 +117,7 @@ Units
      - APB3 registers and the crossings to and from the core domain
      - 1,600
 
-The figures are placed counts, and the slice totals 16,000 cells and the top 13,800 (est.). The arbiter is counted at 1,400 rather than 600 because its four request queues of four 44-bit entries alone hold 704 flip-flops. Cells are counted at the first synthesis and again at the first placement, where tie cells, the scan-enable and reset buffer trees and hold repair add about 17%. ``WINDOW_DEPTH`` (32 planned, 24 to 48 accepted) is set on the placed count, to bring the placed slice nearest 16,000 cells within the density bound given under Floorplan. Throughput does not depend on it. The SRAM tie-offs share their tie cells.
+The figures are placed counts, and the slice totals 16,000 cells and the top 13,800 (est.). The arbiter is counted at 1,400 rather than 600 because its four request queues of four 44-bit entries alone hold 704 flip-flops. Cells are counted at the first synthesis and again at the first placement, where tie cells, the scan-enable and reset buffer trees and hold repair add about 17%. ``WINDOW_DEPTH`` (32 planned, 24 to 48 accepted, 26 chosen) is set on the placed count, to bring the placed slice nearest 16,000 cells within the density bound given under Floorplan. Throughput does not depend on it. The SRAM tie-offs share their tie cells.
 
 Kit cells and macros are named only in the wrappers ``rfs_sram_512x32``, ``rfs_sram_512x16``, ``rfs_clock_gate`` (``sg13g2_slgcp_1``, test enable on ``scan_en``), ``rfs_sync`` (two flip-flops) and ``rfs_reset_sync``.
 
@@ -94,7 +129,7 @@ The pick is the slice's critical loop. In one cycle the window forms::
     ready[i] = valid[i] & (any_urgent ? urgent[i] : (any_hit ? hit[i] : 1))
     pick[i]  = ready[i] & ~|(ready & older_than[i])
 
-where ``older_than[i]`` is row i of a 32 by 32 age matrix. The winner's valid bit is cleared in the same cycle, so two hits to an open row can issue on consecutive cycles. Issuing a request to a new row changes the hit bits of that bank's entries for the next cycle. To keep the row comparison out of the loop, each entry holds a same-row vector against every other entry, written when the entry is allocated, and ``hit_next[i]`` is the winner's bit of that vector for the entries of the winner's bank. The winner's descriptor (44 bits) is selected by the one-hot grant through an AND-OR tree into the request output register, and the grant is replicated to limit its fanout.
+where ``older_than[i]`` is row i of the ``WINDOW_DEPTH`` by ``WINDOW_DEPTH`` age matrix. The winner's valid bit is cleared in the same cycle, so two hits to an open row can issue on consecutive cycles. Issuing a request to a new row changes the hit bits of that bank's entries for the next cycle. To keep the row comparison out of the loop, each entry holds a same-row vector against every other entry, written when the entry is allocated, and ``hit_next[i]`` is the winner's bit of that vector for the entries of the winner's bank. The winner's descriptor (44 bits) is selected by the one-hot grant through an AND-OR tree into the request output register, and the grant is replicated to limit its fanout.
 
 An entry is urgent once ``AGE_CAP`` or more bursts have been dispatched to any slice after it, which is the newest sequence number minus its own, modulo 1024. Urgency may be seen one cycle late because it only grows. The distance from the retire head is not used, because in steady state every window entry lies within a few dozen bursts of the head and would always be urgent.
 

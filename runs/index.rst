@@ -1,0 +1,90 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at the slow corner (1.08 V, 125 C) with 5% derates and 0.26 ns setup uncertainty, ideal clocks before the clock tree, after the placement setup repair. Hold is with ideal clocks before any hold repair. Overflow is the global router's total on the placed database. Cells are placed standard cells, ties and repair buffers included. No run has reached detailed routing, so no DRC count exists yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level, commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Area
+   * - S4
+     - slice, depth 32, 1620 x 870 um, 948c263
+     - placement
+     - +0.24
+     - 0
+     - not recorded
+     - 692
+     - not run
+     - 20,490
+     - 49.9% utilization
+   * - E1
+     - slice, depth 24, 1620 x 870 um, copy of the RTL
+     - placement
+     - -0.04
+     - -0.31
+     - not recorded
+     - not run
+     - not run
+     - 14,800
+     - 36.1%
+   * - S5
+     - slice, depth 26, 1620 x 870 um
+     - placement
+     - +0.06
+     - 0
+     - -0.33
+     - not run
+     - not run
+     - 15,957
+     - 38.9%
+   * - S7
+     - slice, depth 26, 1620 x 752 um, 4c6d517
+     - placement
+     - +0.11
+     - 0
+     - -0.34
+     - 3,381
+     - not run
+     - 16,088
+     - 52.3%, cells 295,243 um2
+   * - T1
+     - top, slice views from the placed slice
+     - placement
+     - -3.51
+     - -16.00
+     - not recorded
+     - not run
+     - not run
+     - 17,692
+     - 17.9%
+   * - T5
+     - top, 4100 x 2050 um, 948c263
+     - placement
+     - +0.25
+     - 0
+     - -0.80
+     - 0
+     - not run
+     - 17,532
+     - 17.7%
+   * - T9
+     - top, 4080 x 1788 um, east-column region, 4c6d517
+     - placement
+     - +0.18
+     - 0
+     - -0.48
+     - 0
+     - not run
+     - 17,626
+     - 19.2%
+
+Records: placement.rst (the floorplan and window-depth decisions), bench_throughput.rst, mutants.rst, kit_withdrawal.rst. Report excerpts are in excerpts/, and the layout pictures of the placed levels are rfs_slice_place.png and rfs_top_place.png.
