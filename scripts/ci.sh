@@ -1,5 +1,4 @@
 #!/bin/bash
-# Landing checks. Each step runs even when an earlier one failed, and the last line counts them.
 set -u
 
 cd "$(dirname "$0")/.."
