@@ -61,6 +61,7 @@ Figures come from the commits and runs named in the table; runs/index.rst lists 
 - full RTL of both levels with scan ports, clock gates and SRAMs behind wrappers, `WINDOW_DEPTH` 26;
 - the self-checking testbench, 12 runs in 9.5 s of simulation; `signoff run --only lock,design,bench` passes on both levels, and mutants pass both bars at both levels;
 - constraints by level and mode, both levels placed at 115 MHz on the planned floorplan, early sign-off (PARTIAL, nothing failed) and the floorplan check on both.
+- `make ci` in a fresh clone at commit 4c6d517 ended with `ci: 10 passed, 0 failed` in about 22 minutes on 15 cores.
 
 Open:
 
