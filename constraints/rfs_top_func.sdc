@@ -71,6 +71,9 @@ if {$mode eq "flow"} {
   # so the implementation times its tree over four functional periods
   set_multicycle_path -setup 4 -from [get_ports scan_en]
   set_multicycle_path -hold 3 -from [get_ports scan_en]
+  # Its input delay is taken against the core clock's mean arrival, which the crossing bound to the
+  # APB flip-flops of chain 8 would count as data delay. Both modes of sign-off hold it constant.
+  set_false_path -from [get_ports scan_en] -to [get_clocks apb_pclk]
 }
 
 # asynchronous resets

@@ -21,11 +21,11 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 # inputs of each stage, besides the stage before
 stage_synth_rfs_slice = $(SLICE_RTL) flow/rfs_slice/config.mk constraints/rfs_slice.sdc
 stage_synth_rfs_top = $(TOP_RTL) flow/rfs_top/config.mk constraints/rfs_top_func.sdc
-stage_floorplan = flow/$(1)/config.mk flow/common/tracks.tcl flow/common/fastroute.tcl flow/common/floorplan.tcl \
+stage_floorplan = flow/$(1)/config.mk flow/common/layer_rc.tcl flow/common/tracks.tcl flow/common/fastroute.tcl flow/common/floorplan.tcl \
   flow/common/keepout.tcl flow/$(1)/pins.tcl flow/$(1)/macros.tcl $(wildcard flow/$(1)/regions.tcl) flow/$(1)/pdn.tcl
 stage_place = flow/$(1)/config.mk flow/common/scan_chains.tcl flow/common/ties.tcl flow/common/place_repair.tcl flow/$(1)/global_place.tcl
 stage_cts = flow/$(1)/config.mk flow/common/post_cts.tcl
-stage_route = flow/$(1)/config.mk flow/common/global_route.tcl
+stage_route = flow/$(1)/config.mk flow/common/eco.tcl flow/common/global_route.tcl $(wildcard flow/$(1)/global_route.tcl)
 stage_final = flow/$(1)/config.mk
 
 # ORFS targets and results of each stage
@@ -34,13 +34,13 @@ orfs_floorplan = do-floorplan
 orfs_place = do-place
 orfs_cts = do-cts
 orfs_route = do-route
-orfs_final = do-finish
+orfs_final = do-finish do-gds
 result_synth = 1_synth.odb
 result_floorplan = 2_floorplan.odb
 result_place = 3_place.odb
 result_cts = 4_cts.odb
 result_route = 5_route.odb
-result_final = 6_final.odb
+result_final = 6_final.gds
 
 # A stage is redone when the hash of its inputs' content and of the stamp before it changes.
 # Paths are left out, so that a copy of a source with the same content changes nothing.
@@ -69,17 +69,19 @@ $(eval $(call flow_stage,rfs_slice,cts,$(FLOW_STAMPS)/rfs_slice.place,$(call sta
 $(eval $(call flow_stage,rfs_slice,route,$(FLOW_STAMPS)/rfs_slice.cts,$(call stage_route,rfs_slice),$(SLICE_RTL)))
 $(eval $(call flow_stage,rfs_slice,final,$(FLOW_STAMPS)/rfs_slice.route,$(call stage_final,rfs_slice),$(SLICE_RTL)))
 
-$(eval $(call flow_stage,rfs_top,synth,$(FLOW_STAMPS)/rfs_slice.views,$(stage_synth_rfs_top),$(TOP_RTL),kit))
+# The top follows the content of the slice's views, so a slice run that gives the same views leaves it be.
+$(SLICE_VIEWS): $(FLOW_STAMPS)/rfs_slice.views ;
+$(eval $(call flow_stage,rfs_top,synth,,$(stage_synth_rfs_top) $(SLICE_VIEWS),$(TOP_RTL),kit))
 $(eval $(call flow_stage,rfs_top,floorplan,$(FLOW_STAMPS)/rfs_top.synth,$(call stage_floorplan,rfs_top),$(TOP_RTL)))
 $(eval $(call flow_stage,rfs_top,place,$(FLOW_STAMPS)/rfs_top.floorplan,$(call stage_place,rfs_top),$(TOP_RTL)))
 $(eval $(call flow_stage,rfs_top,cts,$(FLOW_STAMPS)/rfs_top.place,$(call stage_cts,rfs_top),$(TOP_RTL)))
 $(eval $(call flow_stage,rfs_top,route,$(FLOW_STAMPS)/rfs_top.cts,$(call stage_route,rfs_top),$(TOP_RTL)))
-$(eval $(call flow_stage,rfs_top,final,$(FLOW_STAMPS)/rfs_top.route,$(call stage_final,rfs_top),$(TOP_RTL)))
+$(eval $(call flow_stage,rfs_top,final,$(FLOW_STAMPS)/rfs_top.route,$(call stage_final,rfs_top) $(call flow_results,rfs_slice)/6_final.gds,$(TOP_RTL)))
 
 # Slice views for the top, one session a corner, since a session with both corners loaded
-# writes the slow clock-to-output into the fast view. Views from the built tree until the slice is routed,
-# since before the tree one wire carries the clock to every sink and its delay swamps the view.
-SLICE_ABSTRACT_SOURCE ?= 4_cts
+# writes the slow clock-to-output into the fast view. Views come from the routed slice with its extracted
+# parasitics; SLICE_ABSTRACT_SOURCE=4_cts lets the top start from the built tree before the slice is routed.
+SLICE_ABSTRACT_SOURCE ?= 6_final
 SLICE_ABSTRACT_STAGE := $(if $(filter 6_final,$(SLICE_ABSTRACT_SOURCE)),final,cts)
 slice_view = $(call orfs,rfs_slice,$(SLICE_RTL)) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl \
   RUN_LOG_NAME_STEM=abstract_$(1) RFS_ABSTRACT_SOURCE=$(SLICE_ABSTRACT_SOURCE) CORNERS=$(1)
@@ -96,6 +98,21 @@ $(FLOW_STAMPS)/rfs_slice.views: $(FLOW_STAMPS)/rfs_slice.$(SLICE_ABSTRACT_STAGE)
 
 .PHONY: rfs_slice-views
 rfs_slice-views: $(FLOW_STAMPS)/rfs_slice.views
+
+# hand-off views of the routed slice under one folder
+VIEWS_DIR := build/views/rfs_slice
+slice_results := $(call flow_results,rfs_slice)
+.PHONY: views
+views: $(FLOW_STAMPS)/rfs_slice.views $(FLOW_STAMPS)/rfs_slice.final
+	@test "$(SLICE_ABSTRACT_SOURCE)" = 6_final || { echo "views: the hand-off views come from 6_final"; exit 1; }
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)
+	cp $(SLICE_VIEWS) $(VIEWS_DIR)/
+	cp $(slice_results)/6_final.v $(VIEWS_DIR)/rfs_slice.v
+	cp $(slice_results)/6_final.spef $(VIEWS_DIR)/rfs_slice.spef
+	cp $(slice_results)/6_final.sdc $(VIEWS_DIR)/rfs_slice.sdc
+	cp $(slice_results)/6_final.gds $(VIEWS_DIR)/rfs_slice.gds
+	ls -l $(VIEWS_DIR)
 
 # slice through global placement, with its constraint, macro and supply checks
 FLOW_CI := $(FLOW_WORK)/ci
@@ -124,6 +141,13 @@ early-rfs_top: $(FLOW_STAMPS)/rfs_top.place
 check-floorplan: check-floorplan-rfs_slice check-floorplan-rfs_top
 check-floorplan-rfs_slice check-floorplan-rfs_top: check-floorplan-%: $(FLOW_STAMPS)/%.place
 	RFS_LEVEL=$* RFS_ODB=$(FLOW_WORK)/results/ihp-sg13g2/$*/base/3_place.odb RFS_CONFIG=flow/$*/config.mk \
+	  openroad -no_init -no_splash -threads $(FLOW_CORES) -exit scripts/check_floorplan.tcl
+
+# the same targets on the final databases, where utilization and region densities are measured again
+.PHONY: check-final check-final-rfs_slice check-final-rfs_top
+check-final: check-final-rfs_slice check-final-rfs_top
+check-final-rfs_slice check-final-rfs_top: check-final-%: $(FLOW_STAMPS)/%.final
+	RFS_LEVEL=$* RFS_ODB=$(FLOW_WORK)/results/ihp-sg13g2/$*/base/6_final.odb RFS_CONFIG=flow/$*/config.mk \
 	  openroad -no_init -no_splash -threads $(FLOW_CORES) -exit scripts/check_floorplan.tcl
 
 .PHONY: FORCE

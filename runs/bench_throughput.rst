@@ -37,4 +37,4 @@ Attempts
    * - a pending burst that holds its slice's reorder-buffer head made urgent (scratch copy of the RTL, ``rfs_rob_track`` head pointer into the window's urgency), seeds 1 to 6
      - 999, 999, 999, 999, 1000, 999: no gain, so the stalls are not the window passing over the head burst
 
-The third attempt rules out the window. The remaining cause is the memory model's own order: with 48 requests queued and ready data served first, a row miss at the head returns after the hits behind it, and with returns and output both at one beat a cycle the lost cycle is never made up. The miss stands in ``tb/pending`` with its best figure (999) and this cause. Neither the scratch RTL change nor any change to the memory model is kept.
+The third attempt rules out the window. The remaining cause is the memory model's own order: with 48 requests queued and ready data served first, a row miss at the head returns after the hits behind it, and with returns and output both at one beat a cycle the lost cycle is never made up. The miss stands in ``signoff/pending`` with its best figure (999) and this cause. Neither the scratch RTL change nor any change to the memory model is kept.

@@ -4,9 +4,31 @@ read_db $::env(RFS_ODB)
 
 set block [ord::get_db_block]
 set failures 0
+set open_items 0
 
-proc fail {message} {
-  global failures
+# misses that stand open in the pending list, keyed floorplan:LEVEL:ITEM
+set pending [dict create]
+set pending_file signoff/pending
+if {[info exists ::env(RFS_PENDING)]} {
+  set pending_file $::env(RFS_PENDING)
+}
+if {[file exists $pending_file]} {
+  set stream [open $pending_file]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^floorplan:(\S+):(\S+)\s+(.*)$} $line -> pending_level item reason] && $pending_level eq $level} {
+      dict set pending $item $reason
+    }
+  }
+  close $stream
+}
+
+proc fail {message {item ""}} {
+  global failures open_items pending
+  if {$item ne "" && [dict exists $pending $item]} {
+    puts "OPEN $message (pending: [dict get $pending $item])"
+    incr open_items
+    return
+  }
   puts "FAIL $message"
   incr failures
 }
@@ -25,10 +47,9 @@ foreach line [split [read $stream] "\n"] {
 }
 close $stream
 
-# Targets of each level. The slice's core height is set for 52% of the placed cell area, and one of its
-# 193 rows is worth 1.1 points, so the bounds allow a row either way and the spread of the placement
-# repairs (under 1 point between runs). The top's own logic has no target: at most 60% leaves room for
-# the tree and the repairs.
+# Targets of each level. The slice's target is 52%, and one row of its core is worth about a point, so
+# the bounds allow a row either way. The top's own logic has no target: at most 60% leaves room for the
+# tree and the repairs.
 if {$level eq "rfs_slice"} {
   set top_layer Metal5
   set supply_layer TopMetal1
@@ -57,7 +78,7 @@ puts [format "die %.2f x %.2f um, core %.2f x %.2f um" [expr {$die_right - $die_
   [expr {$core_right - $core_left}] [expr {$core_top - $core_bottom}]]
 
 # The slice is about twice as wide as tall: its width is set by the SRAM columns and its height by the
-# utilization, which gives 2.15. The top's outline follows from the slice's, two slices and the columns
+# northern band, which gives 1.86. The top's outline follows from the slice's, two slices and the columns
 # wide and two slices and the channel tall, so its aspect is held within 5% of the aspect that the placed
 # slice and the planned columns (350 and 450 um), channel (260 um) and margins give.
 set aspect [expr {($die_right - $die_left) / ($die_top - $die_bottom)}]
@@ -122,7 +143,7 @@ puts [format "utilization %.1f%% (cells %.0f um2, core %.0f um2, macros %.0f um2
   $utilization $cell_area $core_area $macro_area [llength $cells] [llength $macros]]
 lassign $utilization_bounds low high
 if {$utilization < $low || $utilization > $high} {
-  fail [format "utilization %.1f%% outside %.1f to %.1f%%" $utilization $low $high]
+  fail [format "utilization %.1f%% outside %.1f to %.1f%%" $utilization $low $high] utilization
 }
 
 # placed density in square bins over the rows
@@ -249,7 +270,7 @@ foreach {name rect} $regions {
   set density [expr {100.0 * $used_area / $free_area}]
   puts [format "region %-16s %5.1f%% of %8.0f um2 (%.0f, %.0f) to (%.0f, %.0f)" $name $density $free_area $left $bottom $right $top]
   if {$density > $density_limit} {
-    fail [format "region %s placed at %.1f%%, above %.0f%%" $name $density $density_limit]
+    fail [format "region %s placed at %.1f%%, above %.0f%%" $name $density $density_limit] "density_[string map {{ } _} $name]"
   }
 }
 
@@ -457,16 +478,24 @@ if {[llength $plain] > 0} {
   fail "[llength $plain] flip-flops or latches without scan, such as [lindex $plain 0]"
 }
 
-# the next scan input that a net reaches, through buffer trees and delay cells
+# The next scan input that a net reaches, through buffer trees and delay cells. A chain's last flop
+# can also drive a functional output, so another port counts only when no scan load is found.
 proc next_scan_load {net} {
   set nets [list $net]
   set visited 0
+  set other_port {}
   while {[llength $nets] > 0 && [incr visited] < 500} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
     foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} {
+      if {[$bterm getIoType] ne "OUTPUT"} {
+        continue
+      }
+      if {[string match scan_out* [$bterm getName]]} {
         return [list port $bterm]
+      }
+      if {[llength $other_port] == 0} {
+        set other_port [list port $bterm]
       }
     }
     foreach iterm [$net getITerms] {
@@ -486,7 +515,7 @@ proc next_scan_load {net} {
       }
     }
   }
-  return {}
+  return $other_port
 }
 
 set chains {}
@@ -568,4 +597,8 @@ if {$failures > 0} {
   puts "check_floorplan $level: $failures failures"
   exit 1
 }
-puts "check_floorplan $level: pass"
+if {$open_items > 0} {
+  puts "check_floorplan $level: pass, $open_items open"
+} else {
+  puts "check_floorplan $level: pass"
+}

@@ -10,7 +10,8 @@ name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/rfs_slice/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/rfs_slice/base/3_place.odb"
+odb = "build/flow/results/ihp-sg13g2/rfs_slice/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/rfs_slice/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -39,3 +40,9 @@ name = ["scan_in*", "scan_out*"]
 modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
+
+# scan control without a reader in the slice
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the slice has no reset synchronizer, and its clock gates open on scan_en alone"

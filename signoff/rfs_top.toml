@@ -11,11 +11,13 @@ name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 [[macro]]
 name = "rfs_slice"
 lef = "build/flow/results/ihp-sg13g2/rfs_slice/base/rfs_slice.lef"
+gds = "build/flow/results/ihp-sg13g2/rfs_slice/base/6_final.gds"
 lib = { slow = "build/flow/results/ihp-sg13g2/rfs_slice/base/rfs_slice_slow.lib", typical = "build/flow/results/ihp-sg13g2/rfs_slice/base/rfs_slice_typ.lib", fast = "build/flow/results/ihp-sg13g2/rfs_slice/base/rfs_slice_fast.lib" }
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/rfs_top/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/rfs_top/base/3_place.odb"
+odb = "build/flow/results/ihp-sg13g2/rfs_top/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/rfs_top/base/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -34,6 +34,17 @@ proc split_even {items parts} {
   return $result
 }
 
+# A scan port that the RTL leaves unread or tied has no port buffer yet, so it gets one beside its pin.
+proc port_buffer {bterm} {
+  set block [ord::get_db_block]
+  set name [regsub -all {[\[\]]} [$bterm getName] _]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "${name}port_buffer"]
+  lassign [$bterm getFirstPinLocation] found x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
 # the net that carries an input port past its port buffer
 proc port_input_net {name} {
   set block [ord::get_db_block]
@@ -47,15 +58,23 @@ proc port_input_net {name} {
   if {[llength $loads] == 1} {
     set inst [[lindex $loads 0] getInst]
     if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      set net [[$inst findITerm X] getNet]
+      return [[$inst findITerm X] getNet]
     }
+  }
+  if {[llength $loads] == 0} {
+    set inst [port_buffer $bterm]
+    [$inst findITerm A] connect $net
+    set buffered [odb::dbNet_create $block "${name}_buffered"]
+    [$inst findITerm X] connect $buffered
+    return $buffered
   }
   return $net
 }
 
-# the pin that an output port is driven through: its port buffer's input, else the port
+# the pin that an output port is driven through: its port buffer's input
 proc port_output_load {name} {
-  set bterm [[ord::get_db_block] findBTerm $name]
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
   set net [$bterm getNet]
   if {$net ne "NULL"} {
     foreach iterm [$net getITerms] {
@@ -65,7 +84,15 @@ proc port_output_load {name} {
       }
     }
   }
-  return $bterm
+  set inst [port_buffer $bterm]
+  set port_net [odb::dbNet_create $block "${name}_port"]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$inst findITerm X] connect $port_net
+  if {$net ne "NULL"} {
+    [$inst findITerm A] connect $net
+  }
+  return [$inst findITerm A]
 }
 
 # remove tie cells and buffers that a rewired pin left driving nothing

@@ -12,6 +12,7 @@ export VERILOG_FILES = $(RFS_RTL)
 export SDC_FILE = $(RFS_SDC)
 
 # views and corners
+export ADDITIONAL_GDS = $(RFS_SRAM)/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
 export ADDITIONAL_LEFS = $(RFS_SRAM)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 export ADDITIONAL_SLOW_LIBS = $(RFS_SRAM)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 export ADDITIONAL_FAST_LIBS = $(RFS_SRAM)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
@@ -27,13 +28,16 @@ export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8695
 
 # floorplan
-# The SRAM columns and gaps set the width. The height gives 52% utilization at the placed cell
-# area (about 294,000 um2 at WINDOW_DEPTH 26): 193 rows of 3.78 um, so the northern band is 157 um tall.
-export DIE_AREA = 0 0 1620 752
-export CORE_AREA = 10 10 1610 742
+# The SRAM columns and gaps set the width. The height is the plan's: 225 rows of 3.78 um, so the
+# northern band is 275 um tall and holds the window (225,000 um2 of cells at WINDOW_DEPTH 26) and the
+# dispatch and request logic below 65%. A core sized for 52% utilization (752 um) left the band 157 um
+# tall, put 61% of the window below bank 1 and overflowed global routing by 3,381 (runs/placement.rst).
+export DIE_AREA = 0 0 1620 870
+export CORE_AREA = 10 10 1610 860
 export REMOVE_ABC_BUFFERS = 1
 export MAKE_TRACKS = $(RFS_FLOW)/common/tracks.tcl
 export FASTROUTE_TCL = $(RFS_FLOW)/common/fastroute.tcl
+export LAYER_PARASITICS_FILE = $(RFS_FLOW)/common/layer_rc.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 # Pins are placed by script at the floorplan, which also skips the flow's own pin placement.
@@ -48,11 +52,8 @@ export TAPCELL_TCL = $(RFS_FLOW)/common/keepout.tcl
 export PDN_TCL = $(RFS_FLOW)/rfs_slice/pdn.tcl
 
 # placement
-# The band alone cannot hold the window at 65%, so about a third of it is placed below the band, and
-# its nets reach the band only through the column gap and the sides, since the SRAMs block Metal1 to
-# Metal4. A target at the uniform density spreads the cells most evenly and left the least global-route
-# overflow (3,381 against 7,245 to 8,512 at 0.58 to 0.65). Routability mode made it worse (10,905).
-export PLACE_DENSITY = 0.54
+# Routability mode spread the window below bank 1 on the shorter outline (10,905 overflow), so it is off.
+export PLACE_DENSITY = 0.58
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(RFS_FLOW)/rfs_slice/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(RFS_FLOW)/common/place_repair.tcl
@@ -62,10 +63,15 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(RFS_FLOW)/common/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.05
+# margins for the difference between the router's estimate and extraction
+export SETUP_SLACK_MARGIN = 0.1
+export HOLD_SLACK_MARGIN = 0.1
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(RFS_FLOW)/common/global_route.tcl
+
+# repair on extracted parasitics, then a new route, ahead of fill
+export PRE_FILLCELL_TCL = $(RFS_FLOW)/common/eco.tcl
 
 # finishing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

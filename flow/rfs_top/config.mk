@@ -13,6 +13,7 @@ export VERILOG_FILES = $(RFS_RTL)
 export SDC_FILE = $(RFS_SDC)
 
 # views and corners, the slice's from its own run
+export ADDITIONAL_GDS = $(RFS_SRAM)/gds/RM_IHPSG13_2P_512x16_c2_bm_bist.gds $(RFS_SLICE_VIEWS)/6_final.gds
 export ADDITIONAL_LEFS = $(RFS_SRAM)/lef/RM_IHPSG13_2P_512x16_c2_bm_bist.lef $(RFS_SLICE_VIEWS)/rfs_slice.lef
 export ADDITIONAL_SLOW_LIBS = $(RFS_SRAM)/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_slow_1p08V_125C.lib $(RFS_SLICE_VIEWS)/rfs_slice_slow.lib
 export ADDITIONAL_FAST_LIBS = $(RFS_SRAM)/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_fast_1p32V_m55C.lib $(RFS_SLICE_VIEWS)/rfs_slice_fast.lib
@@ -30,12 +31,13 @@ export ABC_CLOCK_PERIOD_IN_PS = 8695
 
 # floorplan
 # The die is the 350 um west column, two slices of 1620 um and the 470 um east column wide, and two slices
-# of 752 um and the 261 um central channel tall (467 rows), with a 10 um margin all round.
-export DIE_AREA = 0 0 4080 1788
-export CORE_AREA = 10 10 4070 1778
+# of 870 um and the 262 um central channel tall, with a 10 um margin all round.
+export DIE_AREA = 0 0 4080 2022
+export CORE_AREA = 10 10 4070 2012
 export REMOVE_ABC_BUFFERS = 1
 export MAKE_TRACKS = $(RFS_FLOW)/common/tracks.tcl
 export FASTROUTE_TCL = $(RFS_FLOW)/common/fastroute.tcl
+export LAYER_PARASITICS_FILE = $(RFS_FLOW)/common/layer_rc.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 # Pins are placed by script at the floorplan, which also skips the flow's own pin placement.
@@ -59,10 +61,15 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(RFS_FLOW)/common/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.05
+# margins for the difference between the router's estimate and extraction
+export SETUP_SLACK_MARGIN = 0.1
+export HOLD_SLACK_MARGIN = 0.1
 
 # routing
-export PRE_GLOBAL_ROUTE_TCL = $(RFS_FLOW)/common/global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(RFS_FLOW)/rfs_top/global_route.tcl
+
+# repair on extracted parasitics, then a new route, ahead of fill
+export PRE_FILLCELL_TCL = $(RFS_FLOW)/common/eco.tcl
 
 # finishing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

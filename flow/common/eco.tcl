@@ -1,0 +1,47 @@
+# Timing repair on extracted parasitics of the routed design, before fill. The estimates that steer
+# repair up to global routing missed hold at a few SRAM data pins by up to 0.05 ns at the slow corner.
+set ::clock_tree_built 1
+source $::env(RFS_SDC)
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+
+# The rules are nominal, and sign-off takes their capacitance times 1.12 at the slow corner and 0.88
+# at the fast one, so each scene reads a SPEF scaled to match.
+proc extract_for_timing {} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+  write_spef $::env(RESULTS_DIR)/5_eco_slow.spef
+  adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+  write_spef $::env(RESULTS_DIR)/5_eco_fast.spef
+  read_spef -corner slow $::env(RESULTS_DIR)/5_eco_slow.spef
+  read_spef -corner fast $::env(RESULTS_DIR)/5_eco_fast.spef
+  report_worst_slack -max
+  report_worst_slack -min
+}
+extract_for_timing
+
+set block [ord::get_db_block]
+set cells_before [llength [$block getInsts]]
+repair_design
+repair_timing -setup_margin 0.05 -hold_margin 0.05 -repair_tns 100
+detailed_placement
+check_placement
+puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added"
+
+# The router reads back its own pin access to SRAM and port pins as non-orthogonal wires (DRT-1010),
+# and an incremental route over the old wires did not converge, so the design is routed again.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+source $::env(RFS_FLOW)/common/global_route.tcl
+global_route -congestion_iterations 30
+repair_antennas
+set arguments [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
+if {[info exists ::env(OR_SEED)]} {
+  lappend arguments -or_seed $::env(OR_SEED)
+}
+detailed_route {*}$arguments
+check_antennas
+global_connect

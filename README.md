@@ -65,7 +65,7 @@ Figures come from the commits and runs named in the table; runs/index.rst lists 
 
 Open:
 
-- throughput 999 beats per 1,000 cycles against 1000 (`tb/pending`, runs/bench_throughput.rst);
+- throughput 999 beats per 1,000 cycles against 1000 (`signoff/pending`, runs/bench_throughput.rst);
 - slice global-route overflow of 3,381 at 52% utilization, with a third of the window placed below the SRAM rows (runs/placement.rst);
 - the top's own logic is 17,626 placed cells against an estimate of 13,000;
 - clock trees, routing, GDS, hand-off views of the top and every sign-off check after placement have not been run, and no coverage run has been made;
