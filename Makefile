@@ -4,7 +4,7 @@ export TMPDIR := /tmp
 SIGNOFF_JOBS ?= 8
 LEVELS := rfs_slice rfs_top
 
-.PHONY: all kit check-kit model test-model bench ci clean
+.PHONY: all kit check-kit model test-model bench ci signoff clean
 
 all: bench
 
@@ -33,7 +33,13 @@ bench: kit
 ci:
 	bash scripts/ci.sh
 
+# both levels from the sources to GDS, the sign-off command and the project's own checks
+signoff: kit
+	bash scripts/signoff.sh
+
 include flow/flow.mk
+include scripts/timing.mk
+include scripts/scan_flush.mk
 
 clean:
 	rm -rf build/signoff build/ci

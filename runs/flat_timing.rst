@@ -1,0 +1,156 @@
+Flat timing and clock-pin slew before routing
+=============================================
+
+Sign-off times each level alone, and the top sees each slice only through its Liberty view. Paths between the top and a slice's own registers, and the slice's registers under the top's clock tree, are therefore timed by the project's own flat run. ``make flat-timing`` links ``rfs_top`` with all four slice instances read from the slice's netlist, reads the top's parasitics and the slice's parasitics once for each instance (``read_spef -path u_sliceN``), applies the top's SDC of each mode with propagated clocks, and reports setup and hold at the slow and fast corners. ``make clock-slew`` reports the slew at every pin of the clock network of the slice alone and of the flat top, at the slow, typical and fast corners in both modes. Both run in ``sta`` (OpenSTA 3.1.0), one session for each mode and corner, and write to ``build/timing/``.
+
+Inputs
+------
+
+``TIMING_SOURCE`` selects the inputs, and each of ``TIMING_TOP_NETLIST``, ``TIMING_SLICE_NETLIST``, ``TIMING_TOP_SPEF`` and ``TIMING_SLICE_SPEF`` can be set on its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source
+     - Netlists
+     - Parasitics
+   * - ``signoff`` (default)
+     - ``build/signoff/LEVEL/layout/final.v``
+     - ``build/signoff/LEVEL/parasitics/CORNER.spef``
+   * - ``orfs``
+     - written from the flow's ``6_final.odb``
+     - the flow's ``6_final.spef``, one file for every corner
+   * - ``placed``
+     - written from the newer of ``4_cts.odb`` and ``3_place.odb``
+     - estimated from placement
+
+The flow's own ``6_final.v`` leaves out the antenna diodes, whose pins its SPEF names (357 names not found on the slice), so the ``orfs`` netlists are written again from the final database with only the cells without signal pins removed. Parasitics written by OpenROAD name flat cells with unescaped slashes under ``*DIVIDER /``, which the timer takes for hierarchy, so such a file is read from a copy with the divider set to a bar, as sign-off does. A run fails on a missing file, a netlist that does not link, a slice instance that holds no cells of the slice, a parasitics name not found, a loaded driver without parasitics (tie nets excepted), a crash, or any negative slack. A run on estimated parasitics says so and fails unless ``ALLOW_ESTIMATE=1`` is given.
+
+No full sign-off run exists yet, so the ``signoff`` source was not run. Its paths follow the early run's ``layout/final.v`` and sign-off's corner names (``slow_1p08V_125C``, ``typ_1p20V_25C``, ``fast_1p32V_m40C``) and must be checked once a full run has written them.
+
+Flat timing
+-----------
+
+The top has no clock tree yet (``3_place.odb``), so every result below is dominated by one unbuffered net from the ``core_clk`` port to 308 loads. The slice came from its clock-tree database (placed run) or from the flow's routed result with its extracted parasitics (mixed run). The flow routed the slice twice during this work: the mixed flat runs used the first result, and the clock-slew runs the second. The flat runs used ``ALLOW_ESTIMATE=1``, because the top's parasitics are estimated. These lines of the placed run's setup report (func, slow) show the net.
+
+.. code-block:: text
+
+   Fanout      Cap     Slew    Delay     Time   Description
+      308    3.066    1.792   11.406   11.406 ^ core_clk (in)
+       64    0.337    2.111    4.107   15.513 ^ u_gather/g_channel[0].u_channel_gate.u_gate/GCLK (sg13g2_slgcp_1)
+                     26.275    0.000   11.537 ^ u_retire/u_rq0/u_macro/B_CLK (RM_IHPSG13_2P_512x16_c2_bm_bist)
+
+.. list-table:: Whole design, slice from its clock-tree database, estimated parasitics (ns)
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Hold TNS
+   * - func, slow
+     - -9.184
+     - -1470.0
+     - -23.973
+     - -26262.5
+   * - func, fast
+     - -5.389
+     - -542.0
+     - -19.882
+     - -27574.6
+   * - shift, slow
+     - +3.037
+     - 0
+     - -23.973
+     - -10129.4
+   * - shift, fast
+     - +5.959
+     - 0
+     - -19.882
+     - -10799.3
+
+With the routed slice the whole design reads -9.125 ns of setup and -23.858 ns of hold in func at the slow corner. Setup of the paths that start or end in each slice instance was -1.342, -1.512, -5.256 and -5.108 ns for ``u_slice0`` to ``u_slice3``. The eastern slices are worse because their clock pins lie at the far end of the unbuffered net, with 18.1 ns of slew at the clock pins of ``u_slice2`` and ``u_slice3`` against 9.9 ns at ``u_slice0``. In ``u_slice0`` the paths split as follows.
+
+.. list-table:: u_slice0, func, slow, routed slice (ns)
+   :header-rows: 1
+
+   * - Check
+     - Inside the slice
+     - Into the slice
+     - Out of the slice
+   * - Setup
+     - -1.342 (``u_window`` ``entry_hit[3]`` to ``winner_row_mates[14]``)
+     - -0.430 (``u_retire/rob_read[0]`` to ``rob_read_q``)
+     - +1.396 (``req_valid`` to the arbiter's queue gate)
+   * - Hold
+     - -0.424 (``u_rob_track/reading`` to ``u_bank0_hi`` ``B_REN``)
+     - -5.558 (``u_ret_route/ret_valid[0]`` to ``ret_valid_q``)
+     - -5.878 (``rob_data[43]`` to ``u_gather/channel_data[43]``)
+
+The flow's report of the same slice alone gave -0.67 ns of setup. The flat run adds the top's clock at the slice pin, which carries many nanoseconds of slew until the top has its tree. None of these figures judges the design: they show only that the run links, annotates and reports every instance. The crossing hold paths are the ones that flat timing exists to find, and they must be read again once the top's tree balances the slices' insertion delay.
+
+Clock-pin slew
+--------------
+
+No constraint file sets ``set_max_transition -clock_path``, so each pin is held to its Liberty ``max_transition``, or to the library's default where the pin has none. The binding limit is the SRAM clock pin (0.595 ns slow, 0.476 ns typical, 0.380 ns fast). The standard cells allow 2.507 ns. The timer's own slew check does not apply a ``-clock_path`` limit (its violation count on the slice stayed at 34 with a 50 ps clock-path limit added), so the script records such limits from the SDC and applies them itself.
+
+.. list-table:: Slice routed by the flow (``orfs`` source), every mode and corner PASS
+   :header-rows: 1
+
+   * - Corner
+     - Least margin
+     - At
+     - Largest slew on a tree pin
+   * - slow
+     - 0.547 ns (0.049 against 0.595)
+     - ``u_rob/u_bank1_lo/u_macro/B_CLK``
+     - 0.198 ns
+   * - typical
+     - 0.445 ns (0.031 against 0.476)
+     - ``u_rob/u_bank1_lo/u_macro/B_CLK``
+     - 0.148 ns
+   * - fast
+     - 0.358 ns (0.022 against 0.380)
+     - ``u_rob/u_bank1_lo/u_macro/B_CLK``
+     - 0.137 ns
+
+The slice has 4,905 clock pins: 2,775 register clock pins, 78 clock-gate pins, 8 SRAM clock pins and 2,044 buffer pins. The flat top fails at every corner and in both modes before its tree is built, with 1,762 of 24,424 pins over the limit at the slow corner and 26.1 ns at the retire SRAMs' clock pins.
+
+Fault runs
+----------
+
+Each fault target must see its check fail, and passes only then.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Bad input
+     - Result
+   * - ``flat-timing-fault``
+     - core clock of 4 ns in a copy of the func SDC
+     - setup WNS from -9.125 to -13.820 ns, the 4.695 ns by which the period shrank, FAIL
+   * - ``flat-timing-fault``
+     - slices read with the top's parasitics
+     - FAIL, 85,786 names not found
+   * - ``flat-timing-fault``
+     - slice netlist missing
+     - FAIL netlist missing
+   * - ``flat-timing-fault``
+     - the top's netlist in place of the slice's
+     - FAIL, 4 instances without a Liberty view, ``u_slice0`` to ``u_slice3`` not linked
+   * - ``clock-slew-fault``
+     - clock-path limit of 50 ps in a copy of the slice SDC
+     - routed slice from PASS (least margin 0.546 ns) to FAIL, 1,154 of 4,906 pins over
+
+The flat faults ran on the mixed inputs, whose timing already fails, so the period fault shows the SDC being read rather than a passing design turned failing. A slice-level clock-slew run on estimated parasitics, clean in slew, ended in ``FAIL estimated slews, accepted only with ALLOW_ESTIMATE=1`` when the variable was not given.
+
+Notes on the constraints
+------------------------
+
+The slice's SDC holds no exception that the top's lacks in either mode. The port budgets of the top's SDC count from ``at_mean_arrival``, which in a flat session takes the mean over every register, the slices' included, while the top's own sign-off run leaves the slices out as macros. Port paths in the flat run are therefore referenced to a different register than in sign-off.
+
+Not run
+-------
+
+The ``signoff`` source, the ``orfs`` source of the top, and any flat run on a top with its clock tree or routing. Flat timing at the typical corner is not part of the target. The flat hold and the clock-pin slew of the slices under the top's tree are open until the top is routed.

@@ -1,0 +1,19 @@
+// Liberty gives this cell as an integrated clock gate, which read_liberty leaves out
+module sg13g2_slgcp_1 (
+  input  wire CLK,
+  input  wire GATE,
+  input  wire SCE,
+  output wire GCLK
+);
+
+  reg enable;
+
+  always_latch begin
+    if (!CLK) begin
+      enable = GATE | SCE;
+    end
+  end
+
+  assign GCLK = CLK & enable;
+
+endmodule
