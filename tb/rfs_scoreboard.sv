@@ -22,7 +22,8 @@ module rfs_scoreboard (
   input logic [11:0] apb_paddr,
   input logic [31:0] apb_pwdata,
   input logic apb_pready,
-  input logic apb_pslverr
+  input logic apb_pslverr,
+  input logic scan_mode
 );
   import rfs_tb_pkg::*;
 
@@ -58,7 +59,8 @@ module rfs_scoreboard (
   int age_cap_high;
 
   // core reset
-  // the core logic leaves reset two edges after the first edge that sees core_rst_n high
+  // the core logic leaves reset two edges after the first edge that sees core_rst_n high,
+  // and at that edge when scan_mode bypasses the synchronizer
   localparam int SYNC_STAGES = 2;
   // a resend sends CTRL twice, PIC_SIZE, AGE_CAP and sixteen bases one at a time, and mv_ready waits for the last
   localparam int RESEND_REGISTERS = 20;
@@ -246,7 +248,7 @@ module rfs_scoreboard (
       if (in_reset) begin
         in_reset = 0;
         release_cycle = cycle;
-        first_cycle = cycle + SYNC_STAGES;
+        first_cycle = scan_mode ? cycle : cycle + SYNC_STAGES;
       end
       if (cycle < first_cycle) idle_in_reset("before the synchronized release");
       if (cycle < first_cycle + RESEND_REGISTERS - 1 && mv_ready)

@@ -10,6 +10,7 @@ module rfs_tb;
   // resets
   logic core_rst_n;
   logic apb_presetn;
+  logic scan_mode;
 
   // ports
   logic mv_valid;
@@ -69,7 +70,7 @@ module rfs_tb;
     .apb_pready(apb_pready),
     .apb_pslverr(apb_pslverr),
     .scan_en(1'b0),
-    .scan_mode(1'b0),
+    .scan_mode(scan_mode),
     .scan_in(9'b0),
     .scan_out(scan_out)
   );
@@ -138,7 +139,8 @@ module rfs_tb;
     .apb_paddr(apb_paddr),
     .apb_pwdata(apb_pwdata),
     .apb_pready(apb_pready),
-    .apb_pslverr(apb_pslverr)
+    .apb_pslverr(apb_pslverr),
+    .scan_mode(scan_mode)
   );
 
   // core clock from +period_ns
@@ -167,6 +169,7 @@ module rfs_tb;
   initial begin
     core_rst_n = 1;
     apb_presetn = 1;
+    scan_mode = 0;
     bench_errors = 0;
     next_item_id = 1;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -1231,6 +1234,122 @@ module rfs_tb;
     end
     u_memory.skew = 0;
     u_interpolator.skew = 0;
+
+    // the most output credits that the interpolator may grant, spent with none returned
+    u_interpolator.initial_credits = 32;
+    #(2.0);
+    core_reset_pulse(80.0);
+    wait_core_ready();
+    u_interpolator.withhold = 1;
+    push_random(settings, 100, 3, 16, 4);
+    wait_core_cycles(2000);
+    if (u_scoreboard.bursts_retired != 8)
+      fail($sformatf("32 output credits and none returned let %0d bursts out, not 8", u_scoreboard.bursts_retired));
+    u_interpolator.withhold = 0;
+    drain(8000);
+    u_interpolator.initial_credits = 16;
+
+    scan_mode_releases(settings);
+  endtask
+
+  // resets low for 80 ns from 2 ns after a clock edge, with scan_mode set halfway
+  task automatic reset_pulse_in_mode(bit core, bit apb, bit mode);
+    if (core) @(posedge core_clk);
+    else @(posedge apb_pclk);
+    #(2.0);
+    if (core) core_rst_n = 0;
+    if (apb) apb_presetn = 0;
+    #(40.0);
+    scan_mode = mode;
+    #(40.0);
+    if (core) core_rst_n = 1;
+    if (apb) apb_presetn = 1;
+  endtask
+
+  // core edges from the first that sees core_rst_n high to the first mret_credit
+  task automatic core_release_to_credit(bit mode, output int cycles);
+    reset_pulse_in_mode(1, 0, mode);
+    @(posedge core_clk);
+    cycles = 0;
+    while (!mret_credit && cycles < 100) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+  endtask
+
+  // wait states of an AGE_CAP read offered in the first apb cycle after the release
+  task automatic apb_release_to_response(bit mode, output int cycles);
+    logic [31:0] data;
+    bit error;
+    reset_pulse_in_mode(0, 1, mode);
+    u_apb.read(AGE_CAP, data, error);
+    if (error || data != AGE_CAP_RESET)
+      fail($sformatf("AGE_CAP read 0x%08h, apb_pslverr %0d, in the first cycle after the APB reset with scan_mode %0d", data,
+                     error, mode));
+    cycles = u_apb.last_wait_cycles;
+  endtask
+
+  // scan_mode bypasses both reset synchronizers, so each domain leaves reset two of its edges sooner
+  task automatic scan_mode_releases(config_t settings);
+    int credit_functional;
+    int credit_bypassed;
+    int response_functional;
+    int response_bypassed;
+
+    // functional releases
+    push_random(settings, 200, 3, 16, 4);
+    wait_core_cycles(100);
+    core_release_to_credit(0, credit_functional);
+    wait_core_ready();
+    push_random(settings, 200, 3, 16, 4);
+    drain(8000);
+    apb_release_to_response(0, response_functional);
+    wait_core_ready();
+    program_config(settings);
+    push_random(settings, 200, 3, 16, 4);
+    drain(8000);
+
+    // bypassed releases, each domain alone in mid-traffic, then both
+    push_random(settings, 200, 3, 16, 4);
+    wait_core_cycles(100);
+    core_release_to_credit(1, credit_bypassed);
+    wait_core_ready();
+    push_random(settings, 200, 3, 16, 4);
+    drain(8000);
+    push_random(settings, 200, 3, 16, 4);
+    wait_core_cycles(100);
+    apb_release_to_response(1, response_bypassed);
+    wait_core_ready();
+    read_back(reset_config());
+    program_config(settings);
+    push_random(settings, 200, 3, 16, 4);
+    drain(8000);
+    push_random(settings, 200, 3, 16, 4);
+    wait_core_cycles(100);
+    reset_pulse_in_mode(1, 1, 1);
+    wait_core_ready();
+    read_back(reset_config());
+    program_config(settings);
+    push_random(settings, 200, 3, 16, 4);
+    drain(8000);
+
+    $display("first mret_credit %0d core cycles after the release with scan_mode 0, %0d with scan_mode 1", credit_functional,
+             credit_bypassed);
+    $display("AGE_CAP read after the APB release: %0d wait states with scan_mode 0, %0d with scan_mode 1",
+             response_functional, response_bypassed);
+    if (credit_functional - credit_bypassed != 2)
+      fail($sformatf("scan_mode 1 moved the first mret_credit after a core release by %0d cycles, not 2",
+                     credit_functional - credit_bypassed));
+    if (response_functional - response_bypassed != 2)
+      fail($sformatf("scan_mode 1 moved the response to an access after an APB release by %0d cycles, not 2",
+                     response_functional - response_bypassed));
+
+    // back to functional use inside a reset of both domains
+    reset_pulse_in_mode(1, 1, 0);
+    wait_core_ready();
+    program_config(settings);
+    push_random(settings, 200, 3, 16, 4);
+    drain(8000);
   endtask
 
   // register file
@@ -1279,6 +1398,8 @@ module rfs_tb;
     for (int n = 0; n < 16; n++) begin
       write_register_checked(BASE + 12'(4 * n), 32'hFFFF_FFFF);
       read_register_checked(BASE + 12'(4 * n), 32'hFFFF_FFFF);
+      write_register_checked(BASE + 12'(4 * n), 32'h0);
+      read_register_checked(BASE + 12'(4 * n), 32'h0);
       write_register_checked(BASE + 12'(4 * n), {pattern.chroma_base[n], pattern.luma_base[n]});
     end
     read_back(pattern);
@@ -1347,8 +1468,10 @@ module rfs_tb;
     snapshot_exact();
 
     // CFG_VALID cleared stops the input
+    // the waiting item's identifier is the complement of the last one, so STAT_ITEM shows every bit at both levels
     settings.cfg_valid = 0;
     write_register_checked(CTRL, 32'h0);
+    next_item_id = int'(~u_scoreboard.last_item_id) - 1;
     expect_refused(300);
     write_register_checked(CTRL, 32'h1);
     wait_accepted(2000);

@@ -229,7 +229,8 @@ package rfs_tb_pkg;
   function automatic logic [63:0] beat_data(logic [2:0] bank, logic [15:0] row, logic [7:0] col, logic [1:0] beat);
     logic [31:0] key;
     key = {3'b0, bank, row, col, beat};
-    return {key * 32'h9E37_79B1 + 32'h7F4A_7C15, key};
+    // the key's three spare bits repeat its lowest ones, so that every data bit is driven to both levels
+    return {key * 32'h9E37_79B1 + 32'h7F4A_7C15, key ^ {key[2:0], 29'b0}};
   endfunction
 
 endpackage
