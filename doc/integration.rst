@@ -20,14 +20,20 @@ Views
    * - Placed database
      - ``make rfs_slice-place``
      - ``make rfs_top-place``
-   * - LEF abstract and Liberty (slow and fast, one session a corner)
+   * - Routed database and GDS
+     - ``make rfs_slice-final``
+     - ``make rfs_top-final``
+   * - LEF abstract and Liberty (slow, typical and fast, one session a corner)
      - ``make rfs_slice-views``
+     -
+   * - Hand-off set: LEF, Liberty, netlist, SPEF, SDC and GDS
+     - ``make views`` (into ``build/views/rfs_slice``)
      -
    * - Constraints
      - ``constraints/rfs_slice.sdc``
      - ``constraints/rfs_top_func.sdc``, ``constraints/rfs_top_shift.sdc``
 
-The routed database, GDS, SPEF and the top's own abstract follow the clock tree and routing stages, which are not yet run. The status of each level is in the README.
+The SPEF is the flow's own extraction with the kit's nominal rules. ``make signoff`` builds both levels to GDS and runs the sign-off command on each, then the project's own checks. The status of each level is in the README.
 
 Kit
 ---

@@ -184,6 +184,8 @@ A motion item describes one reference block: a prediction unit, one motion vecto
      - ``item_id``
      - identifier of the item, reported in ``STAT_ITEM``
 
+The footprint depends only on the whole-sample part of each vector (``mv_x >> 4`` and ``mv_y >> 4``), because the full filter margins are added at every fraction, so the block does not read bits [3:0] and [21:18].
+
 ``mv_ready`` is 0 while the core domain is in reset and while the core's copy of ``CTRL.CFG_VALID`` is 0. An item with neither ``luma_en`` nor ``chroma_en`` is accepted and produces no burst.
 
 Footprint and tile order

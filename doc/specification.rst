@@ -476,17 +476,21 @@ Every flip-flop is a scan flip-flop of the ``sg13g2_sdfrbpq`` family, and every 
    * - Chains
      - Contents
      - Flip-flops per chain (est.)
+     - Flip-flops per chain, placed
    * - slice, 0 to 3
-     - 4,280 slice flip-flops in four chains
+     - 4,280 slice flip-flops in four chains (est.), 2,775 placed
      - 1,070
+     - 693 or 694
    * - top, 0 to 7
-     - two slice chains and one eighth of 2,900 top core flip-flops
+     - two slice chains and one eighth of 2,900 top core flip-flops (est.), 3,808 placed
      - 2,140 + 360 = 2,500
+     - 1,387 or 1,388 + 476 = 1,863 or 1,864
    * - top, 8
      - APB flip-flops
      - 800
+     - 786
 
-Chains 0 to 7 are balanced within 10%. Their slice parts are equal, so only the split of the top's own flip-flops varies, by at most 250 flip-flops per chain. The largest groups of top flip-flops are the four request queues (704), the core's copy of the configuration (about 550), the dispatcher's skid queues (about 420) and the gather's channel, select and output registers (390). At 25 MHz the longest chain takes 2,500 shift cycles, which is 100 us per load.
+Chains 0 to 7 are balanced within 10%. Their slice parts are equal, so only the split of the top's own flip-flops varies, by at most 250 flip-flops per chain. The largest groups of top flip-flops are the four request queues (704), the core's copy of the configuration (about 550), the dispatcher's skid queues (about 420) and the gather's channel, select and output registers (390). At 25 MHz the longest chain takes 1,864 shift cycles, which is 75 us per load. No chain changes clock, since chains 0 to 7 hold only ``core_clk`` flip-flops (the slices' included) and chain 8 only ``apb_pclk`` flip-flops, so no chain needs a lockup latch. The scan ports that the RTL leaves unread (``scan_in``) or ties low (``scan_out``) get a port buffer when the chains are stitched.
 
 Sign-off levels
 ---------------

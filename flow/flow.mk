@@ -24,7 +24,7 @@ stage_synth_rfs_top = $(TOP_RTL) flow/rfs_top/config.mk constraints/rfs_top_func
 stage_floorplan = flow/$(1)/config.mk flow/common/layer_rc.tcl flow/common/tracks.tcl flow/common/fastroute.tcl flow/common/floorplan.tcl \
   flow/common/keepout.tcl flow/$(1)/pins.tcl flow/$(1)/macros.tcl $(wildcard flow/$(1)/regions.tcl) flow/$(1)/pdn.tcl
 stage_place = flow/$(1)/config.mk flow/common/scan_chains.tcl flow/common/ties.tcl flow/common/place_repair.tcl flow/$(1)/global_place.tcl
-stage_cts = flow/$(1)/config.mk flow/common/post_cts.tcl
+stage_cts = flow/$(1)/config.mk flow/common/post_cts.tcl $(wildcard flow/$(1)/post_cts.tcl)
 stage_route = flow/$(1)/config.mk flow/common/eco.tcl flow/common/global_route.tcl $(wildcard flow/$(1)/global_route.tcl)
 stage_final = flow/$(1)/config.mk
 
@@ -153,17 +153,17 @@ check-final-rfs_slice check-final-rfs_top: check-final-%: $(FLOW_STAMPS)/%.final
 .PHONY: FORCE
 FORCE:
 
-# layout pictures of the placed levels
+# layout pictures of the final levels
 FLOW_RECORDS := $(FLOW_WORK)/records
 picture_lefs = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x16_c2_bm_bist.lef \
   $(call flow_results,rfs_slice)/rfs_slice.lef
 .PHONY: flow-pictures
-flow-pictures: $(FLOW_STAMPS)/rfs_slice.place $(FLOW_STAMPS)/rfs_top.place
+flow-pictures: $(FLOW_STAMPS)/rfs_slice.final $(FLOW_STAMPS)/rfs_top.final
 	@mkdir -p $(FLOW_RECORDS)
 	for level in rfs_slice rfs_top; do \
-	  echo "read_db $(FLOW_WORK)/results/ihp-sg13g2/$$level/base/3_place.odb; write_def $(FLOW_RECORDS)/$$level.def" > $(FLOW_RECORDS)/$$level.tcl; \
+	  echo "read_db $(FLOW_WORK)/results/ihp-sg13g2/$$level/base/6_final.odb; write_def $(FLOW_RECORDS)/$$level.def" > $(FLOW_RECORDS)/$$level.tcl; \
 	  openroad -no_init -no_splash -exit $(FLOW_RECORDS)/$$level.tcl > /dev/null || exit 1; \
 	  klayout -zz -rd def_file=$(FLOW_RECORDS)/$$level.def -rd png_file=$(FLOW_RECORDS)/$$level.png \
 	    -rd lefs="$(picture_lefs)" -rd layer_properties=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \

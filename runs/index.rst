@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that decided something. Timing is at the slow corner (1.08 V, 125 C) with 5% derates and 0.26 ns setup uncertainty, ideal clocks before the clock tree, after the placement setup repair. Hold is with ideal clocks before any hold repair. Overflow is the global router's total on the placed database. Cells are placed standard cells, ties and repair buffers included. No run has reached detailed routing, so no DRC count exists yet.
+One row for each run that decided something. Timing is at the slow corner (1.08 V, 125 C) with 5% derates and 0.26 ns setup uncertainty. At placement the clocks are ideal and hold is before any repair. After routing, a figure marked (flow) comes from the flow's own extraction with the kit's nominal rules, read with both corners loaded, and one marked (sign-off) from the sign-off command, whose slow corner takes 1.12 times the nominal capacitance. Overflow is the global router's total, and DRC is the detailed router's count unless marked as the kit's deck. Cells are standard cells, ties and repair buffers included.
 
 .. list-table::
    :header-rows: 1
@@ -86,5 +86,35 @@ One row for each run that decided something. Timing is at the slow corner (1.08 
      - not run
      - 17,626
      - 19.2%
+   * - S8
+     - slice, 1620 x 870 um, aeffb57 (first route)
+     - GDS
+     - -0.67 (flow)
+     - -13.15
+     - -0.14 (flow)
+     - 0
+     - 0
+     - not recorded
+     - 38.9% placed
+   * - S9
+     - slice, Metal5 capacitance from extraction, 0.1 ns repair margins
+     - GDS
+     - +0.32 (flow), -0.133 (sign-off)
+     - -0.98 (sign-off)
+     - -0.05 (flow), -0.013 (sign-off)
+     - 0
+     - 0
+     - not recorded
+     - 46.0% final, 345,880 um2
+   * - S12
+     - slice, repair on extracted parasitics, 4 um macro halo, aeffb57 and after
+     - GDS
+     - +0.21 (flow), -0.334 (sign-off)
+     - -2.93 (sign-off)
+     - +0.04 (flow), 0 (sign-off)
+     - 0
+     - 0
+     - 17,517
+     - 46.0% final, 345,901 um2
 
 Records: placement.rst (the floorplan and window-depth decisions), bench_throughput.rst, mutants.rst, kit_withdrawal.rst. Report excerpts are in excerpts/, and the layout pictures of the placed levels are rfs_slice_place.png and rfs_top_place.png.

@@ -62,7 +62,7 @@ if {$level eq "rfs_slice"} {
 set density_limit 65.0
 set bin 50.0
 set pin_halo 10.0
-set edge_halo 2.0
+set edge_halo 4.0
 
 set die [$block getDieArea]
 set core [$block getCoreArea]
@@ -291,7 +291,7 @@ proc pin_side {macro} {
   return [expr {$sum / $count > $middle ? "north" : "south"}]
 }
 
-# macro keep-outs: 10 um on the pin edge, 2 um elsewhere
+# macro keep-outs: 10 um on the pin edge, 4 um elsewhere
 foreach macro $macros {
   set box [$macro getBBox]
   set left [expr {[microns [$box xMin]] - $edge_halo}]

@@ -3,6 +3,9 @@ set -u
 
 cd "$(dirname "$0")/.."
 jobs=${CI_JOBS:-8}
+
+# the top is placed on slice views from the built tree, so that CI stops the slice at the tree
+export SLICE_ABSTRACT_SOURCE=4_cts
 log_dir=build/ci
 mkdir -p "$log_dir"
 passed=0

@@ -22,8 +22,10 @@ extract_for_timing
 
 set block [ord::get_db_block]
 set cells_before [llength [$block getInsts]]
-repair_design
-repair_timing -setup_margin 0.05 -hold_margin 0.05 -repair_tns 100
+
+# margins for the new route that follows
+repair_design -cap_margin 20 -slew_margin 20
+repair_timing -setup_margin 0.15 -hold_margin 0.05 -repair_tns 100
 detailed_placement
 check_placement
 puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added"
@@ -37,11 +39,19 @@ foreach net [$block getNets] {
 }
 source $::env(RFS_FLOW)/common/global_route.tcl
 global_route -congestion_iterations 30
-repair_antennas
+repair_antennas -ratio_margin 30
 set arguments [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
 if {[info exists ::env(OR_SEED)]} {
   lappend arguments -or_seed $::env(OR_SEED)
 }
 detailed_route {*}$arguments
-check_antennas
+
+# antenna repair on the detailed wires, as the flow's own route step does
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$arguments
+}
+if {[check_antennas]} {
+  utl::warn FLW 910 "antenna violations remain after repair"
+}
 global_connect

@@ -1,5 +1,6 @@
-# rows stop 2 um short of each macro, and a blockage keeps cells 10 um clear of its pin edge
-set edge 2.0
+# Rows stop 4 um short of each macro, and a blockage keeps cells 10 um clear of its pin edge. At 2 um,
+# cells beside an SRAM left less than the 1.8 um of p-well that rule NW.b1 asks between the n-wells.
+set edge 4.0
 set depth 10.0
 cut_rows -halo_width_x $edge -halo_width_y $edge
 

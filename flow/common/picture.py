@@ -1,7 +1,7 @@
 import os
 import pya
 
-# a placed DEF with its LEFs, in the kit's layer colours, without text
+# a DEF with its LEFs, in the kit's layer colours, without text
 options = pya.LoadLayoutOptions()
 options.lefdef_config.lef_files = lefs.split()
 options.lefdef_config.read_lef_with_def = False

@@ -66,6 +66,8 @@ export POST_CTS_TCL = $(RFS_FLOW)/common/post_cts.tcl
 # margins for the difference between the router's estimate and extraction
 export SETUP_SLACK_MARGIN = 0.1
 export HOLD_SLACK_MARGIN = 0.1
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(RFS_FLOW)/common/global_route.tcl

@@ -60,10 +60,13 @@ export POST_DETAIL_PLACE_TCL = $(RFS_FLOW)/common/place_repair.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(RFS_FLOW)/common/post_cts.tcl
+export POST_CTS_TCL = $(RFS_FLOW)/rfs_top/post_cts.tcl
 # margins for the difference between the router's estimate and extraction
 export SETUP_SLACK_MARGIN = 0.1
 export HOLD_SLACK_MARGIN = 0.1
+# With 20% capacitance and slew margins the tree builder put a chain of delay buffers, which balances
+# the APB region against the slices' insertion delay, over u_slice1, and legalization failed (DPL-0036).
+# The top keeps the flow's own margins.
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(RFS_FLOW)/rfs_top/global_route.tcl
