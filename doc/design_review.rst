@@ -23,7 +23,7 @@ Testbench runs are named by their plusarg (``+test=rowhit``), and placement runs
      - serious
      - Return credits were one per entry of a one-register return buffer. With a credit loop of about 4 cycles, one credit gives a quarter of a beat per cycle.
      - No return buffer, because a slice never refuses a beat. 8 return credits, one returned for each beat forwarded.
-     - ``+test=workload`` with exactly 8 return credits reaches ``beats_per_kcycle`` 1000
+     - ``+test=workload`` with exactly 8 return credits, which measures 999 against 1000 (open, runs/bench_throughput.rst)
    * - R3
      - serious
      - A core reset alone in mid-traffic, with the memory controller and the interpolator running, dropped returns into a register held in reset, granted again the credits that the controller still held, let an old return land in a reused ROB slot, and left the interpolator short of a half-sent burst.
@@ -43,7 +43,7 @@ Testbench runs are named by their plusarg (``+test=rowhit``), and placement runs
      - serious
      - At 52% the slice's free area is 757,400 um2, but 89% of the cell area (about 350,000 um2) was placed in the northern band of 480,700 um2. That is 73% before the clock tree and repair and about 85% after. The window's 3,300 flip-flops alone took 44% of the band.
      - ``rfs_rob_track`` and the return write path moved into the SRAM channel, now about 130 um high. The placed density of every region is at most 65%, and ``WINDOW_DEPTH`` is chosen against it. The specification's estimate after the move is still 69% in the band, so the first placement decides between moving more cells into the channel and a smaller window.
-     - First placement of ``rfs_slice`` with a density map per region (runs/), floorplan check in CI
+     - First placement of ``rfs_slice`` with a density map per region (runs/placement.rst, runs/slice_outline.rst), floorplan check in CI, and ``make check-final`` on the routed slice, where the band is at 66.1% (open)
    * - R7
      - minor
      - The output loop from a grant to a reusable credit is about 14 cycles. With 8 interpolator credits the block delivered about 570 beats per 1,000 cycles.
@@ -58,7 +58,7 @@ Testbench runs are named by their plusarg (``+test=rowhit``), and placement runs
      - minor
      - The slice and top outlines added up exactly, with no halo or core margin.
      - The outlines include margins (slice about 1.62 by 0.87 mm, top about 4.1 by 2.05 mm) and are recomputed at the first placement.
-     - First placement of both levels (runs/)
+     - First placement of both levels (runs/placement.rst), then routing on 1,620 x 870 um and 4,080 x 2,022 um (runs/slice_outline.rst)
    * - R10
      - minor
      - The window depth was set on synthesized cells, but the requirement counts placed cells. Unshared tie cells for the SRAMs' unused pins (about 900 per slice) and the scan-enable and reset buffer trees add about 17%.

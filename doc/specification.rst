@@ -5,6 +5,11 @@ The reference-fetch scheduler (RFS) fetches the reference pixels of every predic
 
 What is seen at the ports and in the registers is specified in interface.rst, which is binding and is not repeated here. Figures marked (est.) are estimates made before synthesis. They will be recomputed from the first synthesis and the first placement, and replaced here by the measured values.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 12a4d6a, whose ``rtl/`` is the one routed and signed off in runs/signoff_rfs_slice.rst and runs/signoff_rfs_top.rst. The first full pass through layout and sign-off called for no RTL change: the slice's setup miss lies in a path that placement and repair can still shorten, coverage is complete on both levels, and every review finding has its test or run. From the freeze on, an RTL change needs a reason from a report, a review finding or a failing test, and its commit message gives it.
+
 Measured figures
 ----------------
 

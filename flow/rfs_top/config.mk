@@ -59,14 +59,14 @@ export POST_DETAIL_PLACE_TCL = $(RFS_FLOW)/common/place_repair.tcl
 # clock tree
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export PRE_CTS_TCL = $(RFS_FLOW)/rfs_top/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(RFS_FLOW)/rfs_top/post_cts.tcl
 # margins for the difference between the router's estimate and extraction
 export SETUP_SLACK_MARGIN = 0.1
 export HOLD_SLACK_MARGIN = 0.1
-# With 20% capacitance and slew margins the tree builder put a chain of delay buffers, which balances
-# the APB region against the slices' insertion delay, over u_slice1, and legalization failed (DPL-0036).
-# The top keeps the flow's own margins.
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(RFS_FLOW)/rfs_top/global_route.tcl

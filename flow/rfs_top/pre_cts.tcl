@@ -1,0 +1,8 @@
+# The tree builder leaves the delay buffers that balance the APB region against the slices' insertion
+# delay along the die's north edge over u_slice1, 500 um from a free row, beyond legalization's default
+# reach (DPL-0036 in the tree step). Legalization in this step may therefore move a cell 1,200 um across
+# and 400 um up or down.
+rename detailed_placement detailed_placement_default
+proc detailed_placement {args} {
+  uplevel 1 [list detailed_placement_default -max_displacement {1200 400} {*}$args]
+}
