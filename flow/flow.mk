@@ -14,8 +14,12 @@ TOP_RTL ?= $(addprefix rtl/, rfs_pkg.sv rfs_clock_gate.sv rfs_sync.sv rfs_reset_
 flow_results = $(FLOW_WORK)/results/ihp-sg13g2/$(1)/base
 SLICE_VIEWS := $(addprefix $(call flow_results,rfs_slice)/, rfs_slice.lef rfs_slice_slow.lib rfs_slice_typ.lib rfs_slice_fast.lib)
 
+# Placement, the tree and the router give the same result again only at the same thread count,
+# so each level's count is fixed.
+flow_threads_rfs_slice := 4
+flow_threads_rfs_top := 8
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) \
+  DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(flow_threads_$(1)) \
   RFS_RTL="$(abspath $(2))"
 
 # inputs of each stage, besides the stage before

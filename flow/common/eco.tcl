@@ -25,7 +25,11 @@ set cells_before [llength [$block getInsts]]
 
 # margins for the new route that follows
 repair_design -cap_margin 20 -slew_margin 20
-repair_timing -setup_margin 0.15 -hold_margin 0.05 -repair_tns 100
+set setup_margin 0.15
+if {[info exists ::env(RFS_ECO_SETUP_MARGIN)]} {
+  set setup_margin $::env(RFS_ECO_SETUP_MARGIN)
+}
+repair_timing -setup_margin $setup_margin -hold_margin 0.05 -repair_tns 100
 detailed_placement
 check_placement
 puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added"

@@ -63,8 +63,10 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(RFS_FLOW)/common/post_cts.tcl
-# margins for the difference between the router's estimate and extraction
-export SETUP_SLACK_MARGIN = 0.1
+# Margins for the difference between the router's estimate and extraction. The slice's pick loop missed
+# sign-off by 0.33 ns after the repair stage's new route with 0.1 ns here and 0.15 ns in that stage.
+export SETUP_SLACK_MARGIN = 0.3
+export RFS_ECO_SETUP_MARGIN = 0.3
 export HOLD_SLACK_MARGIN = 0.1
 export CAP_MARGIN = 20
 export SLEW_MARGIN = 20
