@@ -10,7 +10,9 @@ set metal5 2.0E-04
 set stream [open $::env(PLATFORM_DIR)/setRC.tcl]
 set platform [read $stream]
 close $stream
-foreach {corner scale} {slow 1.12 fast 0.88} {
+set scales {slow 1.12 typ 1.0 fast 0.88}
+foreach corner $::env(CORNERS) {
+  set scale [dict get $scales $corner]
   foreach {line layer resistance capacitance} [regexp -all -inline -line {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $platform] {
     if {$layer eq "Metal5"} {
       set capacitance $metal5
