@@ -1,5 +1,5 @@
-Flat timing and clock-pin slew before routing
-=============================================
+Flat timing and clock-pin slew
+==============================
 
 Sign-off times each level alone, and the top sees each slice only through its Liberty view. Paths between the top and a slice's own registers, and the slice's registers under the top's clock tree, are therefore timed by the project's own flat run. ``make flat-timing`` links ``rfs_top`` with all four slice instances read from the slice's netlist, reads the top's parasitics and the slice's parasitics once for each instance (``read_spef -path u_sliceN``), applies the top's SDC of each mode with propagated clocks, and reports setup and hold at the slow and fast corners. ``make clock-slew`` reports the slew at every pin of the clock network of the slice alone and of the flat top, at the slow, typical and fast corners in both modes. Both run in ``sta`` (OpenSTA 3.1.0), one session for each mode and corner, and write to ``build/timing/``.
 
@@ -26,7 +26,38 @@ Inputs
 
 The flow's own ``6_final.v`` leaves out the antenna diodes, whose pins its SPEF names (357 names not found on the slice), so the ``orfs`` netlists are written again from the final database with only the cells without signal pins removed. Parasitics written by OpenROAD name flat cells with unescaped slashes under ``*DIVIDER /``, which the timer takes for hierarchy, so such a file is read from a copy with the divider set to a bar, as sign-off does. A run fails on a missing file, a netlist that does not link, a slice instance that holds no cells of the slice, a parasitics name not found, a loaded driver without parasitics (tie nets excepted), a crash, or any negative slack. A run on estimated parasitics says so and fails unless ``ALLOW_ESTIMATE=1`` is given.
 
-No full sign-off run exists yet, so the ``signoff`` source was not run. Its paths follow the early run's ``layout/final.v`` and sign-off's corner names (``slow_1p08V_125C``, ``typ_1p20V_25C``, ``fast_1p32V_m40C``) and must be checked once a full run has written them.
+Routed levels
+-------------
+
+The runs on the routed levels use the ``signoff`` source: the slice S13 from build/signoff/rfs_slice and the top T14 from its own sign-off run, given as ``TIMING_TOP_NETLIST=build/signoff/rfs_top.t14/layout/final.v`` and ``TIMING_TOP_SPEF=build/signoff/rfs_top.t14/parasitics/CORNER.spef``.
+
+.. code-block:: text
+
+   flat rfs_top func slow setup all      wns    0.239 tns      0.000 violators     0 PASS
+   flat rfs_top func slow hold  all      wns   -0.011 tns     -0.011 violators     1 FAIL
+   flat rfs_top func fast setup all      wns    2.722 tns      0.000 violators     0 PASS
+   flat rfs_top func fast hold  all      wns   -0.072 tns     -0.621 violators    18 FAIL
+   flat rfs_top func fast hold  u_slice3 wns   -0.072 tns     -0.457 violators    11 FAIL
+   flat rfs_top shift slow setup all      wns    3.044 tns      0.000 violators     0 PASS
+   flat rfs_top shift fast hold  all      wns   -0.072 tns     -0.621 violators    18 FAIL
+   flat-timing: FAIL
+
+Setup holds in every slice instance (+0.239 to +0.250 ns at slow). The hold misses run from ``u_slice3``'s request outputs into the arbiter's queue registers (``u_slice3/req_data[42]`` to ``u_req_arb/entry[658]``), the same paths that the top's sign-off shows at -0.037 ns through the slice's view. The flat run reads them 35 ps worse, since it sees the slice's own clock tree under the top's. They stand in signoff/pending.
+
+The same sources at the placed top with the first routed slice (S12) gave -0.352 ns of setup at slow in every instance, which was the slice's own miss, and no hold miss.
+
+.. code-block:: text
+
+   clock-slew rfs_slice func slow pins 4933 over 0 least margin 0.544 ns (0.051 against 0.595) at u_rob/u_bank1_lo/u_macro/B_CLK PASS
+   clock-slew rfs_top func typ pins 28698 over 0 least margin 0.444 ns (0.032 against 0.476) at u_slice0/u_rob/u_bank1_lo/u_macro/B_CLK PASS
+   clock-slew: PASS
+
+No SDC sets a clock-path slew limit, so each pin is held to its Liberty limit, which every pin of both levels meets in both modes at all three corners. Sign-off's own limit of 150 ps at the typical corner is stricter, and it fails two pins of the top (165.5 ps).
+
+Before routing
+--------------
+
+The runs below were made before either level was routed, on estimated parasitics.
 
 Flat timing
 -----------
@@ -153,4 +184,4 @@ The slice's SDC holds no exception that the top's lacks in either mode. The port
 Not run
 -------
 
-The ``signoff`` source, the ``orfs`` source of the top, and any flat run on a top with its clock tree or routing. Flat timing at the typical corner is not part of the target. The flat hold and the clock-pin slew of the slices under the top's tree are open until the top is routed.
+The ``orfs`` source of the top, and flat timing at the typical corner, which is not part of the target. The flat runs of the routed levels read the top T14 of its own variant, not a top rebuilt in place.

@@ -121,11 +121,25 @@ Reset removed from a control flip-flop
    FOURSTATE FAIL: 3123 unknown of 17093 samples, 4 stalls
    fourstate-fault: PASS, the broken copy fails
 
+Flush of the final netlists
+---------------------------
+
+``make scan-flush`` on the routed slice S12 and the routed top T13 (both ``6_final.v``, commit ab322da), with the chain reports of the same runs:
+
+.. code-block:: text
+
+   PASS rfs_slice flip-flops 2775 in the netlist, 2775 on chains in the report
+   PASS rfs_top flip-flops 4594 in the netlist, 4594 on chains in the report
+   PASS rfs_slice chain 0 length 693 (report), measured 693, 0 of 3097 bits wrong
+   PASS rfs_top chain 0 length 1863 (report), measured 1863, 0 of 7777 bits wrong
+   PASS rfs_top chain 8 length 786 (report), measured 786, 0 of 8854 bits wrong
+   scan flush: PASS, 15 passed, 0 failed
+
+Every chain passed through the final clock trees, hold buffers and port buffers of both levels.
+
 Not run
 -------
 
-- The flush of the final netlists (``6_final.v`` of both levels), which the targets read by default. It must be run once the flow has written them.
-- The top with its own clock tree. Only the slice was flushed after clock-tree synthesis.
-- Icarus with the kit's cell models for the flush. Only the Verilator models were used.
+- Icarus with the kit's cell models for the flush. Only the Verilator models were used, and they carry no delays.
 - Capture cycles in mode ``shift`` and any test of the reset bypass. The flush holds both resets inactive.
 - ``scan_out`` in the four-state run, since it carries scan data and the RTL ties it to 0.

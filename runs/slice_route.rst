@@ -50,6 +50,24 @@ A repair stage now runs between detailed routing and fill (flow/common/eco.tcl).
 
 The scan ports that the RTL leaves unread or tied low now get a port buffer when the chains are stitched (flow/common/scan_chains.tcl), the flow streams the SRAM's GDS, and ``scan_mode`` is listed as unread in the slice, since only the top has reset synchronizers.
 
+S12: 4 um halo, antenna repair in the repair stage
+--------------------------------------------------
+
+Sign-off of S10 found 120 markers of rule NW.b1 (p-well width between n-wells of different nets, 1.8 um) along the west edge of ``u_bank1_hi``, where cells stood 2 um from the SRAM, and three antenna violations on nets that the repair stage had routed again. The rows now stop 4 um short of each SRAM, and the repair stage repairs antennas after its detailed route as the flow's own route step does. S12 passed DRC, LVS and antenna at sign-off, and missed setup by 0.334 ns (runs/signoff_rfs_slice.rst). The repair stage saw -0.10 ns on its scaled parasitics before repair, so the loss came both from the estimates before routing and from the new route.
+
+S13: estimates scaled per corner, 0.3 ns of margin
+--------------------------------------------------
+
+flow/common/layer_rc.tcl now scales the platform's capacitance per corner as sign-off scales the extraction (1.12 at slow, 0.88 at fast, Metal5 from extraction as above), so every repair from the tree on works against the slow corner that sign-off times. The slice's setup margin in those repairs and in the repair stage is 0.3 ns. The run was made first as a trial in a variant of its own, with these settings on the command line (4 threads), then committed (d6bd5bb) and built again by ``make``.
+
+.. code-block:: text
+
+   repair stage, before repair (slow corner, scaled):  worst slack max 0.29, worst slack min -0.13
+   sign-off of the trial, --only slack,electrical,parasitics:
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        42 of 42 items passed
+
 ========  =================  ==============  ===============
 Run       Setup (ns)         Hold (ns)       Route
 ========  =================  ==============  ===============
@@ -57,6 +75,8 @@ S8        -0.67 (nominal)    -0.14           0 violations
 S9        +0.32 (nominal)    -0.05           0 violations
 S9        -0.133 (sign-off)  -0.013          0 violations
 S10       +0.35 (nominal)    +0.04           0 violations
+S12       -0.334 (sign-off)  +0.034          0 violations
+S13       +0.233 (sign-off)  +0.061          0 violations
 ========  =================  ==============  ===============
 
-Setup and hold marked nominal come from the flow's own extraction, read by build/flow's timing session with both corners loaded. The S10 sign-off figures are in runs/index.rst.
+Setup and hold marked nominal come from the flow's own extraction, read with both corners loaded. ``make`` then built S13 at commit 010e047 with 4 threads, and its final DEF and views equalled the trial's byte for byte. The final cell area grew from 345,901 um2 (S12) to 347,724 um2 (S13), and the band's final density from 66.1% to 66.4%. Sign-off of S13 passed (runs/signoff_rfs_slice.rst).

@@ -29,9 +29,9 @@ sdc = ["constraints/rfs_top_shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*", "u_slice*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's own flip-flops join the chains after global placement, ahead of each slice's scan inputs, and the RTL ties scan_out[8] low"
+reason = "the top's own flip-flops join the chains after global placement, and the RTL ties scan_out[8] low"
 
 # scan ports, idle in functional use
 [[timing.port]]
