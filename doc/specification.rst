@@ -13,37 +13,49 @@ The RTL is frozen at commit 12a4d6a, whose ``rtl/`` is the one routed and signed
 Measured figures
 ----------------
 
-The first synthesis and placement of both levels (runs/placement.rst, commit 4c6d517) replace these estimates. Where a section below still gives an estimate, the measured figure here holds.
+The first placement (runs/placement.rst, commit 4c6d517) and the first full pass to GDS (runs/slice_outline.rst, runs/slice_route.rst, runs/top_route.rst and the sign-off records) replace these estimates. Where a section below still gives an estimate, the measured figure here holds.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Estimate
-     - Measured at placement
+     - Placed
+     - Final (routed, repaired and filled)
    * - ``WINDOW_DEPTH``
      - 32
      - 26, the depth that brings the placed slice nearest 16,000 cells (24 gives 14,800, 32 gives 20,490)
-   * - Slice cells, placed
+     -
+   * - Slice cells
      - 16,000
-     - 16,088 (window 10,765, ROB tracking 1,709, ROB 486, slice ports 718, repair buffers 2,410)
+     - 15,872 (S13)
+     - 17,584, cell area 347,724 um2 (S13)
    * - Slice outline
      - 1,620 x 870 um
-     - 1,620 x 752 um, core 1,599.84 x 729.54 um (193 rows), for 52.3% utilization
+     - 1,620 x 870 um, core 1,599.84 x 846.72 um (224 rows)
+     -
+   * - Slice utilization (cells over the core less the SRAMs)
+     - 52%
+     - 38.8%
+     - 46.2%
    * - Slice region densities
      - band 69%
-     - band 57.0%, channel 50.0%, column gap 52.0%, sides 57.8% and 54.3%
-   * - Top cells of its own, placed
+     - band 55.6%, channel 21.6%, column gap 30.0%
+     - band 66.4%, channel 25.6%, column gap 33.8%
+   * - Top cells of its own
      - 13,800
-     - 17,626 (APB registers 4,498, footprint 4,153, dispatch 3,140, arbiter 2,648, gather 1,348)
+     - 17,718 (T14)
+     - 21,357, cell area 520,481 um2 (T14)
    * - Top outline
      - 4,100 x 2,050 um
-     - 4,080 x 1,788 um, channel 261 um, west column 350 um, east column 469 um
-   * - Worst setup slack at placement, slow corner
+     - 4,080 x 2,022 um, channel 260 um, west column 350 um, east column 469 um
      -
-     - slice +0.11 ns, top +0.18 ns
+   * - Worst setup slack, slow corner
+     -
+     - slice +0.13 ns, top -0.24 ns (ideal clocks)
+     - slice +0.233 ns and top met by sign-off, +0.239 ns flat
 
-The top's own logic is 36% above its estimate, mostly in the APB registers (both copies of the configuration and of the snapshot) and the arbiter's request queues. The outline is 2.28 times as wide as tall, not 2, because its height follows from the slice's, and the slice's width is set by its SRAM columns. With the band 157 um tall the window no longer fits in it at 65%, so a third of the window is placed below bank 1 and global routing of the slice overflows (3,381). That trade is open and is recorded in runs/placement.rst.
+The outline of the plan holds. At the first placement the slice was given a core sized for 52% utilization (752 um tall), but the band then held only 39% of the window and global routing overflowed by 3,381, so the slice returned to 870 um (runs/slice_outline.rst). The cells are smaller than the estimate assumed, so utilization is 46.2% at the end instead of 52%, and the band reaches 66.4% against the 65% bound once the tree and the repairs are in. Both stand open. A core sized for 52% of the final cell area would be 1,271,300 um2 (668,700 um2 for cells and 602,600 um2 of SRAMs), a core height of 795 um at the present width against 846.7 um, and the height can only come from the channel, which holds 25.6% of its area in cells, not from the band. The top's own logic is 28% above its estimate at placement, mostly in the APB registers (both copies of the configuration and of the snapshot) and the arbiter's request queues.
 
 Data flow
 ---------

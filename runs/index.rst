@@ -116,5 +116,45 @@ One row for each run that decided something. Timing is at the slow corner (1.08 
      - 0
      - 17,517
      - 46.0% final, 345,901 um2
+   * - S13
+     - slice, estimates scaled per corner, 0.3 ns margins, 010e047
+     - GDS, SIGNOFF PASS
+     - +0.233 (sign-off)
+     - 0
+     - +0.061 (sign-off)
+     - 0
+     - 0, kit's deck clean
+     - 17,683
+     - 46.2% final, 347,724 um2
+   * - T10
+     - top, 4080 x 2022 um, scan enable cut from the APB clock in the flow
+     - GDS
+     - +0.42 (flow)
+     - 0
+     - +0.05 (flow)
+     - 0
+     - 0
+     - not recorded
+     - not recorded
+   * - T13
+     - top on S12, ab322da
+     - GDS, sign-off FAIL (4 checks)
+     - +0.374 (sign-off)
+     - 0
+     - +0.027 (sign-off)
+     - 0
+     - 0, kit's deck clean
+     - 23,359
+     - 538,195 um2
+   * - T14
+     - top on S13, de086d9, variant of its own
+     - GDS, sign-off without verdict (DRC not ended)
+     - met (sign-off)
+     - 0
+     - -0.037 (sign-off), -0.072 (flat)
+     - 0
+     - 0, kit's deck not ended
+     - 21,357
+     - 520,481 um2
 
-Records: placement.rst (the floorplan and window-depth decisions), bench_throughput.rst, mutants.rst, kit_withdrawal.rst. Report excerpts are in excerpts/, and the layout pictures of the placed levels are rfs_slice_place.png and rfs_top_place.png.
+Records: placement.rst (the floorplan and window-depth decisions), slice_outline.rst, slice_route.rst, top_route.rst, signoff_rfs_slice.rst, signoff_rfs_top.rst, flat_timing.rst, scan_and_fourstate.rst, coverage.rst, bench_throughput.rst, mutants.rst, kit_withdrawal.rst. Report excerpts are in excerpts/. The layout pictures of the placed levels are rfs_slice_place.png and rfs_top_place.png, and of the final levels rfs_slice_final.png (S13) and rfs_top_final.png (T14). Sign-off's figures of record are in signoff.csv.

@@ -2,23 +2,34 @@
 
 The reference-fetch scheduler is the DRAM-bank-aware reorder block of a 1080p60 HEVC/VVC decoder. It takes motion data from the lookahead parser, widens each prediction unit's footprint by the luma 8-tap and chroma 4-tap margins, splits it into 32-byte tile bursts mapped to DDR3L banks, rows and columns, and hands each burst to one of four bank slices. Each slice keeps a pending window that issues the oldest request hitting an open row, within an age cap, and writes the returned beats into its reorder buffer on four two-port 512x32 SRAMs. A retire queue on two 512x16 SRAMs gathers the beats back in block order, one 64-bit beat per cycle, with a fixed 8-cycle retire latency. The block is closed on IHP SG13G2 at 115 MHz as `rfs_top` holding four instances of one hardened `rfs_slice`.
 
-![rfs_top after placement: four slices around the central channel, front end in the west column, retire queue in the east column](runs/rfs_top_place.png)
+![rfs_top after routing: four slices around the central channel, front end in the west column, retire queue in the east column](runs/rfs_top_final.png)
 
-**Status: not signed off.** Both levels are placed at 115 MHz. Clock trees, routing, GDS and the full sign-off runs are not done yet, so only the figures below have been measured. Open items are listed under Status.
+**Status: not signed off.** Both levels are routed to GDS and the sign-off command has run on each in both modes. `rfs_slice` passes; `rfs_top` does not, and its open items are listed under Status and in `signoff/pending`. `rfs_slice` passes sign-off. The RTL is frozen at commit 12a4d6a.
 
 ## Targets and results
 
+All figures at the slow corner (1.08 V, 125 C) with 5% OCV and 0.26 ns setup uncertainty unless stated, from the runs named (runs/index.rst). S13 is `make rfs_slice-final` at commit 010e047. T14 is the top's flow at commit de086d9, run as a variant of its own on S13's views (`make rfs_top-final` rebuilds it; it was not repeated in place).
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained throughput | 1000 beats per 1,000 cycles | 999 (998 to 1000 over seeds), not met | bench `+test=workload`, commit 70637da |
-| Retire latency | fixed, at most 8 cycles | 8 for every burst of all 12 runs | bench, commit 70637da |
-| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.26 ns setup uncertainty | 115 MHz (8.695 ns) | WNS +0.11 ns slice, +0.18 ns top, ideal clocks after placement | runs S7 and T9, commit 4c6d517 |
-| Slice utilization | 52% | 52.3% placed | run S7 |
-| Slice size | about 16,000 cells | 16,088 placed at `WINDOW_DEPTH` 26 | run S7 |
-| Top size (own logic) | about 13,000 cells | 17,626 placed | run T9 |
+| Sustained throughput | 1000 beats per 1,000 cycles | 999 (998 to 1000 over seeds), not met | bench `+test=workload`, sign-off of S13 |
+| Retire latency | fixed, at most 8 cycles | 8 for every burst of all 12 runs | bench, sign-off of S13 and T14 |
+| Core clock, setup, slice | 115 MHz (8.695 ns) | WNS +0.233 ns | sign-off of S13 |
+| Core clock, setup, top by the slice's views | 115 MHz | met (every setup item passed) | sign-off of T14 |
+| Core clock, flat across the hierarchy | 115 MHz | +0.239 ns in every slice instance | `make flat-timing`, S13 and T14 |
+| Hold, fast corner | no violation | +0.061 ns slice, -0.037 ns top (open), -0.072 ns (open) flat | sign-off, `make flat-timing` |
+| Slice utilization | 52% | 38.8% placed, 46.2% final, not met | S13, `make check-final` |
+| Placed density of any slice region | at most 65% | band 55.6% placed, 66.4% final, not met after the tree and repairs | S13 |
+| Slice size | about 16,000 cells | 15,872 placed, 17,600 final, at `WINDOW_DEPTH` 26 | S13 |
+| Top size (own logic) | about 13,000 cells | 17,718 placed, 21,357 final | T14 |
+| Static IR drop | 3% per rail (2% slice, 1% top) | 0.127% (VDD) slice, passed top (figure not read) | sign-off |
+| DRC, LVS, antennas | clean | clean slice, DRC not ended at this commit, LVS and antennas clean top (T13's DRC clean) | sign-off |
+| Coverage | 90% of lines and branches | 100% and 100% on both levels | sign-off |
+| Mutants | 85% and 70% | top 28 of 30 and 17 of 20, slice 30 of 30 and 19 of 20 | sign-off |
+| Scan | every flop scanned, 4 chains a slice, 9 at the top within 10% | 2,775 flops in 693 to 694 per slice chain; top chains 0 to 7 of 1,863 or 1,864, chain 8 of 786; all 15 flushed on the final netlists | `make scan-flush` on S13 and T14 |
 | SRAMs | 18, none of the withdrawn 1024x32 | 16 x 512x32, 2 x 512x16 | RTL, `tests/kit/check_withdrawn.sh` |
-| Hold (slow and fast), IR drop, DRC, LVS | clean, 3% per rail | not run: no clock tree at the top, no routing | |
-| Mutants | 85% and 70% | top 28 of 30 and 17 of 20, slice 30 of 30 and 19 of 20 | runs/mutants.rst |
+
+The slice's standard-cell area at S13 is 347,724 um2 (346,400 um2 by sign-off's count). At 52% utilization that area implies a free core of 668,700 um2 and, with 602,600 um2 of SRAMs, a core of 1,271,300 um2 (795 um tall at the present width, against 846.7 um now).
 
 ## Layout
 
@@ -27,46 +38,58 @@ The reference-fetch scheduler is the DRAM-bank-aware reorder block of a 1080p60 
 | `rtl/` | SystemVerilog RTL, one module per file; `rfs_pkg.sv` holds the shared constants and field structs |
 | `tb/` | self-checking top-level testbench with memory-controller, interpolator, APB and motion partner models |
 | `model/` | Python reference model and its tests, Murphi models of the ordering protocol |
-| `tests/` | case files written by the reference model, the kit link test, inputs for the floorplan check |
+| `tests/` | case files written by the reference model, the kit link test, inputs for the floorplan check, the scan flush and four-state benches |
 | `constraints/` | SDC by level and mode |
 | `flow/` | OpenROAD-flow-scripts configuration of each level and the project's Tcl hooks; `flow/flow.mk` |
+| `scripts/` | CI, the floorplan check, flat timing, clock-pin slew, scan flush, four-state run and `make signoff` |
 | `kit/withdraw_sram.sh` | removes the withdrawn 1024x32 SRAM's views from the installed kit |
-| `signoff/` | sign-off configuration of each level, with the specification's locked limits |
+| `signoff/` | sign-off configuration of each level, the specification's locked limits and the pending list |
 | `designs/` | design descriptions read by sign-off |
 | `doc/` | specification, interface, design review, protocol models, integration notes |
-| `runs/` | run table, decisive run records, layout pictures and report excerpts |
+| `runs/` | run table, decisive run records, layout pictures, report excerpts and `signoff.csv` |
 
 ## Tools
 
-The project needs the installed IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`), OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, OpenROAD, Verilator, KLayout, Python 3 with pytest, the `signoff` command, which is the project's sign-off, and, outside CI, Rumur (Debian package `rumur`) for `make model`.
+The project needs the installed IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`), OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with pytest, the `signoff` command, which is the project's sign-off, and, outside CI, Rumur (Debian package `rumur`) for `make model`.
 
 ## Commands
 
 | Command | What it does |
 |---|---|
 | `make ci` | the landing checks, as `.ci/run` runs them: kit link test, reference model tests, bench and mutants on both levels, slice flow to global placement, early sign-off and floorplan checks of both levels |
+| `make signoff` | both levels from the sources to GDS, `signoff run` on each, then the floorplan targets on the final databases, flat timing, clock-pin slew, the scan flush and the four-state run |
 | `make bench` | `signoff run --only lock,design,bench` on both levels |
 | `make model` | the Murphi models (about 12 minutes) |
-| `make rfs_slice-place`, `make rfs_top-place` | the flow of each level to placement; each stage restarts from the stage before and is redone when its inputs' content changes |
-| `make check-floorplan` | floorplan and scan targets on both placed levels |
+| `make rfs_slice-final`, `make rfs_top-final` | the flow of each level to GDS; each stage restarts from the stage before and is redone when its inputs' content changes |
+| `make views` | the slice's hand-off views (LEF, Liberty at three corners, netlist, SPEF, SDC, GDS) in `build/views/rfs_slice` |
+| `make flat-timing`, `make clock-slew` | flat timing of the top with every slice instance, and clock-pin slew of each level, on the sign-off runs' netlists and parasitics |
+| `make scan-flush`, `make fourstate` | the scan flush of every chain on the final netlists, and the four-state Icarus run of the top's RTL |
+| `make check-floorplan`, `make check-final` | floorplan and scan targets on the placed and on the final databases |
 | `make early` | `signoff run --early` on both placed levels |
 
-`build/` holds every result and is never committed.
+Each of the project's own checks has a `-fault` target (or `check-floorplan-faults`) that shows it failing on a bad input. `build/` holds every result and is never committed.
 
 ## Status
 
-Figures come from the commits and runs named in the table; runs/index.rst lists every decisive run. Done:
+Figures come from the commits and runs named above; runs/index.rst lists every decisive run and its record.
 
-- specification, interface, design review (R1 to R19), reference model with 28 tests, two Murphi models of the ordering protocol;
-- full RTL of both levels with scan ports, clock gates and SRAMs behind wrappers, `WINDOW_DEPTH` 26;
-- the self-checking testbench, 12 runs in 9.5 s of simulation; `signoff run --only lock,design,bench` passes on both levels, and mutants pass both bars at both levels;
-- constraints by level and mode, both levels placed at 115 MHz on the planned floorplan, early sign-off (PARTIAL, nothing failed) and the floorplan check on both.
-- `make ci` in a fresh clone at commit 4c6d517 ended with `ci: 10 passed, 0 failed` in about 22 minutes on 15 cores.
+Closed:
 
-Open:
+- the first full pass of both levels: scan (4 chains a slice, 9 at the top, flushed on the final netlists), clock trees (the top's balanced against the slices' insertion delay from their views), timing repair at the slow and fast corners, a repair stage on extracted parasitics before fill, routing with antenna repair, fill and GDS for `rfs_slice` and `rfs_top` (runs/slice_outline.rst, runs/slice_route.rst, runs/top_route.rst);
+- the slice's hand-off views, one corner a session (`make views`);
+- `rfs_slice` is signed off: SIGNOFF PASS, 28 checks, both modes, three corners (runs/signoff_rfs_slice.rst);
+- the project's own checks, each seen failing on a bad input: flat timing (`make flat-timing`), clock-pin slew (`make clock-slew`, passes), scan flush (passes on the final netlists), four-state Icarus run (passes), floorplan and density targets on the placed and final databases (`make check-floorplan`, `make check-final`);
+- coverage of lines and branches is 100% on both levels (runs/coverage.rst);
+- `make signoff` rebuilds both levels from a clean checkout and runs the command and the scripts;
+- RTL freeze at commit 12a4d6a (doc/specification.rst); the first pass called for no RTL change.
 
-- throughput 999 beats per 1,000 cycles against 1000 (`signoff/pending`, runs/bench_throughput.rst);
-- slice global-route overflow of 3,381 at 52% utilization, with a third of the window placed below the SRAM rows (runs/placement.rst);
-- the top's own logic is 17,626 placed cells against an estimate of 13,000;
-- clock trees, routing, GDS, hand-off views of the top and every sign-off check after placement have not been run, and no coverage run has been made;
-- scan chains are stitched at placement and counted by the floorplan check, but no shift simulation has been run.
+Open (each with its figure in `signoff/pending`):
+
+- `rfs_top` is not signed off: no verdict, since its DRC had not ended after 60 minutes; the rest fails on slack, clocks and, by a race with the slice's run, lvs (passed when run again), with equiv and rtl open (runs/signoff_rfs_top.rst). Hold at the fast corner misses by 0.037 ns (6 endpoints, slice request outputs into the arbiter), the port registers' clock skew is 0.82 ns against 0.5 ns at the slow corner, two clock pins reach 165.5 ps against 150 ps at the typical corner, and equiv and rtl list the slices' eight rewired scan inputs, which `[[inserted]]` cannot name (a `tool:` row; the scan flush checks those links);
+- flat timing fails hold at the fast corner by 0.072 ns on the same arbiter paths (18 endpoints); setup passes flat in every slice instance (+0.239 ns);
+- throughput 999 beats per 1,000 cycles against 1000 (runs/bench_throughput.rst);
+- slice utilization 46.2% against 52%, and the band's final density 66.4% against 65% (runs/slice_outline.rst);
+- the top's own logic is 21,357 final cells against an estimate of 13,000;
+- T14 was built as a variant of its own on the slice views that `make` writes; `make rfs_top-final` was not repeated in place at this commit.
+
+`make ci` in a fresh clone (empty HOME) at commit de086d9: `ci: 10 passed, 0 failed` in under 23 minutes.
