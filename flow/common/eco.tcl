@@ -23,13 +23,22 @@ extract_for_timing
 set block [ord::get_db_block]
 set cells_before [llength [$block getInsts]]
 
+# a level's own clock changes, on the extracted arrivals, ahead of the repairs that follow them
+if {[info exists ::env(RFS_ECO_CLOCK_TCL)]} {
+  source $::env(RFS_ECO_CLOCK_TCL)
+}
+
 # margins for the new route that follows
 repair_design -cap_margin 20 -slew_margin 20
 set setup_margin 0.15
 if {[info exists ::env(RFS_ECO_SETUP_MARGIN)]} {
   set setup_margin $::env(RFS_ECO_SETUP_MARGIN)
 }
-repair_timing -setup_margin $setup_margin -hold_margin 0.05 -repair_tns 100
+set hold_margin 0.05
+if {[info exists ::env(RFS_ECO_HOLD_MARGIN)]} {
+  set hold_margin $::env(RFS_ECO_HOLD_MARGIN)
+}
+repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100
 detailed_placement
 check_placement
 puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added"

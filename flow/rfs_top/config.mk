@@ -73,6 +73,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(RFS_FLOW)/rfs_top/global_route.tcl
 
 # repair on extracted parasitics, then a new route, ahead of fill
 export PRE_FILLCELL_TCL = $(RFS_FLOW)/common/eco.tcl
+# port registers' branches balanced there on the extraction (flow/rfs_top/port_clock.tcl)
+export RFS_ECO_CLOCK_TCL = $(RFS_FLOW)/rfs_top/port_clock.tcl
+# The new route after the repair moved hold at the fast corner by up to 0.09 ns on T14 (the slices'
+# request outputs into the arbiter, -0.037 ns at sign-off after a 0.05 ns margin), and flat timing
+# reads those paths 0.035 ns worse than the slices' views.
+export RFS_ECO_HOLD_MARGIN = 0.15
 
 # finishing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
