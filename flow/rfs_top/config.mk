@@ -22,6 +22,11 @@ export CORNERS = slow fast
 export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(RFS_SRAM)/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_slow_1p08V_125C.lib $(RFS_SLICE_VIEWS)/rfs_slice_slow.lib
 
+# The smallest buffer may load 0.3 pF at most. On T15 the repair stage drove a 1.2 mm slice input net
+# with one, whose wire it estimates at 0.17 fF/um, and after the new route the net held 381 fF at the
+# slow corner. The platform adds its own cells to this list.
+export DONT_USE_CELLS = sg13g2_buf_1
+
 # synthesis, with the slice a black box from its own Liberty view
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
