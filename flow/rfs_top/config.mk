@@ -24,7 +24,8 @@ export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 
 # The smallest buffer may load 0.3 pF at most. On T15 the repair stage drove a 1.2 mm slice input net
 # with one, whose wire it estimates at 0.17 fF/um, and after the new route the net held 381 fF at the
-# slow corner. The platform adds its own cells to this list.
+# slow corner. The platform adds its own cells to this list, and flow/rfs_top/eco.tcl applies it in
+# the repair stage.
 export DONT_USE_CELLS = sg13g2_buf_1
 
 # synthesis, with the slice a black box from its own Liberty view
@@ -77,7 +78,7 @@ export SLEW_MARGIN = 20
 export PRE_GLOBAL_ROUTE_TCL = $(RFS_FLOW)/rfs_top/global_route.tcl
 
 # repair on extracted parasitics, then a new route, ahead of fill
-export PRE_FILLCELL_TCL = $(RFS_FLOW)/common/eco.tcl
+export PRE_FILLCELL_TCL = $(RFS_FLOW)/rfs_top/eco.tcl
 # port registers' branches balanced there on the extraction (flow/rfs_top/port_clock.tcl)
 export RFS_ECO_CLOCK_TCL = $(RFS_FLOW)/rfs_top/port_clock.tcl
 # The new route after the repair moved hold at the fast corner by up to 0.09 ns on T14 (the slices'

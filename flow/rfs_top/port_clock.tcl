@@ -9,8 +9,9 @@
 # until it is within 0.1 ns. A late branch is only reported. Sourced by flow/common/eco.tcl after the
 # parasitics are read and before timing repair, which then sees the new clock arrivals.
 
-# functional data ports of a clock: the clock, reset and scan ports are no data
-set ::rfs_port_clock_skip {core_clk apb_pclk core_rst_n apb_presetn scan_en scan_mode scan_in* scan_out*}
+# data ports: all but the clocks, the resets and the scan controls. The scan inputs and outputs count,
+# since the chains' first and last flip-flops are port registers at sign-off too.
+set ::rfs_port_clock_skip {core_clk apb_pclk core_rst_n apb_presetn scan_en scan_mode}
 set ::rfs_port_clock_early 0.3
 set ::rfs_port_clock_target 0.1
 set ::rfs_port_clock_corner slow
@@ -42,8 +43,9 @@ proc rfs_port_registers {} {
       dict set found [get_full_name [$pin instance]] 1
     }
   }
+  # every register that reaches an output, not only the worst one of each
   set paths [find_timing_paths -to [rfs_data_ports output] -path_delay max -group_path_count 100000 \
-    -endpoint_path_count 1 -unique_paths_to_endpoint]
+    -endpoint_path_count 2000 -unique_paths_to_endpoint]
   foreach path $paths {
     set pin [get_property $path startpoint]
     if {![$pin is_top_level_port]} {
