@@ -156,5 +156,25 @@ One row for each run that decided something. Timing is at the slow corner (1.08 
      - 0, kit's deck not ended
      - 21,357
      - 520,481 um2
+   * - T15
+     - top on S13, f1eb1c3, variant of its own
+     - GDS, sign-off FAIL (capacitance, record of cell area)
+     - +0.333 (sign-off)
+     - 0
+     - +0.111 (sign-off)
+     - 0
+     - 0, kit's deck clean
+     - 24,459
+     - 555,190 um2
+   * - T16
+     - top on S13, 7493e81, in place
+     - GDS, sign-off stopped before DRC ended (capacitance failed)
+     - met (sign-off)
+     - 0
+     - met (sign-off)
+     - 0
+     - not ended
+     - not read
+     - not read
 
-Records: placement.rst (the floorplan and window-depth decisions), slice_outline.rst, slice_route.rst, top_route.rst, signoff_rfs_slice.rst, signoff_rfs_top.rst, flat_timing.rst, scan_and_fourstate.rst, coverage.rst, bench_throughput.rst, mutants.rst, kit_withdrawal.rst. Report excerpts are in excerpts/. The layout pictures of the placed levels are rfs_slice_place.png and rfs_top_place.png, and of the final levels rfs_slice_final.png (S13) and rfs_top_final.png (T14). Sign-off's figures of record are in signoff.csv.
+Records: placement.rst (the floorplan and window-depth decisions), slice_outline.rst, slice_route.rst, top_route.rst, signoff_rfs_slice.rst, signoff_rfs_top.rst, flat_timing.rst, scan_and_fourstate.rst, coverage.rst, bench_throughput.rst, mutants.rst, kit_withdrawal.rst. Report excerpts are in excerpts/. The layout pictures of the placed levels are rfs_slice_place.png and rfs_top_place.png, and of the final levels rfs_slice_final.png (S13) and rfs_top_final.png (T17). Sign-off's figures of record are in signoff.csv.

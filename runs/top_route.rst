@@ -96,3 +96,32 @@ T14 is the top at commit de086d9 on the slices of S13 (the same views that ``mak
      - 0
      - met
      - -0.037
+
+T15 to T17: hold, port skew and clock slew
+------------------------------------------
+
+T14's three timing misses were each read from its sign-off reports and its final database, in sessions that loaded the slow corner alone with sign-off's slow SPEF and the project's SDC:
+
+- Port skew. Measured against the mean arrival of all 3,808 core-clock registers (the SDC's ``at_mean_arrival``, which sign-off also uses), the return router's 72 port registers, all behind ``u_ret_route/u_return_gate``, were 0.82 ns early, the footprint's 120 behind ``u_footprint/u_capture_gate`` 0.30 ns early and the arbiter's 46 output registers 0.34 ns late. The same database after the tree step, with estimated wires, had the return router's branch only 0.28 ns early: the tree is balanced on estimates, and the extraction moves branches apart by up to half a nanosecond, which is why the gather's branch, balanced after the tree in T13, did not stay balanced. The repair stage of the top now measures each gated branch's port registers on the extraction and delays a branch that is more than 0.3 ns early by buffers at its gate's output, to within 0.1 ns (flow/rfs_top/port_clock.tcl). The port registers are the registers that capture from a data input or reach an output, scan inputs and outputs included, as sign-off counts them: the script's count on T16 was 348, sign-off's too.
+- Clock slew at typical. The two pins (``u_apb_regs/u_cfg_cdc/snapshot_acknowledge_core`` and ``u_dispatch/disp_valid[0]``) hung straight on upper nets of the tree, 0.94 mm and 0.73 mm from the driving buffer, where the tree builder had left them. After the tree, each register more than 300 um from its clock net's driver now gets a buffer of its own beside it (flow/rfs_top/post_cts.tcl): 23 registers in T15, 29 in T17.
+- Hold at fast. The six misses were the slices' request outputs straight into the arbiter's queue registers. The repair stage repaired hold with a 0.05 ns margin on its own extraction and then routed the top again, which left them 0.037 ns short. Its hold margin at the top is now 0.15 ns, which added 1,665 to 1,728 cells (most of them hold buffers) against 98 in T14.
+
+.. code-block:: text
+
+   T17 repair stage (build/flow/logs/ihp-sg13g2/rfs_top/base/5_3_fillcell.log)
+   port clock: core_clk mean 5.060 ns at slow, 433 port registers
+   port clock: u_footprint/u_capture_gate.u_gate             120 registers -0.288 ns
+   port clock: u_gather/u_output_gate.u_gate                  64 registers -0.325 ns
+   port clock: u_gather/u_output_gate.u_gate delayed by 2 buffers of 0.128 ns
+   port clock: u_req_arb/u_output_gate.u_gate                 46 registers +0.015 ns
+   port clock: u_ret_route/u_return_gate.u_gate               72 registers -0.458 ns
+   port clock: u_ret_route/u_return_gate.u_gate delayed by 3 buffers of 0.131 ns
+   port clock after: u_gather/u_output_gate.u_gate            64 registers -0.095 ns
+   port clock after: u_ret_route/u_return_gate.u_gate         72 registers -0.077 ns
+   eco: 1665 cells added
+
+(433 counts the APB domain's port registers too; the means are over the core clock's.)
+
+T15 (commit f1eb1c3, run as a flow variant of its own on a copy of S13's views, byte for byte the same as those that ``make`` writes) passed hold (+0.111 ns), port skew (0.449 ns) and clock slew (112.3 ps) at sign-off, DRC (34 minutes) and LVS included. It failed on the recorded cell area (555,190 um2 against T13's 538,200, from the hold buffers) and on capacitance: the repair stage had driven a 1.2 mm slice input net with an ``sg13g2_buf_1``, and after the new route the net held 381 fF at the slow corner against that cell's 0.3 pF limit. The repair stage estimates wires at the platform's 0.17 fF/um, and the route came out at about 0.31 fF/um. The top's dont-use list now holds ``sg13g2_buf_1``. T16, built in place with that list, still had two such buffers at 390 fF: the flow's fill step, which runs the repair stage, sets no dont-use list at all. The top's repair stage now sets it first (flow/rfs_top/eco.tcl). T16 (commit 7493e81, built in place) passed hold, port skew and clock slew at sign-off; that run was stopped before its DRC had ended, since the layout was to be replaced.
+
+T17 is ``make rfs_top-final`` at the commit that added that step, built in place on S13's views with 8 threads: no overflow at global route, no router violation, 0.64 ns of setup slack in the flow's own final report. Its sign-off is in runs/signoff_rfs_top.rst.

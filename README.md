@@ -4,7 +4,7 @@ The reference-fetch scheduler is the DRAM-bank-aware reorder block of a 1080p60 
 
 ![rfs_top after routing: four slices around the central channel, front end in the west column, retire queue in the east column](runs/rfs_top_final.png)
 
-**Status: not signed off.** Both levels are routed to GDS and the sign-off command has run on each in both modes. `rfs_slice` passes; `rfs_top` does not, and its open items are listed under Status and in `signoff/pending`. `rfs_slice` passes sign-off. The RTL is frozen at commit 12a4d6a.
+**Status: not signed off.** Both levels are routed to GDS and the sign-off command has run on each in both modes. `rfs_slice` passes sign-off; `rfs_top` does not, and its open items are listed under Status and in `signoff/pending`. The top's layout at this commit is T17 (`make rfs_top-final` at commit b152deb); its sign-off had not ended when this was written, and the table below still gives T14's and T15's figures where it names them (runs/top_route.rst). The RTL is frozen at commit 12a4d6a.
 
 ## Targets and results
 
