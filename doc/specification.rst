@@ -45,7 +45,7 @@ The first placement (runs/placement.rst, commit 4c6d517) and the first full pass
    * - Top cells of its own
      - 13,800
      - 17,718 (T14)
-     - 21,357, cell area 520,481 um2 (T14)
+     - 22,900, cell area 556,877 um2 (T17)
    * - Top outline
      - 4,100 x 2,050 um
      - 4,080 x 2,022 um, channel 260 um, west column 350 um, east column 469 um

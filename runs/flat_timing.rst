@@ -185,3 +185,20 @@ Not run
 -------
 
 The ``orfs`` source of the top, and flat timing at the typical corner, which is not part of the target. The flat runs of the routed levels read the top T14 of its own variant, not a top rebuilt in place.
+
+T17 (``make signoff``)
+----------------------
+
+``make signoff`` at commit b152deb ran ``make flat-timing`` on the default ``signoff`` source, the slice S13 and the top T17 both from their sign-off runs of that invocation. Setup passes in every mode and corner, and hold in every slice instance:
+
+.. code-block:: text
+
+   flat rfs_top func slow setup all      wns    0.242 tns      0.000 violators     0 PASS
+   flat rfs_top func slow hold  all      wns   -0.120 tns     -0.120 violators     1 FAIL
+   flat rfs_top func fast setup all      wns    2.725 tns      0.000 violators     0 PASS
+   flat rfs_top func fast hold  all      wns   -0.030 tns     -0.030 violators     1 FAIL
+   flat rfs_top func fast hold  u_slice2 wns    0.057 tns      0.000 violators     0 PASS
+   flat rfs_top shift slow hold  all      wns   -0.120 tns     -0.120 violators     1 FAIL
+   flat-timing: FAIL
+
+T14's 18 hold misses from the slices' request outputs into the arbiter are gone. Each remaining miss is one input port's hold check: ``scan_in[5]`` into the scan input of ``u_req_arb/entry[559]`` at the slow corner (-0.120 ns, in both modes), and ``mreq_ready`` into ``u_req_arb/mreq_valid`` at the fast corner (-0.030 ns). An input's budget counts from the mean clock arrival (``at_mean_arrival`` in the SDC). In the flat session that mean is taken over all 15,694 registers, the slices' own among them, and lies at 4.435 ns at the slow corner; sign-off, which sees the slices as macros, takes it over the top's 3,808 core-clock registers, at 5.073 ns. The capturing registers are clocked 0.88 ns after the flat mean, so their hold checks against the inputs are 0.64 ns harder in the flat session than at sign-off, where every port register is within 0.361 ns of the mean and hold passes at +0.080 ns. The flat check was not changed: the two misses stand in signoff/pending (``flat:rfs_top:hold``), and whether an integrator's budget counts from the flat or the top's own mean is for the integration note to settle.

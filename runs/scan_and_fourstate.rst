@@ -137,6 +137,8 @@ Flush of the final netlists
 
 Every chain passed through the final clock trees, hold buffers and port buffers of both levels.
 
+``make signoff`` at commit b152deb repeated the flush on S13 and T17 (the flow's ``6_final.v`` of each, with their chain reports): all 15 chains passed again, 0 bits wrong, with the same lengths (693 and 694 in the slice, 1,863 and 1,864 in top chains 0 to 7, 786 in chain 8), and the four-state run in the same invocation passed (18,366 samples of control outputs, none unknown).
+
 Not run
 -------
 

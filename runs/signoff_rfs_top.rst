@@ -1,6 +1,60 @@
 Sign-off of the top
 ===================
 
+T17: SIGNOFF OPEN
+-----------------
+
+T17 is ``make rfs_top-final`` at commit b152deb on the slices of S13, signed off by ``SIGNOFF_RECORD=1 make signoff``, which ran ``signoff run signoff/rfs_slice.toml -j 8 --record`` (SIGNOFF PASS, 28 checks) and then ``signoff run signoff/rfs_top.toml -j 8 --record`` in the modes ``func`` and ``shift`` at the slow, typical and fast corners, every check included:
+
+.. code-block:: text
+
+   PASS  lock, design, size, structure, antenna, crossings, placement, parasitics, electrical, slack, corners,
+         coverage, grid, bench, clocks, constrained, exceptions, sdc, gatesim, macros, power, routing, ir, lvs,
+         mutants, drc (3 of 3, 2370 s), levels
+   OPEN  equiv        5 of 6 items passed: macros: 8 of 960 macro inputs differ from the synthesised netlist:
+                      u_slice3/scan_in[0], u_slice3/scan_in[2], ... [open: tool: ...]
+   OPEN  rtl          5 of 6 items passed: macros: the same eight inputs [open: tool: ...]
+   OPEN  goals        2 of 3 items passed: bench_beats_per_kcycle 999 (at least 1000)
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN rfs_top (not signed off): 27 passed; open: equiv, rtl, goals
+
+Everything that fails is on the pending list: the throughput goal, and the eight slice scan inputs that the stitched chains drive from the top's flip-flops, which ``[[inserted]]`` cannot name (tried again with signoff 1.6d: "[[inserted]] ports: u_slice*/scan_in* matches no port of the final netlist"); the scan flush of the final netlists checks those links (runs/scan_and_fourstate.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (T17 sign-off)
+     - Value
+   * - Setup slack, func, slow
+     - +0.568 ns (``mv_data[76]`` into ``u_footprint/capture_base[1]``)
+   * - Hold slack, func, fast
+     - +0.080 ns (``u_addr_map/burst[38]`` into ``u_dispatch/g_slice[1].entries[23]``)
+   * - Port registers' clock skew at slow (limit 0.5 ns)
+     - 0.361 ns, ``u_footprint/capture_item[41]`` at 4.712 ns against a mean of 5.073 ns; 0 of 348 over
+   * - Clock slew at typical (limit 150 ps)
+     - 105.5 ps
+   * - Worst capacitance at slow
+     - 585.4 fF at ``place6114/X`` against its 600 fF limit
+   * - Static IR drop (limit 1%)
+     - 0.193% (VSS), 0.147% (VDD)
+   * - Power on the workload at typical, all four slices with their own
+     - 80.0 mW
+   * - Placed cells and cell area (sign-off's count)
+     - 24,388, 564,977 um2 (22,900 and 556,877 um2 by the floorplan check)
+   * - DRC, LVS, router violations
+     - clean, clean, 0
+   * - Coverage, mutants
+     - 100% lines and branches; 93.3% and 85.0% (28 of 30, 17 of 20)
+
+The own checks that ``make signoff`` runs after sign-off: the floorplan targets on the final databases pass with the slice's two open rows, clock-pin slew passes on both levels, the scan flush passes on all 15 chains of the final netlists, the four-state run passes, and flat timing fails on two input ports' hold checks (runs/flat_timing.rst). ``make signoff`` therefore ended with "1 steps did not pass: flat timing".
+
+Not run in T17's sign-off: the kit's density rules ("density was not checked"), DRC inside the SRAMs and the slices (black boxes checked at their own level), and the stricter antenna deck that the closing notes of the sign-off command describe. The main and the extra rules of the kit's deck ran.
+
+T15 and T16 are described in runs/top_route.rst.
+
+Earlier runs: T13 and T14
+-------------------------
+
 The top was signed off twice with every check, in the modes ``func`` and ``shift`` at the slow, typical and fast corners. T13 (commit ab322da, on the slices of S12) ran as ``signoff run signoff/rfs_top.toml -j 10 --record``. T14 (commit de086d9, on the slices of S13) was built as a flow variant of its own, so its run used a copy of the configuration whose ``[files]`` name that variant (build/t14_top.toml, ``-j 8``). Both are timed through the slice's Liberty views, and the slice's own paths under the top's tree are timed flat by ``make flat-timing`` (runs/flat_timing.rst).
 
 .. code-block:: text
