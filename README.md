@@ -92,4 +92,4 @@ Open (each with its figure in `signoff/pending`):
 - slice utilization 46.2% against 52%, and the band's final density 66.4% against 65% (runs/slice_outline.rst);
 - the top's own logic is 22,900 final cells against an estimate of 13,000.
 
-`make ci` in a fresh clone (empty HOME) at commit de086d9: `ci: 10 passed, 0 failed` in under 23 minutes.
+`.ci/run` in a fresh clone (empty HOME) at commit 1c489f4: `ci: 10 passed, 0 failed` in under 20 minutes.
