@@ -29,7 +29,7 @@ All figures at the slow corner (1.08 V, 125 C) with 5% OCV and 0.26 ns setup unc
 | Scan | every flop scanned, 4 chains a slice, 9 at the top within 10% | 2,775 flops in 693 to 694 per slice chain; top chains 0 to 7 of 1,863 or 1,864, chain 8 of 786; all 15 flushed on the final netlists | `make scan-flush` on S13 and T17 |
 | SRAMs | 18, none of the withdrawn 1024x32 | 16 x 512x32, 2 x 512x16 | RTL, `tests/kit/check_withdrawn.sh` |
 
-The slice's standard-cell area at S13 is 347,724 um2 (346,400 um2 by sign-off's count). At 52% utilization that area implies a free core of 668,700 um2 and, with 602,600 um2 of SRAMs, a core of 1,271,300 um2 (795 um tall at the present width, against 846.7 um now).
+The slice's standard-cell area at S13 is 347,724 um2 (348,263 um2 by sign-off's count of 17,683 cells, against the floorplan check's 17,584; the 99 cells between them were not identified). At 52% utilization that area implies a free core of 668,700 um2 and, with 602,600 um2 of SRAMs, a core of 1,271,300 um2 (795 um tall at the present width, against 846.7 um now).
 
 ## Layout
 
