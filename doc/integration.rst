@@ -50,7 +50,7 @@ Every input is timed from an ``sg13g2_buf_4`` driver and every output into 10 fF
 Test
 ----
 
-``scan_mode`` and ``scan_en`` are 0 in functional use. In the shift mode both are 1. ``scan_mode`` then hands every flip-flop's reset to the reset ports and ``scan_en`` opens every clock gate. The top has nine chains on ``scan_in[8:0]`` and ``scan_out[8:0]``. Chains 0 to 7 run through two slice chains each and a share of the top's core flip-flops, and chain 8 holds the APB flip-flops.
+``scan_mode`` and ``scan_en`` are 0 in functional use. In the shift mode both are 1. ``scan_mode`` then hands every flip-flop's reset to the reset ports and ``scan_en`` opens every clock gate. The top has nine chains on ``scan_in[8:0]`` and ``scan_out[8:0]``. Chains 0 to 7 run through two slice chains each and then a share of the top's core flip-flops, and chain 8 holds the APB flip-flops.
 
 Floorplan and power
 -------------------

@@ -485,7 +485,7 @@ The slice takes the larger share because the slices draw most of the current (64
 Scan and clock gating
 ---------------------
 
-Every flip-flop is a scan flip-flop of the ``sg13g2_sdfrbpq`` family, and every register group of eight bits or more with a load enable is behind ``rfs_clock_gate``. Each slice has four chains, declared in its RTL. The top has nine chains at its ports, each within one clock domain. Chains 0 to 7 each hold two slice chains and a share of the top's own core flip-flops, and chain 8 holds the APB flip-flops. Chains are stitched by placement and never end on a synchronizer's first stage.
+Every flip-flop is a scan flip-flop of the ``sg13g2_sdfrbpq`` family, and every register group of eight bits or more with a load enable is behind ``rfs_clock_gate``. Each slice has four chains, declared in its RTL. The top has nine chains at its ports, each within one clock domain. Chains 0 to 7 each run from their ``scan_in`` port through two slice chains, as the RTL joins them, and then through a share of the top's own core flip-flops to their ``scan_out`` port. Chain 8 holds the APB flip-flops. The slices' scan inputs therefore keep the RTL's connections, and only the top's ``scan_out`` ports are rewired by stitching. Chains are stitched by placement and never end on a synchronizer's first stage.
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 Scan flush and four-state simulation
 ====================================
 
-The scan flush shifts patterns through every chain of a netlist in mode ``shift`` (``scan_en`` and ``scan_mode`` at 1, both clocks at 25 MHz from one source, resets inactive) and compares what leaves each ``scan_out`` with what entered ``scan_in`` one chain length earlier. Each chain receives five segments of its longest chain length plus 64 cycles: zeros, a walking one, alternating bits, pseudo-random bits and zeros again. The walking one gives the measured length. Every bit after the first expected length is compared. The expected lengths come from the flow's ``scan_chains.rpt`` of each level. A top chain's length is its own flip-flops plus the two slice chains that the RTL joins behind them (slice ``scan_out[2k]`` drives ``scan_in[2k+1]``). The script also requires the number of scan flip-flops in each netlist to equal the number on the report's chains.
+The scan flush shifts patterns through every chain of a netlist in mode ``shift`` (``scan_en`` and ``scan_mode`` at 1, both clocks at 25 MHz from one source, resets inactive) and compares what leaves each ``scan_out`` with what entered ``scan_in`` one chain length earlier. Each chain receives five segments of its longest chain length plus 64 cycles: zeros, a walking one, alternating bits, pseudo-random bits and zeros again. The walking one gives the measured length. Every bit after the first expected length is compared. The expected lengths come from the flow's ``scan_chains.rpt`` of each level. A top chain's length is the two slice chains that the RTL joins (slice ``scan_out[2k]`` drives ``scan_in[2k+1]``) plus the top's own flip-flops after them. The script also requires the number of scan flip-flops in each netlist to equal the number on the report's chains.
 
 The netlists are simulated with Verilator 5.046. Cell models are generated from the kit's typical Liberty with Yosys ``read_liberty``, the clock gate ``sg13g2_slgcp_1`` has its own model in ``tests/scan/`` because ``read_liberty`` leaves out integrated clock gates, and the SRAMs use the kit's functional models. The top is linked with four copies of the slice netlist. ``make scan-flush`` exits 1 on a failing chain and 2 when anything cannot run (a missing netlist, report or model, an unparsed report line, a build or simulation error).
 

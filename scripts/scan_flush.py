@@ -58,14 +58,15 @@ def top_lengths(report, slice_chains):
     for line in need_file(report, "top chain report").read_text().splitlines():
         if not line.strip():
             continue
-        joined = re.match(r"chain (\d+) top flops (\d+) into u_slice(\d)/scan_in\[(\d)\]$", line)
+        joined = re.match(r"chain (\d+) top flops (\d+) after u_slice(\d)/scan_out\[(\d)\]$", line)
         alone = re.match(r"chain (\d+) apb flops (\d+)$", line)
         if joined:
             chain, flops, instance, pin = (int(group) for group in joined.groups())
-            # the RTL links slice scan_out[pin] to scan_in[pin + 1] and scan_out[pin + 1] to the port
-            if instance != chain // 2 or pin != 2 * (chain % 2):
-                raise CannotRun(f"chain {chain} enters u_slice{instance}/scan_in[{pin}], which the RTL does not continue to scan_out[{chain}]")
-            lengths[chain] = flops + slice_chains[pin] + slice_chains[pin + 1]
+            # the RTL links scan_in[chain] to slice scan_in[pin - 1], slice scan_out[pin - 1] to scan_in[pin],
+            # and slice scan_out[pin] to the port, ahead of which the top's own flops stand
+            if instance != chain // 2 or pin != 2 * (chain % 2) + 1:
+                raise CannotRun(f"chain {chain} leaves u_slice{instance}/scan_out[{pin}], which the RTL does not reach from scan_in[{chain}]")
+            lengths[chain] = slice_chains[pin - 1] + slice_chains[pin] + flops
         elif alone:
             chain, flops = int(alone.group(1)), int(alone.group(2))
             lengths[chain] = flops

@@ -6,7 +6,9 @@ odb::dbRegion_destroy [$block findRegion retire]
 source $::env(RFS_FLOW)/common/scan_chains.tcl
 source $::env(RFS_FLOW)/common/ties.tcl
 
-# Chain 8 holds the apb flops. Chains 0 to 7 share the core flops and continue through two slice chains each.
+# Chain 8 holds the apb flops. Chains 0 to 7 each run through two slice chains, as the RTL links them, and
+# then through a share of the core flops to their scan_out port. The slices' scan inputs so stay on the
+# scan_in ports, as in the RTL, and only the scan_out ports are rewired.
 set apb_names [lsort [lmap inst [all_registers -clock apb_pclk -cells] {[sta::sta_to_db_inst $inst] getName}]]
 set apb {}
 set core {}
@@ -32,9 +34,9 @@ set parts [split_even [serpentine $core 40.0] 8]
 for {set chain 0} {$chain < 8} {incr chain} {
   set members [settle_end [lindex $parts $chain]]
   set slice [[ord::get_db_block] findInst "u_slice[expr {$chain / 2}]"]
-  set load [$slice findITerm "scan_in\[[expr {2 * ($chain % 2)}]\]"]
-  stitch_chain $members [port_input_net "scan_in\[$chain\]"] $load $enable
-  puts $report "chain $chain top flops [llength $members] into [$slice getName]/[[$load getMTerm] getName]"
+  set tail [$slice findITerm "scan_out\[[expr {2 * ($chain % 2) + 1}]\]"]
+  stitch_chain $members [$tail getNet] [port_output_load "scan_out\[$chain\]"] $enable
+  puts $report "chain $chain top flops [llength $members] after [$slice getName]/[[$tail getMTerm] getName]"
 }
 set members [settle_end [serpentine $apb 40.0]]
 stitch_chain $members [port_input_net "scan_in\[8\]"] [port_output_load "scan_out\[8\]"] $enable
