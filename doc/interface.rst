@@ -305,7 +305,7 @@ Requests meeting on one resource
    * - Returns for two slices in consecutive cycles
      - Each beat goes to its own slice, and neither waits.
    * - Two slices requesting in one cycle
-     - An urgent request goes first. Among urgent requests, and among the others, the arbiter takes the slices in round-robin order: the pointer starts at slice 0 after reset and moves to the slice after each winner.
+     - An urgent request goes first. A queue head that four grants to other slices have passed over counts as urgent for arbitration, without changing the ``urgent`` bit that it carries. Among urgent requests, and among the others, the arbiter takes the slices in round-robin order: the pointer starts at slice 0 after reset and moves to the slice after each winner.
    * - An access in the first cycle after a reset ends
      - See Resets.
 

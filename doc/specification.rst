@@ -45,7 +45,7 @@ The first placement (runs/placement.rst, commit 4c6d517) and the first full pass
    * - Top cells of its own
      - 13,800
      - 17,718 (T14)
-     - 22,900, cell area 556,877 um2 (T17)
+     - 22,828, cell area 555,491 um2 (T18)
    * - Top outline
      - 4,100 x 2,050 um
      - 4,080 x 2,022 um, channel 260 um, west column 350 um, east column 469 um
@@ -62,7 +62,7 @@ Data flow
 
 A motion item enters on the west edge. The footprint generator widens the unit's luma footprint by the margins of the 8-tap filter (3 samples before and 4 after, in each direction) and each chroma footprint by those of the 4-tap filter (1 before and 2 after). It clamps the footprint to the picture and walks it in tiles of 8 bytes by 4 lines, luma first. The address map turns each tile into a DDR3L bank, row and column. The bank is taken from the tile coordinates so that neighbouring tiles fall in different banks, and bank bits [2:1] name the slice, so slice n owns banks 2n and 2n+1.
 
-The dispatcher hands the bursts to the slices in block order, gives each a 10-bit sequence number, and writes one retire-queue entry (slice number and burst attributes) per burst. A slice allocates the next slot of its reorder buffer (ROB) to each burst it receives, so its bursts retire in dispatch order, and places the request in its pending window. The window issues the oldest request that hits an open row unless an entry has reached the age cap. The top arbiter merges the four slices' requests onto the memory request port, urgent requests first and then in round-robin order. Returns arrive on the west edge in any order between bursts. The return router passes each beat to the slice named in its tag, and the slice writes it into the burst's ROB slot.
+The dispatcher hands the bursts to the slices in block order, gives each a 10-bit sequence number, and writes one retire-queue entry (slice number and burst attributes) per burst. A slice allocates the next slot of its reorder buffer (ROB) to each burst it receives, so its bursts retire in dispatch order, and places the request in its pending window. The window issues the oldest request that hits an open row unless an entry has reached the age cap. The top arbiter merges the four slices' requests onto the memory request port, urgent requests and queue heads that four grants have passed over first, and then in round-robin order. Returns arrive on the west edge in any order between bursts. The return router passes each beat to the slice named in its tag, and the slice writes it into the burst's ROB slot.
 
 The retire controller reads the retire queue in order. When the head burst is complete in its slice and four output credits are held, the burst is granted, and its four beats leave the east edge on four consecutive cycles, a fixed 8 cycles after the grant.
 
@@ -115,7 +115,7 @@ Units
      - 2,500
    * - ``rfs_req_arb``
      - top
-     - four request queues, four-to-one arbiter, urgent first, then round robin
+     - four request queues, four-to-one arbiter, urgent and overdue heads first, then round robin
      - 1,400
    * - ``rfs_ret_route``
      - top
@@ -154,6 +154,8 @@ Age cap
 ~~~~~~~
 
 ``AGE_CAP`` comes from its APB register and is at most the retire-queue depth. Its reset value of 64 is derived from the memory latency. The controller's read latency under load, from the request transfer to the last beat, is taken as at most L = 256 cycles (2.2 us, est.), a pessimistic figure that covers a refresh, a write drain and row misses behind other clients. It must be replaced by the controller's own figure when that is known. An entry is made urgent once it has waited as long as one such access, so reordering can at most double a burst's latency. At the sustained rate of one burst every 4 cycles that wait is L / 4 = 64 dispatches. When the dispatcher runs faster, as it does after a stall, an entry turns urgent sooner, which only brings the order closer to dispatch order.
+
+The age cap bounds the wait in the window only. A request that leaves its window just short of the cap is not urgent, and it then waits in the arbiter's queue behind the heads of other slices. With urgent heads always served first, runs of urgent requests from the other slices held such a queue head for up to 429 cycles in the sustained workload, long enough to stall the retire head (runs/bench_throughput.rst). A queue head therefore counts as urgent once four grants to other slices have passed it over. It is then taken within one round of the urgent heads, so at most seven grants after it reached the head of its queue. The bit that it carries to the controller is not changed.
 
 The retire queue bounds the cap from above. A bypassed burst holds the retire head, and the dispatcher can run past it only until a slice runs out of ROB slots. A footprint one tile column wide maps onto two slices, so in the worst case 2 x 256 = 512 bursts can be dispatched past a stalled head. The cap, plus the bursts dispatched while the urgent entry makes its round trip ((L + 20) / 4 = 69, with about 20 cycles of the block's own pipeline, est.), must stay below that, so values above about 440 can stop the dispatcher on such traffic.
 

@@ -186,6 +186,24 @@ Not run
 
 The ``orfs`` source of the top, and flat timing at the typical corner, which is not part of the target. The flat runs of the routed levels read the top T14 of its own variant, not a top rebuilt in place.
 
+T18
+---
+
+After T18 was signed off (commit d9a9b96), ``make flat-timing`` ran on the default ``signoff`` source, the slice S13 and the top T18 from their sign-off runs. Every mode and corner passes:
+
+.. code-block:: text
+
+   flat rfs_top func slow setup all      wns    0.243 tns      0.000 violators     0 PASS
+   flat rfs_top func slow hold  all      wns    0.220 tns      0.000 violators     0 PASS
+   flat rfs_top func fast setup all      wns    2.470 tns      0.000 violators     0 PASS
+   flat rfs_top func fast hold  all      wns    0.045 tns      0.000 violators     0 PASS
+   flat rfs_top func fast hold  u_slice0 wns    0.045 tns      0.000 violators     0 PASS
+   flat rfs_top shift slow hold  all      wns    0.220 tns      0.000 violators     0 PASS
+   flat rfs_top shift fast hold  all      wns    0.045 tns      0.000 violators     0 PASS
+   flat-timing: PASS
+
+T17's miss at ``scan_in[5]`` is gone with the path itself, since the scan inputs of chains 0 to 7 now enter the slices, whose port registers sit next to their pins. ``mreq_ready`` meets hold at both corners in T18's placement and tree. The worst hold path is internal, from ``u_slice0/req_data[31]`` into the arbiter's ``u_req_arb/entry[119]`` at +0.045 ns. The flat session still counts the port budgets from the mean over all registers, the slices' included (doc/integration.rst). That mean was not measured again in T18.
+
 T17 (``make signoff``)
 ----------------------
 

@@ -186,5 +186,15 @@ One row for each run that decided something. Timing is at the slow corner (1.08 
      - 0, kit's deck with its extra rules clean
      - 24,388
      - 564,977 um2
+   * - T18
+     - top on S13, d9a9b96, in place
+     - GDS, SIGNOFF OPEN (throughput goal only)
+     - +0.196 (sign-off)
+     - 0
+     - +0.072 (sign-off), +0.045 (flat)
+     - 0
+     - 0, kit's deck with its extra rules clean
+     - 24,327
+     - 563,651 um2
 
-Records: placement.rst (the floorplan and window-depth decisions), slice_outline.rst, slice_route.rst, top_route.rst, signoff_rfs_slice.rst, signoff_rfs_top.rst, flat_timing.rst, scan_and_fourstate.rst, coverage.rst, bench_throughput.rst, mutants.rst, kit_withdrawal.rst. Report excerpts are in excerpts/. The layout pictures of the placed levels are rfs_slice_place.png and rfs_top_place.png, and of the final levels rfs_slice_final.png (S13) and rfs_top_final.png (T17). Sign-off's figures of record are in signoff.csv.
+Records: placement.rst (the floorplan and window-depth decisions), slice_outline.rst, slice_route.rst, top_route.rst, signoff_rfs_slice.rst, signoff_rfs_top.rst, flat_timing.rst, scan_and_fourstate.rst, coverage.rst, bench_throughput.rst, mutants.rst, kit_withdrawal.rst. Report excerpts are in excerpts/. The layout pictures of the placed levels are rfs_slice_place.png and rfs_top_place.png, and of the final levels rfs_slice_final.png (S13) and rfs_top_final.png (T18). Sign-off's figures of record are in signoff.csv.

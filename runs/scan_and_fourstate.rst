@@ -139,6 +139,8 @@ Every chain passed through the final clock trees, hold buffers and port buffers 
 
 ``make signoff`` at commit b152deb repeated the flush on S13 and T17 (the flow's ``6_final.v`` of each, with their chain reports): all 15 chains passed again, 0 bits wrong, with the same lengths (693 and 694 in the slice, 1,863 and 1,864 in top chains 0 to 7, 786 in chain 8), and the four-state run in the same invocation passed (18,366 samples of control outputs, none unknown).
 
+T18 (commit d9a9b96) moved the top's own flip-flops of chains 0 to 7 behind the slices' chains. ``make scan-flush`` on S13 and T18 passed all 15 chains with 0 bits wrong and the same lengths, and ``make scan-flush-fault`` still caught the broken slice link (five chains failed). The flush read T17's chain report, whose lines name the old order, as an unparsed line and stopped with an error.
+
 Not run
 -------
 

@@ -15,17 +15,17 @@ rfs_slice,timed_endpoints,12550
 rfs_slice,wire_length_um,1.39732e+06
 rfs_top,bench_beats_per_kcycle,999
 rfs_top,bench_retire_latency_cycles,8
-rfs_top,cell_area_um2,564977
+rfs_top,cell_area_um2,563651
 rfs_top,core_area_um2,8.11814e+06
 rfs_top,die_area_um2,8.24976e+06
 rfs_top,excepted_endpoints,9278
 rfs_top,exceptions,16
-rfs_top,hold_slack_ns,0.080034
+rfs_top,hold_slack_ns,0.071849
 rfs_top,max_delays_ns,8.695
 rfs_top,period_ns,8.695
-rfs_top,power_mw,80.0048
+rfs_top,power_mw,79.9873
 rfs_top,retire_latency_spread_cycles,0
-rfs_top,setup_slack_ns,0.568377
+rfs_top,setup_slack_ns,0.196302
 rfs_top,synth_cells,14788
 rfs_top,timed_endpoints,26584
-rfs_top,wire_length_um,2.3152e+06
+rfs_top,wire_length_um,2.31369e+06

@@ -1,6 +1,54 @@
 Sign-off of the top
 ===================
 
+T18: SIGNOFF OPEN, throughput goal only
+---------------------------------------
+
+T18 is ``make rfs_top-final`` at commit d9a9b96 on the slices of S13, with the chains re-stitched so that the slices' scan inputs stay on the ports (runs/top_route.rst). It was signed off by ``signoff run signoff/rfs_top.toml -j 8 --record`` in the modes ``func`` and ``shift`` at the slow, typical and fast corners, every check included:
+
+.. code-block:: text
+
+   PASS  lock, design, size, structure, crossings, grid, placement, antenna, parasitics, equiv, electrical,
+         slack, corners, coverage, bench, macros, clocks, constrained, exceptions, sdc, power, routing,
+         gatesim, rtl, ir, lvs, mutants, drc (3 of 3, 1845 s), levels
+   PASS  equiv        6 of 6 items passed: macros: 960 of 960 macro inputs proved equal to the synthesised netlist
+   PASS  rtl          6 of 6 items passed: macros: 960 of 960 macro inputs proved equal to the RTL
+   OPEN  goals        2 of 3 items passed: bench_beats_per_kcycle 999 (at least 1000)
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN rfs_top (not signed off): 29 passed; open: goals
+
+The ``tool:`` rows for equiv and rtl were taken out of signoff/pending, since nothing failed under them. The throughput goal is the only open item (runs/bench_throughput.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (T18 sign-off)
+     - Value
+   * - Setup slack, func, slow
+     - +0.196 ns (``mreq_ready`` into ``u_req_arb/count[2]``)
+   * - Hold slack, func and shift, fast
+     - +0.072 ns (``u_addr_map/burst[38]`` into ``u_dispatch/rq_entry[13]``)
+   * - Port registers' clock skew at slow (limit 0.5 ns)
+     - 0.355 ns, ``u_footprint/capture_item[40]`` at 4.713 ns against a mean of 5.069 ns; 0 of 349 over
+   * - Clock slew at typical (limit 150 ps)
+     - 131.6 ps at ``u_apb_regs/u_cfg_cdc/retired_event``
+   * - Worst capacitance at slow
+     - 265.9 fF at ``u_req_arb/req_credit[3]`` against 300 fF
+   * - Static IR drop (limit 1%)
+     - 0.176% (VSS), 0.159% (VDD)
+   * - Power on the workload at typical, all four slices with their own
+     - 80.0 mW
+   * - Placed cells and cell area (sign-off's count)
+     - 24,327, 563,651 um2 (22,828 and 555,491 um2 by the floorplan check)
+   * - DRC, LVS, router violations
+     - clean, clean, 0
+   * - Coverage, mutants
+     - 100% lines and branches; 93.3% and 85.0% (28 of 30, 17 of 20, the same survivors as in runs/mutants.rst)
+
+Own checks on T18: the floorplan targets on the final database pass (``make check-final-rfs_top``), clock-pin slew passes on both levels, the scan flush passes on all 15 chains, and flat timing passes in every mode and corner (runs/flat_timing.rst).
+
+Not run in T18's sign-off: the kit's density rules ("density was not checked"), DRC inside the SRAMs and the slices (black boxes checked at their own level), and the stricter antenna deck that the closing notes of the sign-off command describe.
+
 T17: SIGNOFF OPEN
 -----------------
 

@@ -125,3 +125,55 @@ T14's three timing misses were each read from its sign-off reports and its final
 T15 (commit f1eb1c3, run as a flow variant of its own on a copy of S13's views, byte for byte the same as those that ``make`` writes) passed hold (+0.111 ns), port skew (0.449 ns) and clock slew (112.3 ps) at sign-off, DRC (34 minutes) and LVS included. It failed on the recorded cell area (555,190 um2 against T13's 538,200, from the hold buffers) and on capacitance: the repair stage had driven a 1.2 mm slice input net with an ``sg13g2_buf_1``, and after the new route the net held 381 fF at the slow corner against that cell's 0.3 pF limit. The repair stage estimates wires at the platform's 0.17 fF/um, and the route came out at about 0.31 fF/um. The top's dont-use list now holds ``sg13g2_buf_1``. T16, built in place with that list, still had two such buffers at 390 fF: the flow's fill step, which runs the repair stage, sets no dont-use list at all. The top's repair stage now sets it first (flow/rfs_top/eco.tcl). T16 (commit 7493e81, built in place) passed hold, port skew and clock slew at sign-off; that run was stopped before its DRC had ended, since the layout was to be replaced.
 
 T17 is ``make rfs_top-final`` at the commit that added that step, built in place on S13's views with 8 threads: no overflow at global route, no router violation, 0.64 ns of setup slack in the flow's own final report. Its sign-off is in runs/signoff_rfs_top.rst.
+
+T18: the slices' scan inputs on their ports
+-------------------------------------------
+
+T17's chains ran from each ``scan_in`` port through a share of the top's core flip-flops into a slice's ``scan_in[0]`` or ``scan_in[2]``. The RTL joins those slice pins to the ports directly, so ``equiv`` and ``rtl`` found eight macro inputs that differ, and ``[[inserted]]`` names only the top's ports. The chains now run from the port through the slice's two chains first, and the top's share follows the slice's ``scan_out[1]`` or ``scan_out[3]`` up to the chain's ``scan_out`` port (flow/rfs_top/global_place.tcl). The slices' scan inputs then keep the RTL's connections, and only the ``scan_out`` ports, listed under ``[[inserted]]``, are rewired. Chain lengths are unchanged.
+
+T18 is ``make rfs_top-final`` with that change (commit d9a9b96), built in place on S13's views with 8 threads from the placement stage on. The chain report and the floorplan check on the placed database:
+
+.. code-block:: text
+
+   chain 0 top flops 476 after u_slice0/scan_out[1]
+   ...
+   chain 7 top flops 476 after u_slice3/scan_out[3]
+   chain 8 apb flops 786
+   chain 0: 476 flip-flops, 2 block segments, to scan_out[0]
+   4594 scan flip-flops, 4594 in chains
+   check_floorplan rfs_top: pass
+
+Global routing had no overflow (16.3% of the resources used) and detailed routing ended with no violation. The repair stage added 1,600 cells and balanced the same two branches as in T17:
+
+.. code-block:: text
+
+   port clock: core_clk mean 5.062 ns at slow, 434 port registers
+   port clock: u_gather/u_output_gate.u_gate delayed by 2 buffers of 0.128 ns
+   port clock: u_ret_route/u_return_gate.u_gate delayed by 3 buffers of 0.132 ns
+   port clock after: u_footprint/u_capture_gate.u_gate             120 registers -0.295 ns
+   port clock after: u_gather/u_output_gate.u_gate                  64 registers -0.073 ns
+   port clock after: u_ret_route/u_return_gate.u_gate               72 registers -0.059 ns
+
+Its sign-off (runs/signoff_rfs_top.rst) passed equiv and rtl with all 960 macro inputs proved. Setup slack fell from +0.568 to +0.196 ns. The worst path now starts at ``mreq_ready``, which carries a 0.61 ns hold buffer ahead of its port buffer, and an ``sg13g2_nand2b_1`` in the arbiter drives 102 fF at a 0.97 ns slew there. It meets timing and was left as it is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Overflow
+     - Router violations
+     - Setup, sign-off (ns)
+     - Hold, sign-off (ns)
+     - equiv, rtl
+   * - T17
+     - 0
+     - 0
+     - +0.568
+     - +0.080
+     - 8 of 960 macro inputs differ
+   * - T18
+     - 0
+     - 0
+     - +0.196
+     - +0.072
+     - pass

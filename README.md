@@ -4,29 +4,29 @@ The reference-fetch scheduler is the DRAM-bank-aware reorder block of a 1080p60 
 
 ![rfs_top after routing: four slices around the central channel, front end in the west column, retire queue in the east column](runs/rfs_top_final.png)
 
-**Status: not signed off.** Both levels are routed to GDS and `make signoff` has run end to end on them. `rfs_slice` passes sign-off (SIGNOFF PASS). `rfs_top` gives SIGNOFF OPEN: every failing item is on the pending list (the throughput goal, and eight rewired slice scan inputs that the sign-off command cannot be told of), and the project's flat timing misses hold at two input ports. The open items are listed under Status and in `signoff/pending`. The RTL is frozen at commit 12a4d6a.
+**Status: not signed off.** Both levels are routed to GDS. `rfs_slice` passes sign-off (SIGNOFF PASS). `rfs_top` gives SIGNOFF OPEN with one open item, the throughput goal (999 against 1000 beats per 1,000 cycles), which is on the pending list. The project's own checks pass on both levels. The open items are listed under Status and in `signoff/pending`. The RTL is frozen at commit 12a4d6a.
 
 ## Targets and results
 
-All figures at the slow corner (1.08 V, 125 C) with 5% OCV and 0.26 ns setup uncertainty unless stated, from the runs named (runs/index.rst). S13 is `make rfs_slice-final` at commit 010e047 (rebuilt byte for byte at b152deb). T17 is `make rfs_top-final` at commit b152deb on S13's views. Both were signed off by `SIGNOFF_RECORD=1 make signoff` at b152deb.
+All figures at the slow corner (1.08 V, 125 C) with 5% OCV and 0.26 ns setup uncertainty unless stated, from the runs named (runs/index.rst). S13 is `make rfs_slice-final` at commit 010e047 (rebuilt byte for byte at b152deb). T18 is `make rfs_top-final` at commit d9a9b96 on S13's views, signed off by `signoff run signoff/rfs_top.toml -j 8 --record`; S13 was signed off again by `make signoff` at the same commit (SIGNOFF PASS), and the project's own checks were run one by one on T18.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained throughput | 1000 beats per 1,000 cycles | 999 (998 to 1000 over seeds), not met | bench `+test=workload`, sign-off of S13 |
-| Retire latency | fixed, at most 8 cycles | 8 for every burst of all 12 runs | bench, sign-off of S13 and T17 |
+| Retire latency | fixed, at most 8 cycles | 8 for every burst of all 12 runs | bench, sign-off of S13 and T18 |
 | Core clock, setup, slice | 115 MHz (8.695 ns) | WNS +0.233 ns | sign-off of S13 |
-| Core clock, setup, top by the slice's views | 115 MHz | WNS +0.568 ns | sign-off of T17 |
-| Core clock, flat across the hierarchy | 115 MHz | +0.242 ns (all endpoints), +0.242 to +0.250 ns by slice instance | `make flat-timing`, S13 and T17 |
-| Hold, fast corner | no violation | +0.061 ns slice, +0.080 ns top; flat -0.030 ns at fast and -0.120 ns at slow, one input port each (open) | sign-off, `make flat-timing` |
+| Core clock, setup, top by the slice's views | 115 MHz | WNS +0.196 ns | sign-off of T18 |
+| Core clock, flat across the hierarchy | 115 MHz | +0.243 ns (all endpoints), +0.243 to +0.250 ns by slice instance | `make flat-timing`, S13 and T18 |
+| Hold, fast corner | no violation | +0.061 ns slice, +0.072 ns top, +0.045 ns flat | sign-off, `make flat-timing` |
 | Slice utilization | 52% | 38.8% placed, 46.2% final, not met | S13, `make check-final` |
 | Placed density of any slice region | at most 65% | band 55.6% placed, 66.4% final, not met after the tree and repairs | S13 |
 | Slice size | about 16,000 cells | 15,872 placed, 17,600 final, at `WINDOW_DEPTH` 26 | S13 |
-| Top size (own logic) | about 13,000 cells | 17,718 placed (T14), 22,900 final (T17) | T14, T17 |
-| Static IR drop | 3% per rail (2% slice, 1% top) | 0.127% (VDD) slice, 0.193% (VSS) top | sign-off |
+| Top size (own logic) | about 13,000 cells | 17,718 placed (T14), 22,828 final (T18) | T14, T18 |
+| Static IR drop | 3% per rail (2% slice, 1% top) | 0.127% (VDD) slice, 0.176% (VSS) top | sign-off |
 | DRC, LVS, antennas | clean | clean on both levels, the kit's extra rules included (density not checked) | sign-off |
 | Coverage | 90% of lines and branches | 100% and 100% on both levels | sign-off |
 | Mutants | 85% and 70% | top 28 of 30 and 17 of 20, slice 30 of 30 and 19 of 20 | sign-off |
-| Scan | every flop scanned, 4 chains a slice, 9 at the top within 10% | 2,775 flops in 693 to 694 per slice chain; top chains 0 to 7 of 1,863 or 1,864, chain 8 of 786; all 15 flushed on the final netlists | `make scan-flush` on S13 and T17 |
+| Scan | every flop scanned, 4 chains a slice, 9 at the top within 10% | 2,775 flops in 693 to 694 per slice chain; top chains 0 to 7 of 1,863 or 1,864, chain 8 of 786; all 15 flushed on the final netlists | `make scan-flush` on S13 and T18 |
 | SRAMs | 18, none of the withdrawn 1024x32 | 16 x 512x32, 2 x 512x16 | RTL, `tests/kit/check_withdrawn.sh` |
 
 The slice's standard-cell area at S13 is 347,724 um2 (348,263 um2 by sign-off's count of 17,683 cells, against the floorplan check's 17,584; the 99 cells between them were not identified). At 52% utilization that area implies a free core of 668,700 um2 and, with 602,600 um2 of SRAMs, a core of 1,271,300 um2 (795 um tall at the present width, against 846.7 um now).
@@ -80,16 +80,16 @@ Closed:
 - `rfs_slice` is signed off: SIGNOFF PASS, 28 checks, both modes, three corners (runs/signoff_rfs_slice.rst);
 - the project's own checks, each seen failing on a bad input: flat timing (`make flat-timing`), clock-pin slew (`make clock-slew`, passes), scan flush (passes on the final netlists), four-state Icarus run (passes), floorplan and density targets on the placed and final databases (`make check-floorplan`, `make check-final`);
 - coverage of lines and branches is 100% on both levels (runs/coverage.rst);
-- `rfs_top` is routed with no overflow and no router violation and passes every sign-off check but equiv, rtl and goals, which are pending (SIGNOFF OPEN, runs/signoff_rfs_top.rst): hold, port registers' clock skew (0.361 ns), clock slew at typical (105.5 ps), capacitance, DRC with the extra rules and LVS among them;
-- `make signoff` rebuilds both levels and runs the command and the scripts; it ran end to end at b152deb on the built levels (every step passed but flat timing);
+- `rfs_top` is routed with no overflow and no router violation and passes every sign-off check but the throughput goal (SIGNOFF OPEN, runs/signoff_rfs_top.rst): equiv and rtl with the slices' scan inputs on their ports (runs/top_route.rst, T18), hold, port registers' clock skew (0.355 ns), clock slew at typical (131.6 ps), capacitance, DRC with the extra rules and LVS among them;
+- flat timing passes in both modes at both corners (runs/flat_timing.rst);
+- `make signoff` rebuilds both levels and runs the command and the scripts; it last ran end to end at b152deb on the built levels (every step passed but flat timing); at d9a9b96 it ran to the slice's SIGNOFF PASS and was stopped during the top's sign-off, whose direct run and the own checks are recorded above;
 - RTL freeze at commit 12a4d6a (doc/specification.rst); the first pass called for no RTL change.
 
 Open (each with its figure in `signoff/pending`):
 
-- `rfs_top` is not signed off (SIGNOFF OPEN): equiv and rtl list the slices' eight rewired scan inputs, which `[[inserted]]` cannot name (`tool:` rows, tried again with signoff 1.6d; the scan flush checks those links), and the throughput goal below;
-- flat timing fails hold at two input ports' checks (`scan_in[5]` -0.120 ns at slow, `mreq_ready` -0.030 ns at fast): the flat session counts port budgets from the mean arrival of all registers, the slices' included, 0.64 ns earlier than the top's own mean that sign-off uses; every other endpoint meets hold (runs/flat_timing.rst);
+- `rfs_top` is not signed off (SIGNOFF OPEN) for the throughput goal below alone;
 - throughput 999 beats per 1,000 cycles against 1000 (runs/bench_throughput.rst);
 - slice utilization 46.2% against 52%, and the band's final density 66.4% against 65% (runs/slice_outline.rst);
-- the top's own logic is 22,900 final cells against an estimate of 13,000.
+- the top's own logic is 22,828 final cells against an estimate of 13,000.
 
 `.ci/run` in a fresh clone (empty HOME) at commit 1c489f4: `ci: 10 passed, 0 failed` in under 20 minutes.
