@@ -8,7 +8,7 @@ What is seen at the ports and in the registers is specified in interface.rst, wh
 RTL freeze
 ----------
 
-The RTL is frozen at commit 12a4d6a, whose ``rtl/`` is the one routed and signed off in runs/signoff_rfs_slice.rst and runs/signoff_rfs_top.rst. The first full pass through layout and sign-off called for no RTL change: the slice's setup miss lies in a path that placement and repair can still shorten, coverage is complete on both levels, and every review finding has its test or run. From the freeze on, an RTL change needs a reason from a report, a review finding or a failing test, and its commit message gives it.
+The RTL is frozen at commit 12a4d6a, whose ``rtl/`` is the one routed and signed off in runs/signoff_rfs_slice.rst and runs/signoff_rfs_top.rst. The first full pass through layout and sign-off called for no RTL change: the slice's setup miss lies in a path that placement and repair can still shorten, coverage is complete on both levels, and every review finding has its test or run. From the freeze on, an RTL change needs a reason from a report, a review finding or a failing test, and its commit message gives it. One change has been made since: the request arbiter lets a queue head that four grants have passed over compete as urgent, because the workload's throughput fell short of one beat a cycle (runs/bench_throughput.rst). It is in ``rfs_top`` only, so the slice's layout and views stand.
 
 Measured figures
 ----------------

@@ -32,6 +32,8 @@ module rfs_req_arb
   slice_request_t chosen;
   mem_request_t request;
   logic output_clk;
+  logic [3:0][2:0] passed_over;
+  logic [3:0] overdue;
 
   function automatic logic [3:0] lowest_one(input logic [3:0] bits);
     lowest_one[0] = bits[0];
@@ -73,11 +75,24 @@ module rfs_req_arb
 
     assign head[s] = entry[s][read_index[s]];
     assign head_valid[s] = count[s] != 3'd0;
-    assign head_urgent[s] = head_valid[s] & head[s].urgent;
+    // A head that four grants have passed over competes as urgent, so that urgent runs from the other
+    // slices can't hold it back without bound. The urgent bit that it carries to the controller is unchanged.
+    always_ff @(posedge core_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        passed_over[s] <= '0;
+      end else if (pop[s]) begin
+        passed_over[s] <= '0;
+      end else if (take & head_valid[s] & ~overdue[s]) begin
+        passed_over[s] <= passed_over[s] + 3'd1;
+      end
+    end
+
+    assign overdue[s] = passed_over[s] == 3'd4;
+    assign head_urgent[s] = head_valid[s] & (head[s].urgent | overdue[s]);
     assign head_masked[s] = head[s] & {44{pick[s]}};
   end
 
-  // urgent heads first, then round robin from the slice after the last winner
+  // urgent and overdue heads first, then round robin from the slice after the last winner
   assign candidate = (|head_urgent) ? head_urgent : head_valid;
 
   always_comb begin

@@ -1,7 +1,7 @@
-Workload throughput below 1000 beats per 1,000 cycles
-=====================================================
+Workload throughput
+===================
 
-The sustained workload (``+test=workload``) runs 20,000 bursts of a coding-tree-unit walk with exactly 8 return credits and 16 interpolator credits, and measures beats retired per 1,000 cycles between the 40% and 80% bursts. Every burst's retire latency is exactly 8, but the figure is 997 to 1000 depending on the seed, against the specification's 1000. Runs at commit 4e3cfd5, RTL as in that commit.
+The sustained workload (``+test=workload``) runs 20,000 bursts of a coding-tree-unit walk with exactly 8 return credits and 16 interpolator credits, and measures beats retired per 1,000 cycles between the 40% and 80% bursts. Every burst's retire latency is exactly 8. With the RTL frozen at 12a4d6a the figure was 997 to 1000 depending on the seed, against the specification's 1000. The first runs below are at commit 4e3cfd5, RTL as in that commit.
 
 Cause
 -----
@@ -37,4 +37,75 @@ Attempts
    * - a pending burst that holds its slice's reorder-buffer head made urgent (scratch copy of the RTL, ``rfs_rob_track`` head pointer into the window's urgency), seeds 1 to 6
      - 999, 999, 999, 999, 1000, 999: no gain, so the stalls are not the window passing over the head burst
 
-The third attempt rules out the window. The remaining cause is the memory model's own order: with 48 requests queued and ready data served first, a row miss at the head returns after the hits behind it, and with returns and output both at one beat a cycle the lost cycle is never made up. The miss stands in ``signoff/pending`` with its best figure (999) and this cause. Neither the scratch RTL change nor any change to the memory model is kept.
+That conclusion, that the third attempt rules out the window and the memory model's own order is the cause, was wrong, as the trace below shows. Neither the scratch RTL change nor any change to the memory model was kept.
+
+Cause: the arbiter's queue
+--------------------------
+
+Every late burst was traced through the window, the arbiter's queue, the memory model, the returns, the head count and the retire grant, with a monitor module bound into a scratch copy of the bench (RTL at commit 2c2bf51, ``+seed=1`` to ``+seed=9``; ``+verilator+seed`` does not change the bench's stream). In the seed-1 window the return bus is busy in all 32,040 cycles and the memory model's queue holds 47 or 48 of 48 requests, so every request spends about 195 cycles there and every output gap is permanent. The window's one gap of 4 cycles is burst 11966 (slice 2, ROB slot 71):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Burst 11966
+   * - 48176
+     - enters the window of slice 2 (entry 15, a row miss) behind 17 older entries
+   * - 48448
+     - oldest entry, at age 63, one short of ``AGE_CAP``; row hits pass it and take the slice's four request credits
+   * - 48475
+     - turns urgent in the window, with no credit until 48628
+   * - 48628
+     - issued, behind three non-urgent requests of its slice in the arbiter's queue
+   * - 48629 to 48853
+     - slices 3, 0, 3 and 1 send urgent requests in runs of 17 to 28; the arbiter serves urgent heads first, so slice 2's non-urgent head goes only between runs
+   * - 48857
+     - accepted by the memory model
+   * - 49052 to 49055
+     - its four beats return
+   * - 49060
+     - granted, 4 cycles after its slot in the output stream
+
+Its neighbours 11965 and 11967 left their windows already urgent and spent 13 cycles in the arbiter's queue. Seeds 2, 3, 4, 6 and 8 showed the same mechanism, with 51 to 429 cycles in the arbiter's queue. The retire controller took every grant in the first allowed cycle. The window follows the specification, but the age cap bounds only the wait in the window: a request issued just short of the cap, or behind one, has no bound on its wait in the arbiter.
+
+Fix: overdue queue heads
+------------------------
+
+A queue head of the arbiter that four grants to other slices have passed over now competes as urgent (``rtl/rfs_req_arb.sv``; doc/specification.rst and doc/interface.rst state the rule). The ``urgent`` bit that the request carries to the controller is unchanged. The change is in ``rfs_top`` only. The workload at the new RTL, run with the bench binary of ``signoff run signoff/rfs_top.toml --only lock,design,bench`` (bench 16 of 16 passed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``+seed``
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+   * - before (scratch bench at 2c2bf51)
+     - 999
+     - 999
+     - 999
+     - 999
+     - 1000
+     - 999
+     - 1000
+     - 998
+     - 1000
+   * - after
+     - 1000
+     - 1000
+     - 1000
+     - 1000
+     - 1000
+     - 999
+     - 999
+     - 999
+     - 1000
+
+Seed 1 is the bench's default and gives the sign-off figure. Seeds 6, 7 and 8 still lose 4 to 16 cycles in their windows. In a scratch trace of seed 8, with every queue head urgent, round robin gave the slice that held the oldest bursts, on which the dispatcher had stalled, one request in 16 cycles, and its burst waited 399 cycles in its window. A scratch experiment in which each request carries its sequence number, each slice reports its oldest window entry, and the arbiter serves the slice with the oldest work gave 1000 on all nine seeds, with as little as 0 to 32 cycles of margin. It changes both levels (about 21 slice pins, 1,000 to 1,300 slice cells and 1,000 top cells, estimates) and the arbiter rule that ``+test=agecap`` checks, so it was not made. The remaining misses at seeds 6 to 8 are a known weakness of the arbiter.
+
