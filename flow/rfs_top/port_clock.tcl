@@ -6,7 +6,8 @@
 # ahead of the mean at the slow corner, where the tree step's estimate had them 0.28 ns ahead. So the
 # repair stage, which reads the extraction, measures each gated branch's port registers against the
 # mean there, and delays a branch that is more than 0.3 ns early with buffers at its gate's output,
-# until it is within 0.1 ns. A late branch is only reported. Sourced by flow/common/eco.tcl after the
+# until it is within 0.1 ns. A gate whose branch is more than 0.3 ns late is moved up its clock buffer
+# chain instead, to the net that brings it nearest the mean. Sourced by flow/common/eco.tcl after the
 # parasitics are read and before timing repair, which then sees the new clock arrivals.
 
 # data ports: all but the clocks, the resets and the scan controls. The scan inputs and outputs count,
@@ -109,6 +110,60 @@ proc rfs_branch_deviations {clock registers} {
   return [list [expr {$mean * 1e9}] $found]
 }
 
+# arrival at a pin of the database in ns, late rising edge
+proc rfs_pin_arrival {iterm} {
+  set instance [sta::find_instance [[$iterm getInst] getName]]
+  set pin [sta::Instance_find_pin $instance [[$iterm getMTerm] getName]]
+  return [get_property $pin arrival_max_rise]
+}
+
+# A late gate is moved up its clock buffer chain to the net that brings it nearest the mean, and
+# the buffers that then drive nothing are removed.
+proc rfs_advance_gate {gate deviation} {
+  set block [ord::get_db_block]
+  set clock_pin [[$block findInst $gate] findITerm CLK]
+  set start [rfs_pin_arrival $clock_pin]
+  set net [$clock_pin getNet]
+  set best_net $net
+  set best_left $deviation
+  for {set step 0} {$step < 12} {incr step} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver $term
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set input [[$driver getInst] findITerm A]
+    set net [$input getNet]
+    set left [expr {$deviation - ($start - [rfs_pin_arrival $input])}]
+    if {abs($left) < abs($best_left)} {
+      set best_net $net
+      set best_left $left
+    }
+  }
+  set old_net [$clock_pin getNet]
+  if {$best_net eq $old_net} {
+    return 0
+  }
+  $clock_pin disconnect
+  $clock_pin connect $best_net
+  set removed 0
+  set net $old_net
+  while {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set driver [[lindex [$net getITerms] 0] getInst]
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+    set net $input
+  }
+  puts [format "port clock: %s moved up its clock chain, %d buffers removed, %+.3f ns expected" $gate $removed $best_left]
+  return $removed
+}
+
 proc rfs_balance_port_clock {clock} {
   set registers [rfs_port_registers]
   lassign [rfs_branch_deviations $clock $registers] mean branches
@@ -123,7 +178,7 @@ proc rfs_balance_port_clock {clock} {
       continue
     }
     if {$deviation > $::rfs_port_clock_early} {
-      puts "port clock: $label is late, left as built"
+      rfs_advance_gate $gate $deviation
       continue
     }
     if {$deviation > -$::rfs_port_clock_early} {
