@@ -41,6 +41,20 @@ The bench still passes with no mutant, in 9.3 s of simulation (``rtl_simulation_
 
 After ``WINDOW_DEPTH`` was set to 26 the draw moved. Run at commit 12a4d6a (depth 26) it passed with survivor 29, ``rfs_apb_regs.sv``: bit 22 of ``BASE[15]`` stuck at 0, since the random read-back never set that bit. The config run now writes every ``BASE`` register as all ones and reads it back. Survivors 8, 14, 91, 100 (the former 101) and 101 (the former 102) are the ones explained above.
 
+The arbiter's overdue rule (commit 536f95c) moved the draw again. T20's sign-off at commit 0bfdef4 passed with survivors 8, 14, 91, 100 and 101 as above, and a new one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Now
+     - Reason
+   * - 27, ``rfs_window.sv``: in slice 0, the age bit between entries 15 and 20 stuck in the direction "20 is older than 15"
+     - caught by ``+test=rowhit``
+     - The deep-window rounds with a hole had covered the pairs (10, 20), (20, 25) and (0, 25) only. A new round frees entry 15 of a 21-entry window and dispatches a younger burst into it, so entry 20 is the only entry older than it while the window drains. The hole's hit takes a prefix tile, since entry 15's own bank has no open row.
+
+``signoff run signoff/rfs_top.toml --only lock,design,bench,coverage,mutants`` with the new round (build/signoff/rfs_top.t20tb): bench 16 of 16, coverage 100%, mutants passed with survivors 8, 14, 91, 100 and 101 only. Survivor 27 is caught. A scratch copy of the RTL with that age bit forced showed the round failing (332 errors in ``+test=rowhit``), and the round passes on the real RTL.
+
 Slice level
 -----------
 

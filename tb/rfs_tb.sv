@@ -617,7 +617,8 @@ module rfs_tb;
   // arbiter moves the first to the port, so the whole fill waits in the window
   // a mirrored fill gives entry e the reference picture 15 - e % 16, the complement of the plain fill,
   // so that both fills together set and clear every ref_pic bit in every entry
-  task automatic deep_window_round(int slice, int depth, int hole, bit mirrored = 0);
+  // a hole column other than the hole's own puts the hit on a prefix tile, for a hole whose own bank is closed
+  task automatic deep_window_round(int slice, int depth, int hole, bit mirrored = 0, int hole_column = -1);
     int base;
     int order[$];
     base = u_scoreboard.burst_count();
@@ -630,7 +631,7 @@ module rfs_tb;
     for (int i = 0; i < depth; i++) begin
       int row_index;
       row_index = mirrored ? 16 * (i / 16) + 15 - i % 16 : i;
-      u_motion.push(window_item(slice, i == hole ? 63 : row_index, i));
+      u_motion.push(window_item(slice, i == hole ? 63 : row_index, i == hole && hole_column >= 0 ? hole_column : i));
     end
     wait_accepted(1000);
     wait_core_cycles(40);
@@ -817,6 +818,7 @@ module rfs_tb;
     // younger burst in a freed low entry
     for (int slice = 0; slice < SLICES; slice++) begin
       deep_window_round(slice, 21, 10);
+      deep_window_round(slice, 21, 15, 0, 2);
       deep_window_round(slice, WINDOW_DEPTH, 20);
       deep_window_round(slice, WINDOW_DEPTH, 0);
     end
