@@ -23,7 +23,7 @@ Testbench runs are named by their plusarg (``+test=rowhit``), and placement runs
      - serious
      - Return credits were one per entry of a one-register return buffer. With a credit loop of about 4 cycles, one credit gives a quarter of a beat per cycle.
      - No return buffer, because a slice never refuses a beat. 8 return credits, one returned for each beat forwarded.
-     - ``+test=workload`` with exactly 8 return credits, which measures 999 against 1000 (open, runs/bench_throughput.rst)
+     - ``+test=workload`` with exactly 8 return credits, which measures 1000 at the bench's seed since the arbiter's overdue rule, and 999 at three of nine seeds (runs/bench_throughput.rst)
    * - R3
      - serious
      - A core reset alone in mid-traffic, with the memory controller and the interpolator running, dropped returns into a register held in reset, granted again the credits that the controller still held, let an old return land in a reused ROB slot, and left the interpolator short of a half-sent burst.

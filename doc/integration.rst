@@ -45,7 +45,7 @@ Clocks and resets
 
 ``core_clk`` (115 MHz) and ``apb_pclk`` (50 MHz) are asynchronous. Both are constrained at 40 ns in the shift mode. Each reset is asserted asynchronously and released inside the block through a two-stage synchronizer, and must be held low for at least 80 ns. ``core_rst_n`` must also reset the parser's motion output, the memory controller's request and return channels and the interpolator's input, because credits and bursts in flight on those interfaces are dropped by both sides together.
 
-Every input is timed from an ``sg13g2_buf_4`` driver and every output into 10 fF. The port budgets of the top's SDC are the specification's: motion input 3.5 ns, memory request and return 3.9 ns, interpolator output 4.3 ns and APB 8 ns, each counted from the mean clock arrival at the block's registers, and 10 ns on the scan ports in the shift mode. That mean is taken over the top's own registers, with the slices as macros, as sign-off takes it (5.069 ns at the slow corner in T18). Timed flat, with the slices' registers counted too, the mean lay 0.64 ns earlier in T17, where two input ports then missed hold by up to 0.120 ns. T18 meets hold flat at every input (runs/flat_timing.rst), but a chip-level budget taken from a flat mean still leaves less hold margin at the inputs than the top's sign-off shows.
+Every input is timed from an ``sg13g2_buf_4`` driver and every output into 10 fF. The port budgets of the top's SDC are the specification's: motion input 3.5 ns, memory request and return 3.9 ns, interpolator output 4.3 ns and APB 8 ns, each counted from the mean clock arrival at the block's registers, and 10 ns on the scan ports in the shift mode. That mean is taken over the top's own registers, with the slices as macros, as sign-off takes it (4.986 ns at the slow corner and 2.212 ns at the fast one in T20). Timed flat, with the slices' registers counted too, the reference lies earlier (1.925 ns at the fast corner in T20), and the return data inputs (``mret_data``) then miss hold by up to 0.026 ns (runs/flat_timing.rst). A chip-level budget taken from a flat mean needs about 0.03 ns more hold at those inputs.
 
 Test
 ----

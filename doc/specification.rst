@@ -45,7 +45,7 @@ The first placement (runs/placement.rst, commit 4c6d517) and the first full pass
    * - Top cells of its own
      - 13,800
      - 17,718 (T14)
-     - 22,828, cell area 555,491 um2 (T18)
+     - 23,212, cell area 562,811 um2 (T20)
    * - Top outline
      - 4,100 x 2,050 um
      - 4,080 x 2,022 um, channel 260 um, west column 350 um, east column 469 um
@@ -503,13 +503,13 @@ Every flip-flop is a scan flip-flop of the ``sg13g2_sdfrbpq`` family, and every 
    * - top, 0 to 7
      - two slice chains and one eighth of 2,900 top core flip-flops (est.), 3,808 placed
      - 2,140 + 360 = 2,500
-     - 1,387 or 1,388 + 476 = 1,863 or 1,864
+     - 1,387 or 1,388 + 477 or 478 = 1,864 or 1,866 (T20)
    * - top, 8
      - APB flip-flops
      - 800
      - 786
 
-Chains 0 to 7 are balanced within 10%. Their slice parts are equal, so only the split of the top's own flip-flops varies, by at most 250 flip-flops per chain. The largest groups of top flip-flops are the four request queues (704), the core's copy of the configuration (about 550), the dispatcher's skid queues (about 420) and the gather's channel, select and output registers (390). At 25 MHz the longest chain takes 1,864 shift cycles, which is 75 us per load. No chain changes clock, since chains 0 to 7 hold only ``core_clk`` flip-flops (the slices' included) and chain 8 only ``apb_pclk`` flip-flops, so no chain needs a lockup latch. The scan ports that the RTL leaves unread (``scan_in``) or ties low (``scan_out``) get a port buffer when the chains are stitched.
+Chains 0 to 7 are balanced within 10%. Their slice parts are equal, so only the split of the top's own flip-flops varies, by at most 250 flip-flops per chain. The largest groups of top flip-flops are the four request queues (704), the core's copy of the configuration (about 550), the dispatcher's skid queues (about 420) and the gather's channel, select and output registers (390). At 25 MHz the longest chain takes 1,866 shift cycles, which is 75 us per load. No chain changes clock, since chains 0 to 7 hold only ``core_clk`` flip-flops (the slices' included) and chain 8 only ``apb_pclk`` flip-flops, so no chain needs a lockup latch. The scan ports that the RTL leaves unread (``scan_in``) or ties low (``scan_out``) get a port buffer when the chains are stitched.
 
 Sign-off levels
 ---------------

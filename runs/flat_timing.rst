@@ -186,6 +186,23 @@ Not run
 
 The ``orfs`` source of the top, and flat timing at the typical corner, which is not part of the target. The flat runs of the routed levels read the top T14 of its own variant, not a top rebuilt in place.
 
+T20
+---
+
+After T20 was signed off (commit 0bfdef4), ``make flat-timing`` ran on the default ``signoff`` source, S13 and T20 from their sign-off runs. Setup passes everywhere and hold passes in every slice instance, but 22 input hold checks fail at the slow corner and 36 at the fast one, in both modes:
+
+.. code-block:: text
+
+   flat rfs_top func slow setup all      wns    0.243 tns      0.000 violators     0 PASS
+   flat rfs_top func slow hold  all      wns   -0.026 tns     -0.204 violators    22 FAIL
+   flat rfs_top func slow hold  u_slice0 wns    0.262 tns      0.000 violators     0 PASS
+   flat rfs_top func fast setup all      wns    2.468 tns      0.000 violators     0 PASS
+   flat rfs_top func fast hold  all      wns   -0.021 tns     -0.422 violators    36 FAIL
+   flat rfs_top func fast hold  u_slice0 wns    0.061 tns      0.000 violators     0 PASS
+   flat-timing: FAIL
+
+Every miss runs from ``mret_data`` into the return router's port registers (``u_ret_route/ret_data``). The flat session takes the input budget from a slice register near its mean arrival, ``u_slice0/u_window/g_entry[13].slot[4]`` at 1.925 ns at the fast corner, while sign-off's mean over the top's own registers is 2.212 ns. The repair stage delays the return router's branch to the top's mean (four buffers in T20), so the inputs' hold checks are about 0.29 ns harder flat than at sign-off, where hold passes at +0.062 ns. T18 passed the same checks flat by a small margin. Why T20 falls just short was not traced further. The check was not changed. The misses stand in signoff/pending (``flat:rfs_top:hold``).
+
 T18
 ---
 

@@ -196,5 +196,25 @@ One row for each run that decided something. Timing is at the slow corner (1.08 
      - 0, kit's deck with its extra rules clean
      - 24,327
      - 563,651 um2
+   * - T19
+     - top on S13, 536f95c (arbiter's overdue rule), in place
+     - GDS, sign-off stopped after port skew failed (0.611 ns)
+     - met (sign-off)
+     - 0
+     - met (sign-off)
+     - 0
+     - 0, not run
+     - not recorded
+     - not recorded
+   * - T20
+     - top on S13, 0bfdef4, in place from the route stage
+     - GDS, SIGNOFF PASS
+     - +0.245 (sign-off)
+     - 0
+     - +0.062 (sign-off), -0.026 (flat, input ports)
+     - 0
+     - 0, kit's deck with its extra rules clean
+     - 24,517
+     - 569,914 um2
 
-Records: placement.rst (the floorplan and window-depth decisions), slice_outline.rst, slice_route.rst, top_route.rst, signoff_rfs_slice.rst, signoff_rfs_top.rst, flat_timing.rst, scan_and_fourstate.rst, coverage.rst, bench_throughput.rst, mutants.rst, kit_withdrawal.rst. Report excerpts are in excerpts/. The layout pictures of the placed levels are rfs_slice_place.png and rfs_top_place.png, and of the final levels rfs_slice_final.png (S13) and rfs_top_final.png (T18). Sign-off's figures of record are in signoff.csv.
+Records: placement.rst (the floorplan and window-depth decisions), slice_outline.rst, slice_route.rst, top_route.rst, signoff_rfs_slice.rst, signoff_rfs_top.rst, flat_timing.rst, scan_and_fourstate.rst, coverage.rst, bench_throughput.rst, mutants.rst, kit_withdrawal.rst. Report excerpts are in excerpts/. The layout pictures of the placed levels are rfs_slice_place.png and rfs_top_place.png, and of the final levels rfs_slice_final.png (S13) and rfs_top_final.png (T20). Sign-off's figures of record are in signoff.csv.

@@ -141,6 +141,8 @@ Every chain passed through the final clock trees, hold buffers and port buffers 
 
 T18 (commit d9a9b96) moved the top's own flip-flops of chains 0 to 7 behind the slices' chains. ``make scan-flush`` on S13 and T18 passed all 15 chains with 0 bits wrong and the same lengths, and ``make scan-flush-fault`` still caught the broken slice link (five chains failed). The flush read T17's chain report, whose lines name the old order, as an unparsed line and stopped with an error.
 
+On S13 and T20 (commit 0bfdef4) ``make scan-flush`` passed all 15 chains with 0 bits wrong, with top chains 0 to 7 of 1,864 and 1,866 (477 and 478 top flip-flops each) and chain 8 of 786, and ``make fourstate`` passed (18,221 samples of control outputs, none unknown).
+
 Not run
 -------
 

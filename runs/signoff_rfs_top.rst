@@ -1,6 +1,54 @@
 Sign-off of the top
 ===================
 
+T20: SIGNOFF PASS
+-----------------
+
+T20 is ``make rfs_top-final`` at commit 0bfdef4 (the arbiter's overdue rule and the repair stage that moves a late clock gate, runs/top_route.rst) on the slices of S13. It was signed off by ``signoff run signoff/rfs_top.toml -j 10 --record`` in the modes ``func`` and ``shift`` at the slow, typical and fast corners, every check included, with no pending row for the top:
+
+.. code-block:: text
+
+   PASS  lock, design, size, structure, antenna, crossings, placement, equiv, parasitics, grid, electrical,
+         slack, corners, bench, clocks, constrained, exceptions, coverage, sdc, macros, gatesim, power,
+         routing, rtl, ir, lvs, mutants, drc (3 of 3, 1938 s), levels, goals
+   PASS  goals        bench_beats_per_kcycle: 1000 (at least 1000)
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS rfs_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (T20 sign-off)
+     - Value
+   * - Setup slack, func, slow
+     - +0.245 ns (``scan_in[6]`` into ``u_slice3/scan_in[0]``)
+   * - Hold slack, func and shift, fast
+     - +0.062 ns (``u_addr_map/mapped[29]`` into the scan input of ``u_addr_map/burst[13]``)
+   * - Port registers' clock skew at slow (limit 0.5 ns)
+     - 0.287 ns, ``u_apb_regs/u_cfg_cdc/bursts_count[20]`` at 4.699 ns against a mean of 4.986 ns; 0 of 360 over
+   * - Clock slew at typical (limit 150 ps)
+     - 116.6 ps at ``u_apb_regs/u_cfg_cdc/cfg_valid``
+   * - Worst capacitance at slow
+     - 570 fF at ``u_dispatch/disp_data[2]`` against 600 fF
+   * - Static IR drop (limit 1%)
+     - 0.186% (VSS), 0.160% (VDD)
+   * - Power on the workload at typical, all four slices with their own
+     - 80.8 mW
+   * - Placed cells and cell area (sign-off's count)
+     - 24,517, 569,914 um2 (23,212 and 562,811 um2 by the floorplan check)
+   * - Throughput, retire latency
+     - 1000 beats per 1,000 cycles at the bench's seed; 8 cycles for every burst
+   * - DRC, LVS, router violations
+     - clean, clean, 0
+   * - Coverage, mutants
+     - 100% lines and branches; 90.0% and 85.0% (27 of 30, 17 of 20), survivor 27 of which is caught by a round added to ``+test=rowhit`` afterwards (93.3% in build/signoff/rfs_top.t20tb, runs/mutants.rst)
+
+The slice was signed off again at commit 536f95c, since its bench runs the top's RTL: SIGNOFF PASS, 28 checks, figures recorded in runs/signoff.csv.
+
+Own checks on T20 (``make check-final``, ``make scan-flush``, ``make clock-slew``, ``make flat-timing`` and ``make fourstate``, run one by one after sign-off): the floorplan targets pass on the top and keep the slice's two open rows, the scan flush passes on all 15 chains, clock-pin slew and the four-state run pass, and flat timing fails hold at the return data inputs by up to 0.026 ns (runs/flat_timing.rst, ``flat:rfs_top:hold`` in signoff/pending). ``make signoff`` was not run end to end at this commit.
+
+Not run in T20's sign-off: the kit's density rules ("density was not checked"), DRC inside the SRAMs and the slices (black boxes checked at their own level), and the stricter antenna deck that the closing notes of the sign-off command describe.
+
 T18: SIGNOFF OPEN, throughput goal only
 ---------------------------------------
 

@@ -177,3 +177,58 @@ Its sign-off (runs/signoff_rfs_top.rst) passed equiv and rtl with all 960 macro 
      - +0.196
      - +0.072
      - pass
+
+T19 and T20: the arbiter's overdue rule
+---------------------------------------
+
+T19 is ``make rfs_top-final`` at commit 536f95c, which adds the arbiter's overdue rule (runs/bench_throughput.rst), on S13's views, rebuilt from synthesis with 8 threads. It routed with no overflow and no router violation. Its sign-off run (``-j 10``) passed every check that ended before it was stopped, equiv, rtl, slack, bench and coverage among them, and failed one:
+
+.. code-block:: text
+
+   FAIL  clocks  port_skew/func/slow_1p08V_125C/core_clk: 0.61108 ns (at most 0.5),
+                 u_req_arb/mreq_data[32]$_DFF_P_/CLK at 5.591, mean 4.98; 3 of 360 port registers over
+
+The repair stage had measured the arbiter's output branch late and left it, since it only delayed early branches:
+
+.. code-block:: text
+
+   port clock: u_req_arb/u_output_gate.u_gate                 46 registers +0.438 ns
+   port clock: u_req_arb/u_output_gate.u_gate is late, left as built
+
+The tree builder had put six delay buffers (0.60 ns at the slow corner) between the tree's second level and the arbiter's output gate, and three of the gate's registers hang behind a far-sink buffer (0.19 ns). The repair stage now moves a gate whose branch is more than 0.3 ns late up its clock buffer chain, to the net that brings the branch nearest the mean, and removes the buffers that then drive nothing (flow/rfs_top/port_clock.tcl). On T19's database and sign-off's slow SPEF, in a session of its own, that moved the output gate 0.46 ns up its chain (one buffer then drove nothing and was removed) and left the branch at -0.011 ns. T19's sign-off was stopped before IR, LVS, mutants, DRC and goals had ended, since T20 was to replace it.
+
+T20 is T19 with that repair stage (commit 0bfdef4), built in place from the route stage with 8 threads. The repair stage moved the arbiter's output gate and left every gated branch of port registers within 0.25 ns of the mean:
+
+.. code-block:: text
+
+   port clock: u_req_arb/u_output_gate.u_gate                 46 registers +0.438 ns
+   port clock: u_req_arb/u_output_gate.u_gate moved up its clock chain, 1 buffers removed, -0.011 ns expected
+   port clock after: u_footprint/u_capture_gate.u_gate             120 registers -0.033 ns
+   port clock after: u_gather/u_output_gate.u_gate                  64 registers -0.241 ns
+   port clock after: u_req_arb/u_output_gate.u_gate                 46 registers -0.011 ns
+   port clock after: u_ret_route/u_return_gate.u_gate               72 registers -0.040 ns
+   eco: 1579 cells added
+
+It routed with no overflow and no router violation, and sign-off passed every check (SIGNOFF PASS, runs/signoff_rfs_top.rst). Port skew is 0.287 ns at the slow corner, 0 of 360 port registers over.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Overflow
+     - Router violations
+     - Setup, sign-off (ns)
+     - Hold, sign-off (ns)
+     - Port skew, slow (ns)
+   * - T19
+     - 0
+     - 0
+     - passed (stopped run)
+     - passed (stopped run)
+     - 0.611, failed
+   * - T20
+     - 0
+     - 0
+     - +0.245
+     - +0.062
+     - 0.287
