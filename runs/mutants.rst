@@ -81,3 +81,5 @@ Slice level
    slice, after:  mutants_percent=100.0, control_mutants_percent=95.0, survivor 98 only
 
 The slice bench now lists ``+test=workload``, ``+test=rowhit`` and ``+test=starvation``.
+
+With the round for survivor 27 (commit 6a2de5f), ``signoff run signoff/rfs_slice.toml --only lock,design,bench,coverage,mutants`` (build/signoff/rfs_slice.t20tb) passed bench (6 of 6), coverage (100%) and mutants, with survivor 98 only.

@@ -92,4 +92,4 @@ Open (the first two with their figures in `signoff/pending`):
 - the workload gives 999 beats per 1,000 cycles at seeds 6, 7 and 8 of nine (1000 at the bench's seed, which sign-off judges); the remaining late bursts wait in their windows while round robin serves the slice with the oldest work once in four grants; serving the oldest work first gave 1000 on all nine seeds in a scratch experiment but changes both levels (runs/bench_throughput.rst);
 - the top's own logic is 23,212 final cells against an estimate of 13,000.
 
-`.ci/run` in a fresh clone (empty HOME) at commit 1c489f4: `ci: 10 passed, 0 failed` in under 20 minutes.
+`.ci/run` in a fresh clone (empty HOME) at commit 21e6bf5: `ci: 10 passed, 0 failed` in 18 minutes 42 seconds.
