@@ -47,13 +47,18 @@ foreach line [split [read $stream] "\n"] {
 }
 close $stream
 
-# Targets of each level. The slice's target is 52%, and one row of its core is worth about a point, so
-# the bounds allow a row either way. The top's own logic has no target: at most 60% leaves room for the
-# tree and the repairs.
+# Targets of each level. The slice's target of 52% is held on the final database, since the tree and the
+# repairs add about a fifth to the placed cell area. The top's own logic has no target: at most 60% leaves
+# room for the tree and the repairs. The 65% bound on region density guards routability at placement and
+# is only reported once the tree and the repairs are in.
+set stage placed
+if {[info exists ::env(RFS_STAGE)]} {
+  set stage $::env(RFS_STAGE)
+}
 if {$level eq "rfs_slice"} {
   set top_layer Metal5
   set supply_layer TopMetal1
-  set utilization_bounds {50.5 53.5}
+  set utilization_bounds [expr {$stage eq "final" ? {52.0 56.0} : {0.0 60.0}}]
 } else {
   set top_layer TopMetal1
   set supply_layer TopMetal2
@@ -77,29 +82,13 @@ set core_top [microns [$core yMax]]
 puts [format "die %.2f x %.2f um, core %.2f x %.2f um" [expr {$die_right - $die_left}] [expr {$die_top - $die_bottom}] \
   [expr {$core_right - $core_left}] [expr {$core_top - $core_bottom}]]
 
-# The slice is about twice as wide as tall: its width is set by the SRAM columns and its height by the
-# northern band, which gives 1.86. The top's outline follows from the slice's, two slices and the columns
-# wide and two slices and the channel tall, so its aspect is held within 5% of the aspect that the placed
-# slice and the planned columns (350 and 450 um), channel (260 um) and margins give.
+# The slice's width is set by its SRAM columns and its height by the locked die area. The top's outline is
+# the specification's, twice as wide as tall.
 set aspect [expr {($die_right - $die_left) / ($die_top - $die_bottom)}]
 if {$level eq "rfs_slice"} {
   set aspect_bounds {1.8 2.3}
 } else {
-  set slice_master ""
-  foreach inst [$block getInsts] {
-    if {[$inst getName] eq "u_slice0"} {
-      set slice_master [$inst getMaster]
-    }
-  }
-  if {$slice_master eq ""} {
-    fail "no u_slice0 to derive the outline from"
-    set derived $aspect
-  } else {
-    set slice_width [microns [$slice_master getWidth]]
-    set slice_height [microns [$slice_master getHeight]]
-    set derived [expr {(350.0 + 2.0 * $slice_width + 450.0 + 20.0) / (2.0 * $slice_height + 260.0 + 20.0)}]
-  }
-  set aspect_bounds [list [expr {0.95 * $derived}] [expr {1.05 * $derived}]]
+  set aspect_bounds {1.98 2.02}
 }
 puts [format "outline aspect %.2f, %.2f to %.2f allowed" $aspect {*}$aspect_bounds]
 if {$aspect < [lindex $aspect_bounds 0] || $aspect > [lindex $aspect_bounds 1]} {
@@ -130,7 +119,8 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     lappend macros $inst
     set macro_area [expr {$macro_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-  } elseif {[$master getType] eq "CORE"} {
+  } elseif {[string match CORE* [$master getType]] && [$master getType] ne "CORE_SPACER"} {
+    # antenna diodes and ties count as standard cells, fill does not
     lappend cells $inst
     set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
@@ -223,11 +213,10 @@ if {$level eq "rfs_slice"} {
   set lefts [lsort -real -unique [lmap edge $macro_edges {lindex $edge 0}]]
   set rights [lsort -real -unique [lmap edge $macro_edges {lindex $edge 2}]]
   set regions [list \
-    "northern band" [list $core_left [lindex $tops end] $core_right $core_top] \
-    "sram channel" [list $core_left [lindex $tops 0] $core_right [lindex $bottoms end]] \
-    "west side" [list $core_left $core_bottom [lindex $lefts 0] [lindex $tops end]] \
-    "column gap" [list [lindex $rights 0] $core_bottom [lindex $lefts end] [lindex $tops end]] \
-    "east side" [list [lindex $rights end] $core_bottom $core_right [lindex $tops end]]]
+    "band" [list $core_left [lindex $tops 0] $core_right [lindex $bottoms end]] \
+    "west side" [list $core_left $core_bottom [lindex $lefts 0] $core_top] \
+    "column gap" [list [lindex $rights 0] $core_bottom [lindex $lefts end] $core_top] \
+    "east side" [list [lindex $rights end] $core_bottom $core_right $core_top]]
 } else {
   set slice_bottom $core_top
   set slice_top $core_bottom
@@ -269,7 +258,7 @@ foreach {name rect} $regions {
   }
   set density [expr {100.0 * $used_area / $free_area}]
   puts [format "region %-16s %5.1f%% of %8.0f um2 (%.0f, %.0f) to (%.0f, %.0f)" $name $density $free_area $left $bottom $right $top]
-  if {$density > $density_limit} {
+  if {$stage eq "placed" && $density > $density_limit} {
     fail [format "region %s placed at %.1f%%, above %.0f%%" $name $density $density_limit] "density_[string map {{ } _} $name]"
   }
 }
@@ -359,7 +348,8 @@ if {$level eq "rfs_slice"} {
   }
   if {[array size placed] == 4} {
     expect_near "bank 0 above the core's south edge" [expr {[lindex $placed(0,lo) 1] - $core_bottom}] 0 1
-    expect_near "channel between the banks" [expr {[lindex $placed(1,lo) 1] - [lindex $placed(0,lo) 3]}] 130 10
+    expect_near "bank 1 below the core's north edge" [expr {$core_top - [lindex $placed(1,lo) 3]}] 0 4
+    expect_near "band between the banks" [expr {[lindex $placed(1,lo) 1] - [lindex $placed(0,lo) 3]}] 345 10
     expect_near "gap between the columns" [expr {[lindex $placed(0,hi) 0] - [lindex $placed(0,lo) 2]}] 100 15
     expect_near "west side" [expr {[lindex $placed(0,lo) 0] - $core_left}] 60 10
     expect_near "east side" [expr {$core_right - [lindex $placed(0,hi) 2]}] 60 10
@@ -381,9 +371,9 @@ if {$level eq "rfs_slice"} {
   }
   if {[array size placed] == 6} {
     expect_near "west column" [expr {[lindex $placed(0) 0] - $core_left}] 350 30
-    expect_near "east column" [expr {$core_right - [lindex $placed(2) 2]}] 450 50
+    expect_near "east column" [expr {$core_right - [lindex $placed(2) 2]}] 445 20
     expect_near "southern slices on the core's south edge" [expr {[lindex $placed(0) 1] - $core_bottom}] 0 5
-    expect_near "central channel" [expr {[lindex $placed(1) 1] - [lindex $placed(0) 3]}] 260 20
+    expect_near "central channel" [expr {[lindex $placed(1) 1] - [lindex $placed(0) 3]}] 378 10
     expect_near "western slices aligned" [expr {[lindex $placed(1) 0] - [lindex $placed(0) 0]}] 0 1
     expect_near "slices 0 and 2 abut" [expr {[lindex $placed(2) 0] - [lindex $placed(0) 2]}] 0 1
     expect_near "slices 1 and 3 abut" [expr {[lindex $placed(3) 0] - [lindex $placed(1) 2]}] 0 1
@@ -435,14 +425,15 @@ foreach bterm [$block getBTerms] {
   set fraction_x [expr {($x - $die_left) / $width}]
   set fraction_y [expr {($y - $die_bottom) / $height}]
   if {$level eq "rfs_slice"} {
+    # returns in the west side, the retire port in the east side, the rest in the column gap
     set layers {Metal2 Metal4}
     set wanted north
-    if {[regexp {^(disp_|ret_|req_)} $name]} {
-      set ok [expr {$fraction_x < 1.0 / 3}]
+    if {[regexp {^ret_} $name]} {
+      set ok [expr {$x < [lindex $lefts 0]}]
     } elseif {[regexp {^(rob_|hd_)} $name]} {
-      set ok [expr {$fraction_x > 2.0 / 3}]
+      set ok [expr {$x > [lindex $rights end]}]
     } else {
-      set ok [expr {$fraction_x > 1.0 / 3 && $fraction_x < 2.0 / 3}]
+      set ok [expr {$x > [lindex $rights 0] && $x < [lindex $lefts end]}]
     }
   } else {
     set layers {Metal2 Metal3 Metal4 Metal5 TopMetal1}

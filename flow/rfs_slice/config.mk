@@ -28,12 +28,13 @@ export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8695
 
 # floorplan
-# The SRAM columns and gaps set the width. The height is the plan's: 225 rows of 3.78 um, so the
-# northern band is 275 um tall and holds the window (225,000 um2 of cells at WINDOW_DEPTH 26) and the
-# dispatch and request logic below 65%. A core sized for 52% utilization (752 um) left the band 157 um
-# tall, put 61% of the window below bank 1 and overflowed global routing by 3,381 (runs/placement.rst).
-export DIE_AREA = 0 0 1620 870
-export CORE_AREA = 10 10 1610 860
+# The SRAM columns and gaps set the width, and the specification's die area of 1,321,000 um2 the height.
+# Bank 0 lies along the south edge and bank 1 along the north edge, so that the window, the ROB and its
+# tracking share the 343 um band between them and no net of theirs crosses a bank. Stacked banks with a
+# channel between them overflowed at this height, since the band above them then held the window and the
+# tracking's nets crossed bank 1 (runs/slice_outline.rst).
+export DIE_AREA = 0 0 1612 811
+export CORE_AREA = 10 10 1602 801
 export REMOVE_ABC_BUFFERS = 1
 export MAKE_TRACKS = $(RFS_FLOW)/common/tracks.tcl
 export FASTROUTE_TCL = $(RFS_FLOW)/common/fastroute.tcl

@@ -1,7 +1,7 @@
-# Bank 0 lies along the south edge with its pins facing north, then the channel, then bank 1 facing south.
-# Low halves are in the west column and high halves in the east column.
+# Bank 0 lies along the south edge with its pins facing north and bank 1 along the north edge with its pins
+# facing south, so that the window, the ROB and the tracking share one band between them. Low halves are in
+# the west column and high halves in the east column.
 set side 60.0
-set channel 130.0
 set site 0.48
 set row 3.78
 
@@ -10,6 +10,7 @@ set core [$block getCoreArea]
 set core_left [ord::dbu_to_microns [$core xMin]]
 set core_right [ord::dbu_to_microns [$core xMax]]
 set core_bottom [ord::dbu_to_microns [$core yMin]]
+set core_top [ord::dbu_to_microns [$core yMax]]
 
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -31,7 +32,7 @@ foreach inst [$block getInsts] {
     set y $core_bottom
     set orient MX
   } else {
-    set y [expr {$core_bottom + ceil(($height + $channel) / $row) * $row}]
+    set y [expr {$core_bottom + floor(($core_top - $core_bottom - $height) / $row) * $row}]
     set orient R0
   }
 
