@@ -8,10 +8,16 @@ define_process_corner -ext_model_index 0 X
 # The rules are nominal, and sign-off takes their capacitance times 1.12 at the slow corner and 0.88
 # at the fast one, so each scene reads a SPEF scaled to match.
 proc extract_for_timing {} {
+  # Nets that the repairs change lose their extracted parasitics and are timed without wire
+  # (EST-0027). A level that sets RFS_ECO_ESTIMATE_EDITS has them estimated from placement instead.
+  if {[info exists ::env(RFS_ECO_ESTIMATE_EDITS)]} {
+    estimate_parasitics -placement
+  }
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   adjust_rc -cc_factor 1.12 -gndc_factor 1.12
   write_spef $::env(RESULTS_DIR)/5_eco_slow.spef
-  adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+  # adjust_rc scales the extracted values, not the last adjusted ones
+  adjust_rc -cc_factor 0.88 -gndc_factor 0.88
   write_spef $::env(RESULTS_DIR)/5_eco_fast.spef
   read_spef -corner slow $::env(RESULTS_DIR)/5_eco_slow.spef
   read_spef -corner fast $::env(RESULTS_DIR)/5_eco_fast.spef

@@ -36,10 +36,11 @@ export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8695
 
 # floorplan
-# The die is the 350 um west column, two slices of 1620 um and the 470 um east column wide, and two slices
-# of 870 um and the 262 um central channel tall, with a 10 um margin all round.
-export DIE_AREA = 0 0 4080 2022
-export CORE_AREA = 10 10 4070 2012
+# The die is twice as wide as tall, as the specification asks: the 350 um west column, two slices of
+# 1612 um and the 446 um east column wide, and two slices of 811 um and the 378 um central channel tall,
+# with a 10 um margin all round.
+export DIE_AREA = 0 0 4040 2020
+export CORE_AREA = 10 10 4030 2010
 export REMOVE_ABC_BUFFERS = 1
 export MAKE_TRACKS = $(RFS_FLOW)/common/tracks.tcl
 export FASTROUTE_TCL = $(RFS_FLOW)/common/fastroute.tcl
@@ -64,7 +65,11 @@ export POST_DETAIL_PLACE_TCL = $(RFS_FLOW)/common/place_repair.tcl
 
 # clock tree
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# The trunk runs in the channels between the slices, on Metal4 and above. At 100 um the tree set a
+# buffer every 190 um (0.12 ns each at slow), and 3.1 to 3.5 ns of the 5.2 ns to the top's registers lay
+# ahead of the slices' pins at global route (T20).
+export CTS_BUF_DISTANCE = 600
+export RFS_CLOCK_LAYERS = Metal4-TopMetal1
 export PRE_CTS_TCL = $(RFS_FLOW)/rfs_top/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(RFS_FLOW)/rfs_top/post_cts.tcl
@@ -81,10 +86,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(RFS_FLOW)/rfs_top/global_route.tcl
 export PRE_FILLCELL_TCL = $(RFS_FLOW)/rfs_top/eco.tcl
 # port registers' branches balanced there on the extraction (flow/rfs_top/port_clock.tcl)
 export RFS_ECO_CLOCK_TCL = $(RFS_FLOW)/rfs_top/port_clock.tcl
-# The new route after the repair moved hold at the fast corner by up to 0.09 ns on T14 (the slices'
-# request outputs into the arbiter, -0.037 ns at sign-off after a 0.05 ns margin), and flat timing
-# reads those paths 0.035 ns worse than the slices' views.
-export RFS_ECO_HOLD_MARGIN = 0.15
+# The new route after the repair moves hold at the fast corner by 25 to 35 ps (T20). The margin was
+# 0.15 ns while the fast corner read 0.786 times the nominal capacitance instead of 0.88 and repaired
+# nets were timed without wire.
+export RFS_ECO_HOLD_MARGIN = 0.1
+export RFS_ECO_ESTIMATE_EDITS = 1
 
 # finishing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

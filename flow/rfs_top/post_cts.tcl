@@ -1,7 +1,7 @@
-# The gather's port registers sit on two gated branches of their own, which came out of the tree up to
-# 0.73 ns (output) and 0.64 ns (gather) ahead of the mean arrival of the port registers at the slow
-# corner, against 0.5 ns allowed. Buffers at the root of each branch delay it by about 0.12 ns each
-# there and by less at the fast corner.
+# The gather's select registers sit on a gated branch of their own, which came out of the tree up to
+# 0.64 ns ahead of the mean arrival of the port registers at the slow corner, against 0.5 ns allowed.
+# Buffers at the root of the branch delay it by about 0.12 ns each there and by less at the fast corner.
+# The output branch needs none since the trunk runs on Metal4: with four it came out 0.27 ns late.
 proc delay_branch {gate_name stages prefix} {
   set gate [[ord::get_db_block] findInst $gate_name]
   set root [[$gate findITerm GCLK] getNet]
@@ -11,7 +11,6 @@ proc delay_branch {gate_name stages prefix} {
       -buffer_name ${prefix}_$stage -net_name ${prefix}_$stage
   }
 }
-delay_branch {u_gather/u_output_gate.u_gate} 4 gather_output_delay
 delay_branch {u_gather/u_gather_gate.u_gate} 2 gather_select_delay
 
 # The tree builder hangs a few registers straight on its upper nets, up to 0.96 mm from the driving

@@ -6,3 +6,11 @@ rename detailed_placement detailed_placement_default
 proc detailed_placement {args} {
   uplevel 1 [list detailed_placement_default -max_displacement {1200 400} {*}$args]
 }
+
+# The tree is estimated on Metal4, where global routing puts the clock nets of the top
+# (RFS_CLOCK_LAYERS), and not on the platform's clock wire, which has four times its resistance.
+# On the platform's wire the trunk to the slices read 0.5 to 1.1 ns slower than extracted (T20), so
+# the tree delayed the top's registers against slices that came out early.
+foreach corner $::env(CORNERS) {
+  set_wire_rc -clock -corner $corner -layer Metal4
+}
