@@ -3,37 +3,62 @@ Integration notes
 
 ``rfs_top`` is delivered as a hard macro for the decoder's core, built from four placements of the hardened ``rfs_slice``. The ports, their protocols and the register map are in interface.rst. This page covers what the chip needs around the block.
 
-Views
------
+Hand-off
+--------
 
-``make`` builds every view from the repository and the installed tools. The targets below write into ``build/``, which is never committed.
+Integration receives the files below. ``make views`` writes each level's set into ``build/views/rfs_slice/`` and ``build/views/rfs_top/`` from its final database (``6_final``), and does nothing while that level's final stage and the scripts are unchanged. ``make check-views`` reads every view back in a fresh session (runs/views.rst). The runs named are the present ones: S13 is ``make rfs_slice-final`` at commit 010e047, and T20 is ``make rfs_top-final`` at commit 0bfdef4 on S13's views. ``LEVEL`` stands for ``rfs_slice`` or ``rfs_top``.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Slice
-     - Top
-   * - Netlist after synthesis
-     - ``make rfs_slice-synth``
-     - ``make rfs_top-synth``
-   * - Placed database
-     - ``make rfs_slice-place``
-     - ``make rfs_top-place``
-   * - Routed database and GDS
-     - ``make rfs_slice-final``
-     - ``make rfs_top-final``
-   * - LEF abstract and Liberty (slow, typical and fast, one session a corner)
-     - ``make rfs_slice-views``
-     -
-   * - Hand-off set: LEF, Liberty, netlist, SPEF, SDC and GDS
-     - ``make views`` (into ``build/views/rfs_slice``)
-     -
-   * - Constraints
-     - ``constraints/rfs_slice.sdc``
-     - ``constraints/rfs_top_func.sdc``, ``constraints/rfs_top_shift.sdc``
+   * - File
+     - Content
+     - Target
+     - Run
+   * - ``LEVEL.gds``
+     - layout, with the SRAMs and, in the top, the slices
+     - ``make views``
+     - S13, T20
+   * - ``LEVEL.lef``
+     - abstract with signal and supply pins and obstructions
+     - ``make views``
+     - S13, T20
+   * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - timing model at each corner, each written in a session of its own
+     - ``make views``
+     - S13, T20
+   * - ``LEVEL.v``
+     - netlist of the final database, antenna diodes included, fill and tap cells left out
+     - ``make views``
+     - S13, T20
+   * - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
+     - parasitics of the final database at each corner
+     - ``make views``
+     - S13, T20
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - constraints of each mode as the timer reads them on the final layout
+     - ``make views``
+     - S13, T20
+   * - ``LEVEL_macros.txt``
+     - macro instances with master, origin and orientation (the SRAM list)
+     - ``make views``
+     - S13, T20
+   * - ``constraints/rfs_slice.sdc``, ``constraints/rfs_top_func.sdc``, ``constraints/rfs_top_shift.sdc``
+     - constraints of each mode as kept in the repository
+     - none
+     - none
+   * - ``kit/withdraw_sram.sh``
+     - removes the withdrawn 1024x32 SRAM's views from an installed kit
+     - ``make kit`` runs it
+     - none
 
-The SPEF is the flow's own extraction with the kit's nominal rules. ``make signoff`` builds both levels to GDS and runs the sign-off command on each, then the project's own checks. The status of each level is in the README.
+The slice's LEF and Liberty are copies of the views that the top was built and signed off on (``make rfs_slice-views``). They read the flow's nominal extraction at every corner. The top's Liberty reads each corner's own parasitics. The kit's extraction rules are nominal only, so the slow and fast parasitics take the extracted capacitance times 1.12 and 0.88, as sign-off does, and keep the nominal resistance.
+
+The slice holds four ``RM_IHPSG13_2P_512x32_c2_bm_bist`` and the top two ``RM_IHPSG13_2P_512x16_c2_bm_bist`` and four ``rfs_slice``, so the block holds eighteen SRAMs. None of the withdrawn shape is placed at either level.
+
+The top's abstract blocks Metal1 to TopMetal1 over the whole outline and leaves TopMetal2 free apart from its supply pins. ``VDD`` and ``VSS`` are horizontal TopMetal2 straps, 5 um wide at a pitch of 75.6 um, that run the full width of the die, so the chip's grid can join them along their length or at the west and east edges. The slice's supply pins are vertical TopMetal1 straps across its height, which the top joins from TopMetal2.
+
+The mode constraints are written by the timer from the files in ``constraints/``, which read the sign-off's ``sdc.tcl``. Their port budgets count from the clock pin of one register near the mean clock arrival over the slow and fast corners (``-reference_pin``), so they serve only with the netlist and parasitics. A budget for the Liberty view counts from the clock pin instead, later by that register's clock arrival (runs/views.rst).
 
 Kit
 ---

@@ -103,20 +103,102 @@ $(FLOW_STAMPS)/rfs_slice.views: $(FLOW_STAMPS)/rfs_slice.$(SLICE_ABSTRACT_STAGE)
 .PHONY: rfs_slice-views
 rfs_slice-views: $(FLOW_STAMPS)/rfs_slice.views
 
-# hand-off views of the routed slice under one folder
-VIEWS_DIR := build/views/rfs_slice
-slice_results := $(call flow_results,rfs_slice)
-.PHONY: views
-views: $(FLOW_STAMPS)/rfs_slice.views $(FLOW_STAMPS)/rfs_slice.final
+# Hand-off views of each level from its final database. The slice's LEF and Liberty are copies of the
+# views above, which the top was built on. The top's Liberty reads each corner's own parasitics, and its
+# typical corner needs the slice's typical view, which the top's flow does not load. The top's abstract
+# leaves TopMetal2, where it has only its supply straps, to the chip's grid.
+VIEWS_DIR := build/views
+VIEWS_THREADS ?= 2
+view_corners := slow typ fast
+view_modes := func shift
+view_scripts := flow/common/handoff.tcl flow/common/mode_sdc.tcl flow/common/abstract.tcl
+view_sdc_rfs_slice = constraints/rfs_slice.sdc
+view_sdc_rfs_top = constraints/rfs_top_$(1).sdc
+view_rtl_rfs_slice := $(SLICE_RTL)
+view_rtl_rfs_top := $(TOP_RTL)
+view_libs_rfs_top := ADDITIONAL_TYP_LIBS="$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_typ_1p20V_25C.lib \
+  $(call flow_results,rfs_slice)/rfs_slice_typ.lib"
+view_run = $(call orfs,$(1),$(view_rtl_$(1))) NUM_CORES=$(VIEWS_THREADS) run RFS_VIEWS=$(abspath $(VIEWS_DIR)/$(1)) \
+  RUN_SCRIPT=$(CURDIR)/flow/common/$(2).tcl RUN_LOG_NAME_STEM=$(2)$(if $(3),_$(3))
+
+# $(1) level; netlist, parasitics and macro list, one constraint file a mode, then LEF and Liberty
+define level_views
+$(FLOW_STAMPS)/$(1).handoff: $(FLOW_STAMPS)/$(1).final $(FLOW_STAMPS)/rfs_slice.views \
+  $(view_scripts) $(foreach mode,$(view_modes),$(call view_sdc_$(1),$(mode))) FORCE
 	@test "$(SLICE_ABSTRACT_SOURCE)" = 6_final || { echo "views: the hand-off views come from 6_final"; exit 1; }
-	rm -rf $(VIEWS_DIR)
-	mkdir -p $(VIEWS_DIR)
-	cp $(SLICE_VIEWS) $(VIEWS_DIR)/
-	cp $(slice_results)/6_final.v $(VIEWS_DIR)/rfs_slice.v
-	cp $(slice_results)/6_final.spef $(VIEWS_DIR)/rfs_slice.spef
-	cp $(slice_results)/6_final.sdc $(VIEWS_DIR)/rfs_slice.sdc
-	cp $(slice_results)/6_final.gds $(VIEWS_DIR)/rfs_slice.gds
-	ls -l $(VIEWS_DIR)
+	@hash=$$$$( { for input in $(view_scripts) $(foreach mode,$(view_modes),$(call view_sdc_$(1),$(mode))); do sha256sum < $$$$input; done; \
+	  cat $(FLOW_STAMPS)/$(1).final $(FLOW_STAMPS)/rfs_slice.views; } | sha256sum | cut -c1-64 ); \
+	if [ -f $$@ ] && [ "$$$$(cat $$@)" = "$$$$hash" ] && [ -d $(VIEWS_DIR)/$(1) ]; then \
+	  echo "views: $(1) is up to date"; \
+	else \
+	  rm -f $$@ && rm -rf $(VIEWS_DIR)/$(1) && mkdir -p $(VIEWS_DIR)/$(1) && \
+	  echo "views: $(1)" && \
+	  $(call view_run,$(1),handoff) && \
+	  $(foreach mode,$(view_modes),$(call view_run,$(1),mode_sdc,$(mode)) RFS_MODE=$(mode) RFS_MODE_SDC=$(abspath $(call view_sdc_$(1),$(mode))) && ) \
+	  $(if $(filter rfs_top,$(1)),$(foreach corner,$(view_corners),$(call view_run,$(1),abstract,$(corner)) $(view_libs_$(1)) \
+	    RFS_ABSTRACT_SOURCE=6_final CORNERS=$(corner) RFS_ABSTRACT_SPEF=$(abspath $(VIEWS_DIR)/$(1)/$(1)_$(corner).spef) \
+	    RFS_ABSTRACT_FREE_LAYERS=TopMetal2 && )) \
+	  cp $(addprefix $(call flow_results,$(1))/,$(1).lef $(foreach corner,$(view_corners),$(1)_$(corner).lib)) $(VIEWS_DIR)/$(1)/ && \
+	  cp $(call flow_results,$(1))/6_final.gds $(VIEWS_DIR)/$(1)/$(1).gds && \
+	  echo $$$$hash > $$@; \
+	fi
+	@test -f $$@
+
+.PHONY: views-$(1)
+views-$(1): $(FLOW_STAMPS)/$(1).handoff
+endef
+
+$(eval $(call level_views,rfs_slice))
+$(eval $(call level_views,rfs_top))
+
+.PHONY: views
+views: views-rfs_slice views-rfs_top
+	ls -l $(VIEWS_DIR)/rfs_slice $(VIEWS_DIR)/rfs_top
+
+# Read-back of the hand-off views, each in a fresh session. The abstract is held to the database and the
+# floorplan's edges, and the GDS to the outline and its macros. Each level's Liberty is timed at its ports
+# against flat timing of the sign-off layout (flat), and the levels are timed flat again from the
+# hand-off netlists and parasitics (handoff). A view may be pessimistic, but no more than
+# VIEWS_TOLERANCE optimistic at any port.
+VIEWS_OUT := build/timing/views
+VIEWS_TOLERANCE ?= 0.02
+view_check_corners := slow typ fast
+view_port_env = RFS_PORT_REFERENCE=$(VIEWS_OUT)/flat-$(1)-$(2)/ports.txt RFS_PORT_TOLERANCE=$(VIEWS_TOLERANCE)
+view_level = $(word 1,$(subst -, ,$(1)))
+view_corner = $(word 2,$(subst -, ,$(1)))
+VIEW_RUNS := $(foreach kind,flat view handoff,$(foreach level,rfs_slice rfs_top,$(foreach corner,$(view_check_corners),$(VIEWS_OUT)/$(kind)-$(level)-$(corner))))
+
+$(VIEWS_OUT)/flat-%/status: FORCE
+	@echo "port timing flat $*"
+	@$(call timing_run,port_timing,$(call view_level,$*),func,$(call view_corner,$*),$(call view_sdc_$(call view_level,$*),func),$(@D))
+
+$(VIEWS_OUT)/view-%/status: $(VIEWS_OUT)/flat-%/status FORCE
+	@echo "port timing view $*"
+	@$(call timing_run,port_timing,$(call view_level,$*),func,$(call view_corner,$*),$(call view_sdc_$(call view_level,$*),func),$(@D), \
+	  RFS_PORT_VIEW=$(VIEWS_DIR)/$(call view_level,$*)/$(call view_level,$*)_$(call view_corner,$*).lib \
+	  RFS_PORT_NETLIST=$(VIEWS_DIR)/$(call view_level,$*)/$(call view_level,$*).v $(call view_port_env,$(call view_level,$*),$(call view_corner,$*)))
+
+$(VIEWS_OUT)/handoff-%/status: $(VIEWS_OUT)/flat-%/status FORCE
+	@echo "port timing handoff $*"
+	@$(call timing_run,port_timing,$(call view_level,$*),func,$(call view_corner,$*),$(call view_sdc_$(call view_level,$*),func),$(@D), \
+	  RFS_TOP_NETLIST=$(VIEWS_DIR)/rfs_top/rfs_top.v RFS_SLICE_NETLIST=$(VIEWS_DIR)/rfs_slice/rfs_slice.v \
+	  RFS_TOP_SPEF=$(VIEWS_DIR)/rfs_top/rfs_top_$(call view_corner,$*).spef RFS_SLICE_SPEF=$(VIEWS_DIR)/rfs_slice/rfs_slice_$(call view_corner,$*).spef \
+	  $(call view_port_env,$(call view_level,$*),$(call view_corner,$*)))
+
+.PHONY: check-views check-views-rfs_slice check-views-rfs_top
+check-views-rfs_slice check-views-rfs_top: check-views-%: $(FLOW_STAMPS)/%.handoff
+	@mkdir -p $(VIEWS_OUT)
+	RFS_LEVEL=$* RFS_VIEWS=$(VIEWS_DIR)/$* RFS_ODB=$(call flow_results,$*)/6_final.odb \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/check_views.tcl > $(VIEWS_OUT)/abstract-$*.log 2>&1 || \
+	  { grep "^FAIL" $(VIEWS_OUT)/abstract-$*.log || tail -n 5 $(VIEWS_OUT)/abstract-$*.log; exit 1; }
+	grep -A40 "^size" $(VIEWS_OUT)/abstract-$*.log
+	size=$$(grep "^size" $(VIEWS_OUT)/abstract-$*.log | awk '{print $$2, $$4}' | tr -d ,); \
+	klayout -b -rd gds=$(VIEWS_DIR)/$*/$*.gds -rd level=$* -rd width=$${size% *} -rd height=$${size#* } \
+	  -r scripts/check_gds.py > $(VIEWS_OUT)/gds-$*.log 2>&1; status=$$?; cat $(VIEWS_OUT)/gds-$*.log; \
+	  [ $$status = 0 ] && grep -q "^check-gds $*: PASS" $(VIEWS_OUT)/gds-$*.log
+
+check-views: check-views-rfs_slice check-views-rfs_top $(addsuffix /status,$(VIEW_RUNS))
+	$(call timing_summary,check-views,$(VIEW_RUNS))
 
 # slice through global placement, with its constraint, macro and supply checks
 FLOW_CI := $(FLOW_WORK)/ci
@@ -151,7 +233,7 @@ check-floorplan-rfs_slice check-floorplan-rfs_top: check-floorplan-%: $(FLOW_STA
 .PHONY: check-final check-final-rfs_slice check-final-rfs_top
 check-final: check-final-rfs_slice check-final-rfs_top
 check-final-rfs_slice check-final-rfs_top: check-final-%: $(FLOW_STAMPS)/%.final
-	RFS_LEVEL=$* RFS_ODB=$(FLOW_WORK)/results/ihp-sg13g2/$*/base/6_final.odb RFS_CONFIG=flow/$*/config.mk \
+	RFS_LEVEL=$* RFS_STAGE=final RFS_ODB=$(FLOW_WORK)/results/ihp-sg13g2/$*/base/6_final.odb RFS_CONFIG=flow/$*/config.mk \
 	  openroad -no_init -no_splash -threads $(FLOW_CORES) -exit scripts/check_floorplan.tcl
 
 .PHONY: FORCE

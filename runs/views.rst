@@ -1,0 +1,134 @@
+Hand-off views and their read-back
+==================================
+
+``make views`` writes the hand-off set of each level from its final database into ``build/views/LEVEL/`` (doc/integration.rst), and ``make check-views`` reads every view back in a fresh session. Both were run on the present databases, the slice S13 (commit 010e047) and the top T20 (commit 0bfdef4), in a copy of their build folder. The slice's flow views in that folder were written by the earlier abstract script, with the driving cell at the clock port, and T20 was built on them. A plain ``make views`` would have written them again with the present script and rerun the top from synthesis, so both targets were run with ``make -o`` on ``rfs_slice.final``, ``rfs_top.final`` and ``rfs_slice.views``. The slice's Liberty and LEF below are therefore S13's views as T20 used them, and the top's views come from the present script. The present abstract script writes the slice's three Liberty files and its LEF byte for byte as the working version did, so the change does not rerun the top.
+
+``make views`` took 2 min 17 s on two threads, and a second call printed ``views: rfs_slice is up to date`` and ``views: rfs_top is up to date``. The read-back runs took about 12 minutes at three jobs of one thread.
+
+Abstracts and layouts
+---------------------
+
+``scripts/check_views.tcl`` reads the final database and the LEF beside it, and holds every pin of the abstract to the database's own pin shapes and to the edges and layers of the floorplan. ``scripts/check_gds.py`` reads the GDS in KLayout. Both levels pass:
+
+.. code-block:: text
+
+   size 4080.00 x 2022.00, die 4080.00 x 2022.00
+     apb          north Metal2 42, north Metal4 41
+     core         west Metal3 1, west Metal5 1
+     mreq         west Metal3 25, west Metal5 25
+     mret         west Metal3 38, west Metal5 38
+     mv           west Metal3 49, west Metal5 49
+     pix          east Metal3 33, east Metal5 33
+     scan         south Metal2 10, south Metal4 10
+     supply VSS   TopMetal2 81
+     supply VDD   TopMetal2 78
+   obstructions on Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1
+   check-views rfs_top: PASS
+   rfs_top: 4080.000 x 2022.000 um, 326 cells
+     rfs_slice: 4
+     RM_IHPSG13_2P_512x16_c2_bm_bist: 2
+   check-gds rfs_top: PASS
+
+All 264 signal pins of the slice lie on its north edge in Metal2 and Metal4, and its supply pins are the TopMetal1 straps. Its GDS holds the four ``RM_IHPSG13_2P_512x32_c2_bm_bist``. Neither GDS holds a cell of the withdrawn shape.
+
+``write_abstract_lef -bloat_occupied_layers`` blocks every layer that holds a shape, TopMetal2 too, since the top's supply straps lie there. The straps are also the top's supply pins, so the abstract script drops the TopMetal2 obstruction of the top and keeps the straps as pins. The slice's abstract is left as the top's flow reads it.
+
+Netlists and parasitics
+-----------------------
+
+Flat timing of the top (``scripts/port_timing.tcl`` on ``scripts/timing_session.tcl``) was run twice at each corner, once on the sign-off runs' netlists and parasitics, as ``make flat-timing`` reads them, and once on the hand-off netlists and parasitics of both levels. The hand-off files link, every parasitics name is found, and every loaded driver is annotated. The worst slack of every port, setup and hold, then agrees within 0.0005 ns at the slow and typical corners.
+
+At the fast corner the first hand-off parasitics were 0.786 times nominal rather than 0.88, because ``adjust_rc`` scales the extracted values and not the last adjusted ones, and setup read up to 0.098 ns better than sign-off's (``apb_paddr[2]``). The fast parasitics are now scaled by 0.88 directly, and agree with sign-off's as well. The repair stage in flow/common/eco.tcl makes the same step, so its fast-corner timing has read 0.786 times the nominal capacitance.
+
+.. list-table:: Hand-off against sign-off parasitics, largest difference of a port's slack (ns)
+   :header-rows: 1
+
+   * - Level
+     - slow
+     - typical
+     - fast, 0.786
+     - fast, 0.88
+   * - rfs_slice
+     - 0.000
+     - 0.000
+     - +0.057
+     - 0.000
+   * - rfs_top
+     - 0.000
+     - 0.000
+     - +0.098
+     - 0.000
+
+Liberty views at the ports
+--------------------------
+
+Each Liberty view was timed in a wrapper with the level's ports, under the mode's SDC, and compared with the flat run on the sign-off inputs at the same port budgets. The flat run counts the budgets from a register near the mean clock arrival (``u_slice0/u_window/g_entry[15].slot[6]`` at 4.754 ns late and 4.301 ns early for ``core_clk`` at the slow corner), and the view counts them from its clock pin, so the view's slacks are moved by the difference. A positive difference means that the view is optimistic.
+
+.. list-table:: rfs_top view against flat timing, func, slow corner (ns)
+   :header-rows: 1
+
+   * - Ports
+     - Check
+     - Flat worst
+     - View worst
+     - Difference
+   * - ``mv_*``
+     - setup, hold
+     - 0.968, 0.203
+     - 1.316, 0.519
+     - +0.081 to +0.364, -0.073 to +0.365
+   * - ``mreq_*``
+     - setup, hold
+     - 1.545, 0.518
+     - 1.850, 0.876
+     - +0.078 to +0.305, -0.073 to +0.358
+   * - ``mret_*``
+     - setup, hold
+     - 1.782, -0.026
+     - 2.044, 0.297
+     - +0.081 to +0.295, -0.074 to +0.341
+   * - ``pix_*``
+     - setup, hold
+     - 2.455, 0.448
+     - 2.533, 0.784
+     - +0.078 to +0.232, -0.073 to +0.335
+   * - ``apb_*``
+     - setup, hold
+     - 6.265, 0.437
+     - 6.501, 0.360
+     - +0.028 to +1.139, -0.077 to +0.170
+
+The view is optimistic at every input, for setup and hold together, by up to 0.36 ns at the slow corner, 0.24 ns at the typical and 0.17 ns at the fast, each time at the motion input. Outputs agree within 0.08 ns at the slow corner and 0.01 ns at the fast. The return inputs' worst hold is +0.297 ns in the view, where the flat run misses by 0.026 ns at ``mret_data``. ``core_rst_n`` and ``apb_presetn`` are bounded by ``set_max_delay -ignore_clock_latency``, which a view cannot follow, because its arcs hold the clock latency. They differ by up to 4.7 ns and are not judged from the view. ``scan_in[1]`` (+0.76 ns of setup at the slow corner) was not traced.
+
+The slice's S13 views show the same pattern at their inputs (up to +0.37 ns at ``rst_n`` and +0.27 ns at ``ret_data[49]``, slow). With the OCV derates taken out of both sessions, the slice's largest differences fell to +0.19 and +0.15 ns, so about half is the spread between the early and late clock arrival at the capturing registers, which a view with one arc a check cannot carry. The rest was not traced further.
+
+``make check-views`` fails for now, because ``VIEWS_TOLERANCE`` allows a view 0.02 ns of optimism at a port. Until the views meet it, the chip should time the block from its netlist and parasitics, or allow the input differences above on top of the Liberty view's slacks.
+
+Bad inputs
+----------
+
+Each check was given a bad input once and failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - ``check_views.tcl``
+     - the top's LEF with ``pix_valid`` moved to the west edge and TopMetal2 blocked again
+     - FAIL, 3 findings (pin differs from the database, pin on the west edge, abstract blocks TopMetal2)
+   * - ``check_gds.py``
+     - the slice's GDS given as the top's
+     - FAIL top cells ['rfs_slice'], rfs_top expected
+   * - ``port_timing.tcl``
+     - the slice's Liberty given as the top's view
+     - FAIL rfs_top has no Liberty view in rfs_slice_slow.lib
+   * - ``port_timing.tcl``
+     - the hand-off fast parasitics at 0.786 times nominal
+     - FAIL, setup up to 0.098 ns optimistic
+
+Not run
+-------
+
+The shift mode was not compared at the ports. The slice's views were not written again with the present script on S13, since the top would then have to be rebuilt. ``make signoff`` was not run end to end with the new steps.
