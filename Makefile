@@ -40,6 +40,7 @@ signoff: kit
 include flow/flow.mk
 include scripts/timing.mk
 include scripts/scan_flush.mk
+include scripts/antenna.mk
 
 clean:
 	rm -rf build/signoff build/ci

@@ -1,0 +1,131 @@
+Strict antenna check
+====================
+
+Sign-off's antenna check does not see violations on nets that cross the slice's edge, where the slice's abstract gives no gate area at its pins. The kit's KLayout antenna deck treats every net that reaches a driver's diffusion as protected by a diode, so a gate whose long wire reaches the diode only through a higher metal passes it too. ``make antenna`` runs a stricter copy of the kit's deck on each level's final GDS (``make antenna-rfs_slice``, ``make antenna-rfs_top``), one level after the other, as a step of ``make signoff``.
+
+Deck and verdict
+----------------
+
+``scripts/antenna.py`` derives the copy from the kit's ``antenna.drc`` at every run, into ``build/antenna/LEVEL/strict.drc``, by the sed edits that the sign-off command's closing notes for ihp-sg13g2 give. Three edits change the rules. The diode flag is held at 0, so that every gate is judged against Ant.b (200) and none against Ant.e (20,000). Each layer's ratio also takes the diffusion layer, and is zero where the net, as joined up to that layer, reaches more than 0.16 um2 of diffusion. The fourth edit points the copy at the kit's folder for its rule values. The script then compares the copy with the kit's deck line by line and fails unless each edit changed exactly one line and nothing else changed, since an edit that no longer matches after a kit update would leave the lenient deck in place.
+
+KLayout 0.30.8 runs the copy in deep mode with ``-rd threads=4``. The report is read item by item. Items of one gate cluster with the same ratios are one violation, listed with the first and last rule that it breaks, its location in the cell that the report names, and the largest cumulative ratio. A cumulative metal ratio up to 220 is listed as standing. A ratio above 220, an item of any other rule (via, poly, contact or diode rules), a KLayout error, a missing report, a report without the deck's last rules or a value that is not read fails the check.
+
+Results
+-------
+
+Both levels were run on copies of the kept final databases, S13 for ``rfs_slice`` and T20 for ``rfs_top``, with ``ANTENNA_SLICE_GDS`` and ``ANTENNA_TOP_GDS`` pointing at the copies and ``ANTENNA_OUT`` at a scratch folder. T20's GDS holds the slice's full layout: its ``rfs_slice`` cell has the same 210,963 instances as S13's GDS, and an XOR of Metal1 to Metal5 and TopMetal1 between the two cells is empty. Its SRAMs are the kit's full layouts.
+
+``make antenna`` with both copies took 18 minutes 26 seconds, of which KLayout took 4 minutes 48 seconds on the slice (16.3 million polygons, 1.4 GB) and 13 minutes 14 seconds on the top (150 million polygons, 2.6 GB). The deck used about one core in either run despite the thread count. These are its lines.
+
+.. code-block:: text
+
+   rfs_slice: strict deck derived from /opt/pdk/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc, 4 lines changed
+   rfs_slice: standing Ant.b_Metal3 to Ant.b_TopMetal2 in rfs_slice at (408.620, 855.085) to (408.750, 857.470) ratio 204.8
+   rfs_slice: standing Ant.b_Metal4 to Ant.b_TopMetal2 in rfs_slice at (1205.230, 177.000) to (1205.360, 179.585) ratio 201.9
+   rfs_slice: 18 report items, 2 violations, 0 over 220 or on another rule, 2 standing between 200 and 220
+   rfs_slice: PASS
+   rfs_top: FAIL Ant.b_Metal4 to Ant.b_TopMetal2 in rfs_top at (737.900, 1153.490) to (738.030, 1155.875) ratio 368.7
+   rfs_top: FAIL Ant.b_Metal2 to Ant.b_TopMetal2 in rfs_top at (3806.870, 827.160) to (3807.000, 829.745) ratio 265.7
+   rfs_top: standing Ant.b_Metal4 to Ant.b_TopMetal2 in rfs_slice at (1205.230, 177.000) to (1205.360, 179.585) ratio 201.9
+   rfs_top: standing Ant.b_Metal3 to Ant.b_TopMetal2 in rfs_top at (2389.100, 1153.490) to (2389.230, 1155.875) ratio 200.6
+   rfs_top: 68 report items, 7 violations, 2 over 220 or on another rule, 5 standing between 200 and 220
+   rfs_top: FAIL
+
+The slice passes and the top fails. The violations are these, with the top's four ``disp_data[25]`` lines as one row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cell, location (um)
+     - Gate
+     - First rule
+     - Ratio
+     - Verdict
+   * - top
+     - ``rfs_top`` (737.90, 1153.49)
+     - ``u_slice1/hold7110/A`` (sg13g2_dlygate4sd3_1), slice input ``disp_newest[7]``
+     - Ant.b_Metal4
+     - 368.7
+     - fail
+   * - top
+     - ``rfs_top`` (3806.87, 827.16)
+     - input gate of ``u_retire/u_rq0/u_macro`` at pin ``B_ADDR[8]``
+     - Ant.b_Metal2
+     - 265.7
+     - fail
+   * - both
+     - ``rfs_slice`` (1205.23, 177.00)
+     - input gate of ``u_rob/u_bank0_hi/u_macro`` at pin ``B_ADDR[4]``
+     - Ant.b_Metal4
+     - 201.9
+     - standing
+   * - top
+     - ``rfs_top``, one in each slice instance
+     - ``u_sliceN/hold6775/A`` (sg13g2_dlygate4sd3_1), slice input ``disp_data[25]``
+     - Ant.b_Metal3
+     - 200.6
+     - standing
+   * - slice
+     - ``rfs_slice`` (408.62, 855.09)
+     - ``hold6775/A``, input ``disp_data[25]``
+     - Ant.b_Metal3
+     - 204.8
+     - standing
+
+The gates were found in the kept databases (6_final.odb) from the locations, and the SRAM pins by tracing the gate's Metal2 in the GDS to the macro's edge.
+
+Diagnosis
+---------
+
+``disp_newest[7]`` is one net (``net5356``) from ``place5358`` (sg13g2_buf_2) to all four slices, whose pin is on Metal4. The diode that the global-route hook placed beside ``u_slice1``'s pin (``antenna_slice_326``) was legalized 25 um west of it, at (712.32, 1126.44), and the router joined it through Metal5. The pin's Metal4 wire, which runs 184 um south to the Metal5 trunk, therefore reaches no diode up to Metal4, and its ratio there is 362 against the slice's input gate (0.1092 um2). The diodes of the other three instances join their pins' wires at Metal2 or Metal3. The router's own check counts no gate at a slice pin, so ``repair_antennas`` never looked at the net.
+
+``B_ADDR[8]`` of the retire queue's first SRAM is driven over 189 um of Metal2 that runs straight north from the pin (``u_retire/net5893``, no diode). With the macro's own 14.44 um2 of Metal2 behind the pin, which its LEF gives as partial metal area, the gate (0.20085 um2) sees 53.19 um2, a ratio of 264.8. OpenROAD's check leaves the partial area out and reads about 193 (38.7 um2 of the top's Metal2), so the flow neither repaired nor reported it. The slice's SRAM gate at ``B_ADDR[4]`` (``u_rob/net4814``) is the same case at 201.9 (14.73 um2 inside, 124 um of Metal2 outside).
+
+``disp_data[25]`` reaches its hold buffer inside the slice over the slice's own Metal1 to Metal3 (ratios 3.9, 22.1 and 174.6) from its Metal4 pin. No diode at the top can join below Metal4, so the 200.6 stands with the slice's routing. In the slice alone the pin's own Metal4 adds 4.2.
+
+Repair
+------
+
+``flow/rfs_top/global_route.tcl`` now gives the router's check what it missed, before global routing and ahead of the existing diodes. Each slice input gets a gate area of 0.1092 um2, the smallest gate behind a slice input at S13, where each input but ``scan_mode`` drives one sg13g2_dlygate4sd3_1 (57 inputs), sg13g2_buf_1 (83) or sg13g2_buf_2 (4), and 35 of them also carry a diode of the slice's own. Each SRAM input pin's gate area is scaled by (200 - partial ratio) / 200, with the partial ratio taken from the macro's LEF, so that the top's wire is held to the share of the limit that the macro leaves. The antenna repairs of the route stage and of the repair stage before fill then see these nets. The models are kept in the database, so every later stage reads them (checked by writing T20's database with them and reading it back).
+
+The change was checked on T20's final database only, with the new lines run ahead of ``check_antennas``. They set the gate area of 331 pins (145 slice inputs and 186 SRAM pins). The flow was not run with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - T20 final database
+     - Router's check (``check_antennas``)
+     - Strict deck
+   * - as built
+     - 0 nets
+     - 2 failing, 5 standing
+   * - with the repair's gate areas
+     - 4 nets: ``u_slice1/disp_newest[7]`` (337.1), ``u_rq0/B_ADDR[8]`` (300.7), ``u_rq0/B_ADDR[2]`` (291.8), ``u_slice0/ret_data[35]`` (236.3)
+     - not run
+
+Both failing nets are among the four. The strict deck passes the other two. ``ret_data[35]`` has a diode inside the slice, and for ``B_ADDR[2]`` the LEF's partial area overstates the Metal2 that the gate sees, which was not traced further. Each of the two would cost the top a diode or more.
+
+Failing inputs
+--------------
+
+``make antenna-fault`` builds a small GDS at run time (``tests/cases/antenna/long_wire.py``) with three sg13g2_inv_1 gates on long Metal2 wires: one bare at a ratio near 300, one near 210, and one near 300 whose sg13g2_antennanp diode joins only through Metal3. The kit's own deck reports the first two and passes the third. The check then gets a kit deck in which one edit no longer matches, and a top cell that the layout does not hold.
+
+.. code-block:: text
+
+   antenna_fault: FAIL Ant.b_Metal2 to Ant.b_TopMetal2 in antenna_fault at (0.650, 0.590) to (0.780, 3.195) ratio 298.2
+   antenna_fault: FAIL Ant.b_Metal2 to Ant.b_TopMetal2 in antenna_fault at (0.650, 40.590) to (0.780, 43.195) ratio 298.2
+   antenna_fault: standing Ant.b_Metal2 to Ant.b_TopMetal2 in antenna_fault at (0.650, 20.590) to (0.780, 23.195) ratio 208.9
+   antenna_fault: 36 report items, 3 violations, 2 over 220 or on another rule, 1 standing between 200 and 220
+   antenna_fault: FAIL
+   antenna_fault: FAIL deck: edit 'area(d) > 0.16 ? 1 : 0' changed 0 lines, not one
+   antenna_fault: FAIL deck: 3 lines changed, not 4
+   rfs_top: FAIL klayout exited with 1, see /var/cache/rfs-work/antenna/make_fault/fault/top_cell/rfs_top.log
+   antenna-fault: PASS, every bad input failed
+
+A truncated report and one without the last rules were also read by the script's parser and refused (``unclosed token``, ``rule categories missing``).
+
+Open
+----
+
+The flow was not rerun with the repair, so its effect on the top's routing, its diode count and the strict deck's result stand open until the next ``make rfs_top-final`` and ``make antenna``. The slice's SRAM pins get no such step in the slice's own global routing hook, which its standing 201.9 does not yet call for. The kit's own deck was not run on either level's GDS in this work. No via, poly, contact or diode rule was broken on either level.
