@@ -38,6 +38,11 @@ module rfs_tb;
 
   string test_name;
   int seed;
+
+  // sustained workload
+  localparam int WORKLOAD_SEEDS = 9;
+  localparam int WORKLOAD_BURSTS = 5000;
+  int workload_seeds;
   logic [95:0] case_items [0:4095];
   logic [31:0] case_bursts [0:16383];
   int bench_errors;
@@ -174,6 +179,7 @@ module rfs_tb;
     next_item_id = 1;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("seeds=%d", workload_seeds)) workload_seeds = WORKLOAD_SEEDS;
     void'($urandom(seed));
     #100;
     core_rst_n = 0;
@@ -197,9 +203,13 @@ module rfs_tb;
     finish_run();
   end
 
+  // the workload's limit grows with its number of streams, read once the plusargs are in
   initial begin
-    #(1000.0 * 2000.0);
-    fail("watchdog: the run did not finish in 2 ms");
+    int limit_us;
+    #1;
+    limit_us = test_name == "workload" ? 500 + 250 * workload_seeds : 2000;
+    #(1000.0 * limit_us);
+    fail($sformatf("watchdog: the run did not finish in %0d us", limit_us));
     finish_run();
   end
 
@@ -536,19 +546,18 @@ module rfs_tb;
     u_interpolator.withhold_percent = 20;
   endtask
 
-  // sustained workload
-  task automatic test_workload();
+  // one stream, measured between its 40% and 80% bursts
+  task automatic workload_stream(config_t settings, int stream_seed, output int rate);
     int bursts;
     int first;
     int last;
-    int rate;
-    config_t settings;
-    settings = standard_config();
-    set_workload_partners();
-    start(settings);
+    int cycles;
+    rate = 0;
 
-    push_ctu_walk(settings, 20000);
-    drain(120000);
+    // seeded just before it is drawn, so that the stream depends on its seed alone
+    void'($urandom(stream_seed));
+    push_ctu_walk(settings, WORKLOAD_BURSTS);
+    drain(40000);
 
     // the window opens once the reorder lag has built up and closes before the input runs dry,
     // about a retire queue ahead of the end
@@ -556,17 +565,46 @@ module rfs_tb;
     first = bursts * 4 / 10;
     last = bursts * 8 / 10;
     if (bursts < 1000 || u_scoreboard.bursts_retired != bursts) begin
-      fail("the workload retired too few bursts to measure");
+      fail($sformatf("the workload of seed %0d retired too few bursts to measure", stream_seed));
       return;
     end
     rate = u_scoreboard.beats_per_kcycle(first, last);
-    $display("FIGURE beats_per_kcycle %0d", rate);
-    $display("steady window: bursts %0d to %0d, cycles %0d to %0d", first, last, u_scoreboard.output_cycle[first],
-             u_scoreboard.output_cycle[last]);
-    // the rate is judged as a figure against its goal, so that a short fall still records it
-    if (rate < 1000) $display("note: %0d beats per 1,000 cycles in the steady window, below one a cycle", rate);
+    cycles = u_scoreboard.output_cycle[last] - u_scoreboard.output_cycle[first];
+    $display("workload seed %0d: %0d beats per 1000 cycles, bursts %0d to %0d of %0d, %0d beats in %0d cycles",
+             stream_seed, rate, first, last, bursts, 4 * (last - first), cycles);
+  endtask
 
-    // slice 0 in depth after the measured window, since the slice's own bench runs this test alone
+  task automatic test_workload();
+    int rate;
+    int lowest;
+    config_t settings;
+    if (workload_seeds < 1) begin
+      fail("the workload has no seed to run");
+      return;
+    end
+    settings = standard_config();
+    set_workload_partners();
+    start(settings);
+
+    // a core reset between streams, so that each starts from the reset state as a run of its own would
+    lowest = 1 << 30;
+    for (int n = 0; n < workload_seeds; n++) begin
+      // the reset falls between clock edges to avoid a race with the scoreboard, which samples it at the edge
+      if (n > 0) begin
+        @(negedge core_clk);
+        core_reset_pulse(80.0);
+        wait_core_ready();
+      end
+      workload_stream(settings, seed + n, rate);
+      if (rate < lowest) lowest = rate;
+    end
+    $display("FIGURE beats_per_kcycle %0d", lowest);
+    // the rate is judged as a figure against its goal, so that a short fall still records it
+    if (lowest < 1000)
+      $display("note: %0d beats per 1,000 cycles at the lowest of seeds %0d to %0d, below one a cycle", lowest, seed,
+               seed + workload_seeds - 1);
+
+    // slice 0 in depth after the measured streams, since the slice's own bench runs this test alone
     deep_window_round(0, WINDOW_DEPTH, -1);
     deep_window_round(0, WINDOW_DEPTH, -1, 1);
     deep_rob_round(0, 200);
