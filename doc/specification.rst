@@ -530,7 +530,11 @@ Sign-off levels
      - ``signoff/rfs_top.limits.toml`` (locked)
      - top
 
-The slice is tested where it stands, by the top's testbench (``instance = "dut.u_slice0"``). The workload run prints ``FIGURE beats_per_kcycle``, the beats retired in a steady window per 1,000 cycles, and every run that retires data prints ``FIGURE retire_latency_cycles``. A run fails when any burst's latency differs from 8. Flat timing across the hierarchy, utilization, clock-pin slew and the scan flush are checked by the project's own scripts.
+The slice is tested where it stands, by the top's testbench (``instance = "dut.u_slice0"``). Every run that retires data prints ``FIGURE retire_latency_cycles``, and a run fails when any burst's latency differs from 8. Flat timing across the hierarchy, utilization, clock-pin slew and the scan flush are checked by the project's own scripts.
+
+The sustained workload (``+test=workload``) sends nine streams in one simulation, from seed ``+seed`` (1 by default) to ``+seed`` + 8. Each stream is a coding-tree-unit walk of at least 5,000 bursts, drawn from its own seed just before it is sent, with 8 return credits and 16 interpolator credits. A stream is measured between its 40% and 80% bursts, a window of at least 2,000 bursts (8,000 beats) that opens after the reorder lag has built up and closes about a retire queue ahead of the stream's end. The count is rounded down, so one 4-cycle gap in the window gives 999 beats per 1,000 cycles. The run prints each stream's count on a line of its own and then ``FIGURE beats_per_kcycle`` as the lowest of the nine, which is judged against the throughput goal. The retire latency is judged over every burst of every stream.
+
+The core is reset between streams (``core_rst_n`` alone, 80 ns), and the next stream is sent once ``STATUS`` shows the core out of reset. Its first item waits for ``mv_ready``, which rises only after the resend. Draining to idle would not be enough, because an idle core keeps its open rows, its slot and sequence counters and the arbiter's round-robin pointer, so the first bursts of a stream would depend on the stream before it. A core reset returns all of these to their reset values (Resets and the arbitration rules in interface.rst) and resets the memory-controller and interpolator models with them. The core's configuration after the resend equals the programmed one, so each stream starts from the state of a run of its own and gives the same count. ``+seed=N +seeds=1`` runs stream N alone.
 
 Reference model
 ---------------

@@ -109,3 +109,46 @@ A queue head of the arbiter that four grants to other slices have passed over no
 
 Seed 1 is the bench's default and gives the sign-off figure. Seeds 6, 7 and 8 still lose 4 to 16 cycles in their windows. In a scratch trace of seed 8, with every queue head urgent, round robin gave the slice that held the oldest bursts, on which the dispatcher had stalled, one request in 16 cycles, and its burst waited 399 cycles in its window. A scratch experiment in which each request carries its sequence number, each slice reports its oldest window entry, and the arbiter serves the slice with the oldest work gave 1000 on all nine seeds, with as little as 0 to 32 cycles of margin. It changes both levels (about 21 slice pins, 1,000 to 1,300 slice cells and 1,000 top cells, estimates) and the arbiter rule that ``+test=agecap`` checks, so it was not made. The remaining misses at seeds 6 to 8 are a known weakness of the arbiter.
 
+
+Attempts at a slice-priority rule in the top
+--------------------------------------------
+
+A priority rule inside ``rfs_top`` was tried against the misses at seeds 6 to 8. Each variant kept the overdue rule ahead of it, so that a queue head is still taken at most seven grants after it reaches the head of its queue. Every variant was built from a scratch copy of the RTL with the bench of commit 9b5f810 (one 20,000-burst stream) and the flags of the sign-off bench, and run with ``+test=workload +seed=N`` for N = 1 to 16. The table gives the output cycles lost in the steady window, summed over the 16 seeds, and the seeds below 1000.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule ahead of the urgent heads
+     - Cycles lost
+     - Seeds below 1000
+   * - none (RTL at 9b5f810)
+     - 56
+     - 6, 7, 8, 13
+   * - head of the slice that holds the retire head, while the retire head is incomplete
+     - 220
+     - 3, 6, 8, 10, 13, 16
+   * - the same while the retire queue holds any entry
+     - 332
+     - 11 of 16
+   * - the same, with the overdue threshold at 8 grants
+     - 144
+     - 1, 4 to 8, 16
+   * - slices whose dispatch skid queue is full
+     - 112
+     - 3, 4, 8, 13, 16
+   * - slices with queued bursts and no window credit
+     - 104
+     - 3, 4, 7, 8, 13, 16
+   * - requests that enter the queue fewer than 32 slots ahead of their slice's retire point (retire grants counted in the arbiter)
+     - 20
+     - 4, 16
+   * - the same at 24, 48 and 64 slots
+     - 104, 180 and 244
+     - 4, 7 and 10 seeds
+   * - requests within 32 slots, with the overdue threshold at 8 and at 16 grants
+     - 116 and 116
+     - 3, 6, 8, 13 and 3, 8, 16
+
+The retire head names the slice that holds the late burst only after the output has stopped, and by then the burst is in the controller's queue, where it spends about 200 cycles whatever the arbiter does. A monitor bound into the scratch bench showed the mechanism of seed 8 again at commit 9b5f810: the late bursts belong to slice 1, which received 2,786 of the 9,515 bursts dispatched by cycle 38,305, and each waited 358 to 378 cycles in its window and 55 to 59 cycles in the arbiter's queue.
+
+The best rule, requests within 32 slots of the retire point, was also run with the nine-stream workload that the bench now runs (5,000-burst streams with a core reset between them, ``signoff run signoff/rfs_top.toml --only lock,design,bench``, bench 16 of 16 passed, ``+test=agecap`` included). It gave 1000, 1000, 1000, 991, 1000, 1000, 1000, 996 and 996 at seeds 1 to 9, against 999, 1000, 1000, 995, 1000, 997, 999, 1000 and 1000 at 9b5f810 with the same bench. Every rule moved the misses between seeds rather than removing them, so none was kept, and the arbiter's rule is unchanged. The shorter streams leave less completed data in the reorder buffers to cover a late burst, so the nine-stream figure is lower than the single-stream one at the same RTL. The misses remain a known weakness of the arbiter.

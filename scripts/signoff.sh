@@ -19,15 +19,31 @@ step() {
   fi
 }
 
-step "rfs_slice to GDS and views" make --no-print-directory rfs_slice-final views
+step "rfs_slice to GDS" make --no-print-directory rfs_slice-final
 step "rfs_top to GDS" make --no-print-directory rfs_top-final
-step "signoff rfs_slice" signoff run signoff/rfs_slice.toml -j "$jobs" "${record[@]}"
-step "signoff rfs_top" signoff run signoff/rfs_top.toml -j "$jobs" "${record[@]}"
+step "hand-off views" make --no-print-directory views
+# both levels' sign-off runs side by side, each with half the jobs, since each is mostly one long deck
+mkdir -p build/signoff
+pids=()
+for level in rfs_slice rfs_top; do
+  echo "signoff: signoff $level (build/signoff/$level.log)"
+  signoff run signoff/$level.toml -j $(( (jobs + 1) / 2 )) "${record[@]}" > build/signoff/$level.log 2>&1 &
+  pids+=($!)
+done
+for index in 0 1; do
+  level=$([ $index = 0 ] && echo rfs_slice || echo rfs_top)
+  if ! wait "${pids[$index]}"; then
+    failed+=("signoff $level")
+  fi
+  tail -n 3 build/signoff/$level.log
+done
 step "floorplan targets on the final databases" make --no-print-directory check-final
 step "flat timing" make --no-print-directory flat-timing
+step "hand-off views read back" make --no-print-directory check-views
 step "clock-pin slew" make --no-print-directory clock-slew
 step "scan flush" make --no-print-directory scan-flush
 step "four-state simulation" make --no-print-directory fourstate
+step "strict antenna check" make --no-print-directory antenna
 
 if [ ${#failed[@]} -gt 0 ]; then
   echo "signoff: ${#failed[@]} steps did not pass:"

@@ -12,7 +12,7 @@ All figures at the slow corner (1.08 V, 125 C) with 5% OCV and 0.26 ns setup unc
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained throughput | 1000 beats per 1,000 cycles | 1000 at the bench's seed; 999 at seeds 6, 7 and 8 of nine | bench `+test=workload`, sign-off of T20, runs/bench_throughput.rst |
+| Sustained throughput | 1000 beats per 1,000 cycles | 995, the lowest of seeds 1 to 9 (999 at 1 and 7, 995 at 4, 997 at 6, 1000 at the rest), not met | bench `+test=workload`, `signoff run signoff/rfs_top.toml --only lock,design,bench` on the RTL of 9b5f810 |
 | Retire latency | fixed, at most 8 cycles | 8 for every burst of all 12 runs | bench, sign-off of S13 and T20 |
 | Core clock, setup, slice | 115 MHz (8.695 ns) | WNS +0.233 ns | sign-off of S13 |
 | Core clock, setup, top by the slice's views | 115 MHz | WNS +0.245 ns | sign-off of T20 |
@@ -64,6 +64,7 @@ The project needs the installed IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`), OpenROA
 | `make views` | the slice's hand-off views (LEF, Liberty at three corners, netlist, SPEF, SDC, GDS) in `build/views/rfs_slice` |
 | `make flat-timing`, `make clock-slew` | flat timing of the top with every slice instance, and clock-pin slew of each level, on the sign-off runs' netlists and parasitics |
 | `make scan-flush`, `make fourstate` | the scan flush of every chain on the final netlists, and the four-state Icarus run of the top's RTL |
+| `make antenna`, `make antenna-rfs_slice`, `make antenna-rfs_top` | the antenna check of each level's final GDS by a stricter copy of the kit's deck, made at run time, which counts a diode only from the layer where it joins (runs/antenna.rst); a step of `make signoff` |
 | `make check-floorplan`, `make check-final` | floorplan and scan targets on the placed and on the final databases |
 | `make early` | `signoff run --early` on both placed levels |
 
