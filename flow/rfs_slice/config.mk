@@ -63,7 +63,7 @@ export POST_DETAIL_PLACE_TCL = $(RFS_FLOW)/common/place_repair.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(RFS_FLOW)/common/post_cts.tcl
+export POST_CTS_TCL = $(RFS_FLOW)/rfs_slice/post_cts.tcl
 # Margins for the difference between the router's estimate and extraction. The slice's pick loop missed
 # sign-off by 0.33 ns after the repair stage's new route with 0.1 ns here and 0.15 ns in that stage.
 export SETUP_SLACK_MARGIN = 0.3

@@ -1,3 +1,44 @@
+# The pins stand in the narrow gaps beside bank 1, and global placement drew some port registers up to
+# 740 um from them towards their logic (S14: req_data[34] in the west side for a pin in the column gap,
+# disp_burst_q[29] 640 um from its input buffer). Each register that a port reads or drives alone is
+# moved below its pin, and the detailed placer finds it a site there.
+set block [ord::get_db_block]
+set core_top [[$block getCoreArea] yMax]
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [regexp {^(core_clk|rst_n|scan_)} [$bterm getName]]} {
+    continue
+  }
+  # through the port buffer, if there is one
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if {[string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
+      foreach other [[$iterm getInst] getITerms] {
+        if {[[$other getMTerm] getSigType] eq "SIGNAL" && [$other getNet] ne "NULL" && [$other getNet] ne $net} {
+          lappend nets [$other getNet]
+        }
+      }
+    }
+  }
+  set registers {}
+  foreach port_net $nets {
+    foreach iterm [$port_net getITerms] {
+      set inst [$iterm getInst]
+      if {[$inst findITerm CLK] ne "NULL" && ![string match *lgcp* [[$inst getMaster] getName]]} {
+        lappend registers $inst
+      }
+    }
+  }
+  if {[llength $registers] != 1} {
+    continue
+  }
+  lassign [$bterm getFirstPinLocation] found x y
+  [lindex $registers 0] setLocation $x [expr {$core_top - [ord::microns_to_dbu 20.0]}]
+  incr moved
+}
+puts "port registers moved below their pins: $moved"
+
 source $::env(RFS_FLOW)/common/scan_chains.tcl
 source $::env(RFS_FLOW)/common/ties.tcl
 
