@@ -13,7 +13,7 @@ The RTL is frozen at commit 12a4d6a, whose ``rtl/`` is the one routed and signed
 Measured figures
 ----------------
 
-The first placement (runs/placement.rst, commit 4c6d517) and the first full pass to GDS (runs/slice_outline.rst, runs/slice_route.rst, runs/top_route.rst and the sign-off records) replace these estimates. Where a section below still gives an estimate, the measured figure here holds.
+The first placement (runs/placement.rst, commit 4c6d517), the first full pass to GDS (runs/slice_outline.rst, runs/slice_route.rst, runs/top_route.rst and the sign-off records) and the slice built on the locked die area (S14, commit fbbceec) replace these estimates. Where a section below still gives an estimate, the measured figure here holds.
 
 .. list-table::
    :header-rows: 1
@@ -28,34 +28,34 @@ The first placement (runs/placement.rst, commit 4c6d517) and the first full pass
      -
    * - Slice cells
      - 16,000
-     - 15,872 (S13)
-     - 17,584, cell area 347,724 um2 (S13)
+     - 15,753 (S14)
+     - 17,381, cell area 340,733 um2 (S14)
    * - Slice outline
      - 1,620 x 870 um
-     - 1,620 x 870 um, core 1,599.84 x 846.72 um (224 rows)
+     - 1,612 x 811 um, core 1,591.68 x 786.24 um (208 rows) (S14)
      -
    * - Slice utilization (cells over the core less the SRAMs)
      - 52%
-     - 38.8%
-     - 46.2%
+     - 44.6% (S14)
+     - 52.5% (S14)
    * - Slice region densities
      - band 69%
-     - band 55.6%, channel 21.6%, column gap 30.0%
-     - band 66.4%, channel 25.6%, column gap 33.8%
+     - band 48.8%, column gap 55.3%, west side 12.9%, east side 14.1% (S14)
+     - band 57.3%, column gap 63.3%, west side 20.3%, east side 17.3% (S14)
    * - Top cells of its own
      - 13,800
      - 17,718 (T14)
      - 23,212, cell area 562,811 um2 (T20)
    * - Top outline
      - 4,100 x 2,050 um
-     - 4,080 x 2,022 um, channel 260 um, west column 350 um, east column 469 um
+     - 4,080 x 2,022 um, channel 260 um, west column 350 um, east column 469 um (T20)
      -
    * - Worst setup slack, slow corner
      -
      - slice +0.13 ns, top -0.24 ns (ideal clocks)
-     - slice +0.233 ns and top met by sign-off, +0.239 ns flat
+     - slice +0.233 ns and top met by sign-off, +0.239 ns flat (S13, T20)
 
-The outline of the plan holds. At the first placement the slice was given a core sized for 52% utilization (752 um tall), but the band then held only 39% of the window and global routing overflowed by 3,381, so the slice returned to 870 um (runs/slice_outline.rst). The cells are smaller than the estimate assumed, so utilization is 46.2% at the end instead of 52%, and the band reaches 66.4% against the 65% bound once the tree and the repairs are in. Both stand open. A core sized for 52% of the final cell area would be 1,271,300 um2 (668,700 um2 for cells and 602,600 um2 of SRAMs), a core height of 795 um at the present width against 846.7 um, and the height can only come from the channel, which holds 25.6% of its area in cells, not from the band. The top's own logic is 28% above its estimate at placement, mostly in the APB registers (both copies of the configuration and of the snapshot) and the arbiter's request queues.
+The slice's outline has changed twice since the plan. At the first placement a core sized for 52% utilization (752 um tall) left the northern band too small for the window, and global routing overflowed by 3,381, so the slice returned to the plan's 1,620 x 870 um. The cells proved smaller than the estimate assumed, so that outline gave 46.2% utilization at S13 and missed the die area limit of 1,321,000 um2 when it was locked. The present outline of 1,612 x 811 um places the two SRAM rows on the south and north edges with one band between them (Floorplan), and the final slice reaches 52.5% (S14, runs/slice_outline.rst). The top's figures are those of T20, which was built on S13, and the top's present outline is given under Floorplan. The top's own logic is 28% above its estimate at placement, mostly in the APB registers (both copies of the configuration and of the snapshot) and the arbiter's request queues.
 
 Data flow
 ---------
@@ -208,7 +208,7 @@ The grant is decided in cycle 0 and beat 0 is on ``pix_data`` in cycle 8. Every 
      - from the north pins to the four macros, up to 1.5 mm (est.)
    * - 4
      - read register
-     - slice, channel between the SRAM rows
+     - slice, band between the SRAM rows
      - SRAM access, 6.62 ns
    * - 5
      - slice output register, after the bank select
@@ -293,9 +293,11 @@ Floorplan
 Slice
 ~~~~~
 
-The four ROB macros sit in the southern part of the slice as two rows facing each other. Bank 0 runs along the south edge, mirrored so that its pins face north, and bank 1 sits above a channel of about 130 um with its pins facing south. Each macro has all of its signal pins on one long edge (Metal2) and its supply pins on Metal4 (``VDD!``, ``VDDARRAY!``, ``VSS!``), and blocks Metal1 to Metal4. The low halves form the west column and the high halves the east column, with a gap of about 100 um between the columns and about 60 um at each side. The gaps carry the write data from the return registers down to the channel and the read data back up. The channel holds the ROB datapath, ``rfs_rob_track`` and the return write path. The window, the bank state, the dispatch input and the request output fill the northern band.
+The four ROB macros form two rows along the outer edges of the slice. Bank 0 runs along the south edge, mirrored (MX) so that its pins face north, and bank 1 runs along the north edge (R0) with its pins facing south. Each macro has all of its signal pins on one long edge (Metal2) and its supply pins on Metal4 (``VDD!``, ``VDDARRAY!``, ``VSS!``), and blocks Metal1 to Metal4. The low halves form the west column and the high halves the east column, with a gap of 100 um between the columns and 60 um at each side.
 
-The macro is 685.49 by 219.77 um. The core is sized from the macro rows and the cell area.
+The band between the two rows is 343 um tall and holds the window, the bank state, the ROB datapath with its read registers and bank select, ``rfs_rob_track``, the return write path and the request output. Both rows face the band, so no net between the logic and an SRAM crosses a bank. Only the slice's port nets pass bank 1, through the sides and the column gap, to the pins on the north edge. Banks stacked in the south of the slice, with a channel between them and the window in a band above them, overflowed global routing over bank 1 at this height in every variant tried, because the window and ``rfs_rob_track`` then shared that band and their nets crossed bank 1 (runs/slice_outline.rst).
+
+The width of the slice is set by the SRAM columns and the gaps, and its height by the specification's die area limit of 1,321,000 um2. The macro is 685.49 by 219.77 um (150,650.1 um2).
 
 .. list-table::
    :header-rows: 1
@@ -305,68 +307,111 @@ The macro is 685.49 by 219.77 um. The core is sized from the macro rows and the 
      - Value
    * - core width
      - 2 x 685.49 + 100 + 2 x 60 = 1,591, rounded up
-     - 1,600 um
-   * - cell area (est.)
-     - 4,280 flip-flops x 63.5 um2 + 11,720 other cells x 10 um2
-     - 389,000 um2
-   * - free area needed
-     - 389,000 / 0.52
-     - 748,000 um2
-   * - core height
-     - (748,000 + 4 x 150,650) / 1,600 = 844, rounded up
-     - 850 um
-   * - core area
-     - 1,600 x 850
-     - 1,360,000 um2
-   * - free area
-     - 1,360,000 - 602,600
-     - 757,400 um2
-   * - utilization
-     - 389,000 / 757,400
-     - 51% (est.)
-   * - outline
+     - 1,592 um
+   * - die width
      - core and a 10 um margin on each side
-     - 1,620 x 870 um
+     - 1,612 um
+   * - die height at the limit
+     - 1,321,000 / 1,612
+     - 819.5 um
+   * - die height
+     - 8.5 um below the limit
+     - 811 um
+   * - die area
+     - 1,612 x 811, 1.0% below the limit
+     - 1,307,332 um2
+   * - core
+     - 10 um in from each edge, snapped to the site grid of 0.48 by 3.78 um (3,316 sites by 208 rows)
+     - 1,591.68 x 786.24 um
+   * - core area
+     - 1,591.68 x 786.24
+     - 1,251,442 um2
+   * - band
+     - 786.24 - 2 x 219.77, less 3.25 um that keeps bank 1 on a row boundary
+     - 343.45 um
+   * - free area
+     - 1,251,442 - 4 x 150,650.1
+     - 648,841 um2
+   * - utilization, placed
+     - 289,620 / 648,841 (15,753 cells, S14)
+     - 44.6%
+   * - utilization, final
+     - 340,733 / 648,841 (17,381 cells, S14)
+     - 52.5%
 
-The rounding of the width adds 4.5 um to each side gap. The flow snaps the core to the site grid of 0.48 by 3.78 um (3,334 sites by 225 rows, 1,600.32 by 850.50 um). Utilization is standard-cell area over the core area left after the SRAMs, measured on the placed and on the final design against the 52% target.
+The outline was sized on the final cell area of S13 (348,263 um2 by sign-off's count), which would give 53.7%. Utilization is standard-cell area over the core area left after the SRAMs. Standard cells include tie cells and antenna diodes and exclude fill. The floorplan check left the antenna diodes out until S14 (99 cells at S13), so its earlier counts differ from sign-off's. The 52% target is held on the final database (``make check-final``), because the clock tree, the hold buffers and the repairs add to the placed cell area, by 18% at S14. The floorplan check accepts 52% to 56% on the final database and at most 60% on the placed design.
 
-The band is the densest region, and the placed density of every region of the slice must stay at or below 65%.
+The 65% bound on the density of every region is the plan's guard for routability at placement, so the floorplan check holds the placed design to it. After the tree and the repairs, routability is judged by the router and timing by sign-off, so the final densities are reported and not held to the bound. Global routing of S14 had no overflow. The regions are measured by ``scripts/check_floorplan.tcl`` on the free rows of each region. The sides and the gap span the full core height, so they include their share of the band.
 
 .. list-table::
    :header-rows: 1
 
    * - Region
-     - Area
+     - Extent (um)
+     - Free area
      - Contents
-     - Cell area (est.)
-     - Density (est.)
-   * - northern band
-     - 1,600 x 280.5 = 448,700 um2
-     - window, bank state, port registers, request output
-     - 311,500 um2
-     - 69%
-   * - SRAM channel
-     - 1,600 x 130 = 208,000 um2
-     - ROB datapath, ``rfs_rob_track``, return write path
-     - 77,500 um2
-     - 37%
-   * - gaps beside the SRAMs
-     - 100,700 um2
-     - routing and buffers
-     -
-     -
-
-This estimate is above the bound in the band. The band meets it if about 20,000 um2 of its cells (the request output queue, for example) are placed in the channel, which has room for about 57,000 um2 at 65%, or if ``WINDOW_DEPTH`` is lowered to 30, which gives about 64% in the band but only 48% utilization against the 52% target (est.). The first placement decides, and its record under runs/ gives the reason.
+     - Placed (S14)
+     - Final (S14)
+   * - band
+     - x 10 to 1,602, y 231 to 575
+     - 526,409 um2
+     - window, bank state, ROB datapath, ``rfs_rob_track``, return write path, request output
+     - 48.8%
+     - 57.3%
+   * - west side
+     - x 10 to 70
+     - 45,225 um2
+     - return port buffers and registers
+     - 12.9%
+     - 20.3%
+   * - column gap
+     - x 756 to 856
+     - 74,907 um2
+     - buffers and registers of the dispatch, request, configuration, status and scan ports
+     - 55.3%
+     - 63.3%
+   * - east side
+     - x 1,541 to 1,602
+     - 45,533 um2
+     - retire port buffers and registers
+     - 14.1%
+     - 17.3%
 
 Slice pins
 ~~~~~~~~~~
 
-Every slice pin is on the north edge, on Metal2 and Metal4, and every slice port is registered next to its pin. The inputs from the west (``disp_``, ``ret_``) and ``req_`` are in the western third, 173 pins in 540 um. ``rob_`` and ``hd_`` are in the eastern third, and the clock, reset, configuration and scan pins are in the middle, 267 pins in all. The slice's own port budgets are 5.0 ns for inputs and 5.0 ns for outputs (est.).
+Every slice pin is on the north edge, on Metal2 and Metal4, and every slice port is registered. The pins lie in the three gaps beside bank 1, where Metal1 to Metal4 are free. Each group is spread evenly over its gap, 6 um in from the ends, alternating between Metal2 and Metal4 on the 0.48 um grid. In the top the returns therefore enter at the end of the slice nearest the return router, and the retire port leaves at the end nearest the gather.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gap
+     - Ports
+     - Pins
+     - Mean pitch
+   * - west side
+     - ``ret_valid``, ``ret_slot``, ``ret_beat``, ``ret_data``
+     - 75
+     - 0.78 um
+   * - column gap
+     - ``disp_*``, ``req_*``, ``cfg_age_cap``, ``stat_*``, ``core_clk``, ``rst_n``, ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - 123
+     - 0.72 um
+   * - east side
+     - ``rob_read``, ``rob_valid``, ``rob_data``, ``hd_count``
+     - 69
+     - 0.85 um
+   * - total
+     -
+     - 267
+     -
+
+The slice's own port budgets are 5.0 ns for inputs and 5.0 ns for outputs.
 
 Top
 ~~~
 
-The four slices form a two by two array with a central channel running west to east. ``u_slice0`` is south-west, ``u_slice1`` north-west, ``u_slice2`` south-east and ``u_slice3`` north-east. The southern slices are placed R0 and the northern slices MX, so every slice's pins face the channel in the same order from west to east. The west column holds the motion input, the footprint generator, the address map, the dispatcher, the request arbiter, the return router and, at its north end, the APB registers. The east column holds the retire-queue macros, the retire controller, the gather and the output register. The two retire-queue macros are placed one above the other at the east end of the channel with their pins facing it. The channel holds the return broadcast, the dispatch bus, the slices' request buses and the channel registers of the retire path, and nothing is routed over a slice.
+The four slices form a two by two array with a central channel running west to east. ``u_slice0`` is south-west, ``u_slice1`` north-west, ``u_slice2`` south-east and ``u_slice3`` north-east. The southern slices are placed R0 and the northern slices MX, so every slice's pins face the channel in the same order from west to east. The west column holds the motion input, the footprint generator, the address map, the dispatcher, the request arbiter, the return router and, at its north end, the APB registers. The east column holds the retire-queue macros, the retire controller, the gather and the output register. The two retire-queue macros are placed in the east column, one on each side of the channel, with their pins facing it. The channel holds the return broadcast, the dispatch bus, the slices' request buses and the channel registers of the retire path, and nothing is routed over a slice.
 
 .. list-table::
    :header-rows: 1
@@ -378,22 +423,27 @@ The four slices form a two by two array with a central channel running west to e
      - about 284,000 um2 of cells (est.) at 40%
      - 350 um
    * - east column
-     - 402.61 um retire-queue macro and about 24 um on each side
-     - 450 um
-   * - central channel
-     - see below
-     - 260 um
+     - 402.61 um retire-queue macro and about 22 um on each side
+     - 446 um
    * - core width
-     - 350 + 20 + 2 x 1,620 + 20 + 450
-     - 4,080 um
-   * - core height
-     - 15 + 870 + 260 + 870 + 15
-     - 2,030 um
-   * - die
+     - 350 + 2 x 1,612 + 446
+     - 4,020 um
+   * - die width
      - core and a 10 um margin on each side
-     - 4,100 x 2,050 um
+     - 4,040 um
+   * - die height
+     - 4,040 / 2.0
+     - 2,020 um
+   * - core height
+     - 2,020 - 2 x 10
+     - 2,000 um
+   * - central channel
+     - 2,000 - 2 x 811
+     - 378 um
 
-The 20 um and 15 um spaces keep the slices clear of the columns and the core edge, and the die is twice as wide as tall. The busiest cut of the channel lies between the western and eastern slices. About 440 signals cross it (est.): the return broadcast (75), dispatch to the eastern slices (2 x 52), their requests (2 x 46), the ROB data of the western slices (2 x 65), their retire commands and head counts, configuration, status and scan. Metal3 and Metal5 give 4.76 horizontal tracks per um, so 260 um holds 1,238 tracks and the cut uses about 35% of them. The rest is left for the channel registers, the buffer trees of the return broadcast and the escape of the slices' pins. The gaps and the channel are set at the first global route.
+The width follows from the columns and the slices, and the height from the aspect of 2.0, which lies inside the specification's 1.98 to 2.02. The channel takes the height that is left between the two rows of slices. The slices abut each other and the columns, since each slice carries its own 10 um margin. The southern slices stand on the core's south edge and the northern slices are flush with its north edge. The flow snaps the core to the site grid (4,019.52 by 1,995.84 um) and the slices to sites, so the channel as placed is 373.8 um and the east column 444.8 um.
+
+The busiest cut of the channel lies between the western and eastern slices. About 440 signals cross it (est.): the return broadcast (75), dispatch to the eastern slices (2 x 52), their requests (2 x 46), the ROB data of the western slices (2 x 65), their retire commands and head counts, configuration, status and scan. Metal3 and Metal5 give 4.76 horizontal tracks per um, so the 373.8 um channel holds about 1,780 tracks and the cut uses about 25% of them. The rest is left for the channel registers, the buffer trees of the return broadcast, the clock trunk and the escape of the slices' pins.
 
 The top's ports sit as follows: the motion input in the north half of the west edge, both memory-controller ports in its south half, the clock and core reset in its middle, the interpolator output on the east edge, APB at the west end of the north edge and scan on the south edge.
 
