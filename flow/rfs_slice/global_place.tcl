@@ -1,7 +1,9 @@
 # The pins stand in the narrow gaps beside bank 1, and global placement drew some port registers up to
 # 740 um from them towards their logic (S14: req_data[34] in the west side for a pin in the column gap,
-# disp_burst_q[29] 640 um from its input buffer). Each register that a port reads or drives alone is
-# moved below its pin, and the detailed placer finds it a site there.
+# disp_burst_q[29] 640 um from its input buffer). A register that a port reads or drives alone and that
+# lies more than 500 um from its pin is moved below the pin, and the detailed placer finds it a site
+# there. Moving every port register, or those beyond 300 um, overflowed global routing through the gaps,
+# since their logic stays in the band.
 set block [ord::get_db_block]
 set core_top [[$block getCoreArea] yMax]
 set moved 0
@@ -34,8 +36,12 @@ foreach bterm [$block getBTerms] {
     continue
   }
   lassign [$bterm getFirstPinLocation] found x y
-  [lindex $registers 0] setLocation $x [expr {$core_top - [ord::microns_to_dbu 20.0]}]
-  incr moved
+  set register [lindex $registers 0]
+  lassign [$register getLocation] register_x register_y
+  if {abs($register_x - $x) + abs($register_y - $y) > [ord::microns_to_dbu 500.0]} {
+    $register setLocation $x [expr {$core_top - [ord::microns_to_dbu 20.0]}]
+    incr moved
+  }
 }
 puts "port registers moved below their pins: $moved"
 
