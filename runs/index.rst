@@ -216,5 +216,65 @@ One row for each run that decided something. Timing is at the slow corner (1.08 
      - 0, kit's deck with its extra rules clean
      - 24,517
      - 569,914 um2
+   * - F1
+     - slice, 1,612 x 811 um, stacked banks, 70 um channel, scratch copy of e5ca952's flow
+     - global route, stopped
+     - +0.10 (placed)
+     - 0
+     - not recorded
+     - 4,947 at the 25th iteration
+     - not run
+     - 15,773
+     - 44.7%
+   * - F2
+     - slice, as F1 with 40 um sides
+     - global route
+     - +0.26 (placed)
+     - 0
+     - not recorded
+     - 2,889
+     - not run
+     - 15,758
+     - 44.8%
+   * - F3
+     - slice, as F1 with a ROB region, channel 70, 85 and 100 um
+     - global route
+     - -0.65, -0.14, +0.03 (placed)
+     - not recorded
+     - not recorded
+     - 4,401, not converged, 7,400
+     - not run
+     - 16,037 to 16,059
+     - 45.3 to 45.4%
+   * - FM
+     - slice, 1,612 x 811 um, banks on the south and north edges
+     - global route
+     - +0.12 (placed), +0.315 after repair at global route (flow)
+     - 0
+     - not recorded
+     - 0
+     - not run
+     - 15,753
+     - 44.6%
+   * - S14
+     - slice, as FM, fbbceec
+     - GDS, sign-off failed clock slew (220 ps at one port register's branch) and capacitance (345.7 fF at one input buffer)
+     - +0.612 (sign-off)
+     - 0
+     - +0.002 (sign-off)
+     - 0
+     - 0 (router)
+     - 17,381
+     - 52.5% (340,733 um2)
+   * - T21
+     - top on S14, 4,040 x 2,020 um, e5ca952, new clock tree
+     - GDS, timing and clock checks of sign-off only
+     - -0.028 (sign-off)
+     - -0.06
+     - +0.078 (sign-off)
+     - 0
+     - not run
+     - 22,239
+     - 518,497 um2
 
-Records: placement.rst (the floorplan and window-depth decisions), slice_outline.rst, slice_route.rst, top_route.rst, signoff_rfs_slice.rst, signoff_rfs_top.rst, flat_timing.rst, scan_and_fourstate.rst, coverage.rst, bench_throughput.rst, mutants.rst, kit_withdrawal.rst. Report excerpts are in excerpts/. The layout pictures of the placed levels are rfs_slice_place.png and rfs_top_place.png, and of the final levels rfs_slice_final.png (S13) and rfs_top_final.png (T20). Sign-off's figures of record are in signoff.csv.
+Records: placement.rst (the floorplan and window-depth decisions), slice_outline.rst, slice_route.rst, top_route.rst, signoff_rfs_slice.rst, signoff_rfs_top.rst, flat_timing.rst, scan_and_fourstate.rst, coverage.rst, bench_throughput.rst, mutants.rst, kit_withdrawal.rst, views.rst, antenna.rst. Report excerpts are in excerpts/. The layout pictures of the placed levels are rfs_slice_place.png and rfs_top_place.png, and of the final levels rfs_slice_final.png (S13) and rfs_top_final.png (T20). Sign-off's figures of record are in signoff.csv.

@@ -232,3 +232,48 @@ It routed with no overflow and no router violation, and sign-off passed every ch
      - +0.245
      - +0.062
      - 0.287
+
+T21: the clock tree on the new slice
+------------------------------------
+
+At T20 the core clock reached the top's port registers at 4.986 ns (slow) and 2.212 ns (fast) by sign-off, 57% of the period, and the repair stages added 2,818 hold buffers (1,094 after the tree, 154 at global route and 1,570 in the repair stage). The causes were traced on T20's database:
+
+- The tree put a buffer every 190 um of the trunk (``CTS_BUF_DISTANCE`` 100), 0.12 ns each at slow, and 1.12 ns passed between the clock port and the root buffer at the die's centre.
+- The tree was estimated on the platform's clock wire, four times the resistance of Metal4, while the router took the trunk to Metal3 to Metal5. After extraction the slices' clock pins came 0.5 to 1.1 ns earlier than the tree had assumed, so the tree had delayed the top's registers against slices that came out early (flat offset 0.615 ns at slow, 0.249 ns at fast).
+- The slice's timing views were written with ``sg13g2_buf_4`` driving the clock port, which added 171 ps (slow) and 61 ps (fast) to every clock-to-output arc.
+- The tree builder balances a slice at the latest register of its view (1.947 ns), not at the mean of its registers (1.578 ns at slow). This one was not changed.
+- The repair stage read the fast corner at 0.786 times the nominal capacitance instead of 0.88, since ``adjust_rc`` scales the extraction and not the last adjustment, and it timed repaired nets without wire (EST-0027).
+
+T21 (commit e5ca952, on S14) builds the tree with buffers 600 um apart, estimates it on Metal4, routes the clock nets on Metal4 to TopMetal1, takes the slice views from constraints without a driving cell, reads 0.88 at the fast corner, estimates repaired nets from placement, and repairs hold with a margin of 0.1 ns instead of 0.15. Sign-off's timing and clock checks on T21 (``--only lock,design,size,placement,parasitics,corners,slack,clocks,electrical``, build/signoff/rfs_top.t21):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T20
+     - T21
+   * - core clock at the port registers, slow / fast
+     - 4.986 / 2.212 ns
+     - 3.494 / 1.582 ns
+   * - port skew, slow
+     - 0.287 ns
+     - 0.202 ns
+   * - clock slew, typical
+     - 116.6 ps
+     - 84.8 ps
+   * - hold buffers after the tree, at global route, in the repair stage
+     - 1,094, 154, 1,570
+     - 788, 14, 207
+   * - setup and hold, sign-off
+     - +0.245, +0.062 ns
+     - -0.028, +0.078 ns
+
+T21 failed two items. Setup missed by 0.028 ns at three endpoints, from ``mv_data[74]`` into ``u_footprint/capture_base[1]``, and 14 clock buffers exceeded the kit's fanout of 8:
+
+.. code-block:: text
+
+   clkbuf_0_u_apb_regs/counters_clock/X      8     32    -24 (VIOLATED)
+   clkbuf_0_u_footprint/capture_clk/X        8     32    -24 (VIOLATED)
+   clkbuf_0_u_gather/output_clk/X            8     16     -8 (VIOLATED)
+
+With buffers 600 um apart the tree builder leaves the root buffer of each small gated branch driving all of that branch's leaf buffers. The tree step now splits every clock net over a fanout of 8 into groups of eight, each behind a buffer of its own (commit 16aa4b1). This delays the footprint's capture branch by one stage, which is the branch of the failing input paths. The flat offset, the flat hold and the rest of sign-off were not run on T21.
