@@ -63,12 +63,18 @@ export POST_DETAIL_PLACE_TCL = $(RFS_FLOW)/common/place_repair.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(RFS_FLOW)/rfs_slice/post_cts.tcl
+export POST_CTS_TCL = $(RFS_FLOW)/common/post_cts.tcl
 # Margins for the difference between the router's estimate and extraction. The slice's pick loop missed
 # sign-off by 0.33 ns after the repair stage's new route with 0.1 ns here and 0.15 ns in that stage.
 export SETUP_SLACK_MARGIN = 0.3
 export RFS_ECO_SETUP_MARGIN = 0.3
 export HOLD_SLACK_MARGIN = 0.1
+# S14 failed sign-off at two port registers that global placement had drawn 640 and 787 um from their pins
+# in the gaps: an input buffer drove 345.7 fF against 300, and one register gave its clock branch 220 ps
+# of slew against 150. Moving port registers, or buffering far clock sinks, before global routing
+# overflowed it through the gaps, so the repair stage mends them on the routed design.
+export RFS_ECO_MAX_WIRE_LENGTH = 500
+export RFS_ECO_CLOCK_TCL = $(RFS_FLOW)/rfs_slice/port_clock.tcl
 export CAP_MARGIN = 20
 export SLEW_MARGIN = 20
 
