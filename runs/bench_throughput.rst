@@ -152,3 +152,26 @@ A priority rule inside ``rfs_top`` was tried against the misses at seeds 6 to 8.
 The retire head names the slice that holds the late burst only after the output has stopped, and by then the burst is in the controller's queue, where it spends about 200 cycles whatever the arbiter does. A monitor bound into the scratch bench showed the mechanism of seed 8 again at commit 9b5f810: the late bursts belong to slice 1, which received 2,786 of the 9,515 bursts dispatched by cycle 38,305, and each waited 358 to 378 cycles in its window and 55 to 59 cycles in the arbiter's queue.
 
 The best rule, requests within 32 slots of the retire point, was also run with the nine-stream workload that the bench now runs (5,000-burst streams with a core reset between them, ``signoff run signoff/rfs_top.toml --only lock,design,bench``, bench 16 of 16 passed, ``+test=agecap`` included). It gave 1000, 1000, 1000, 991, 1000, 1000, 1000, 996 and 996 at seeds 1 to 9, against 999, 1000, 1000, 995, 1000, 997, 999, 1000 and 1000 at 9b5f810 with the same bench. Every rule moved the misses between seeds rather than removing them, so none was kept, and the arbiter's rule is unchanged. The shorter streams leave less completed data in the reorder buffers to cover a late burst, so the nine-stream figure is lower than the single-stream one at the same RTL. The misses remain a known weakness of the arbiter.
+
+Oldest work first, measured on a scratch copy
+---------------------------------------------
+
+A rule that needs the slice was then measured on a scratch copy of commit e5ca952 with the nine-stream bench. Each request carries its 10-bit sequence number (``req_data`` grows from 44 to 54 bits), and each slice reports the sequence number of its oldest pending window entry on two new registered outputs. The arbiter takes a slice's work age as the older of its queue head and its oldest window entry, counted back from ``disp_newest``, and grants the slice with the oldest work. A head passed over by seven grants goes first, so a head waits at most ten grants to other slices. The round-robin pointer is removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seeds
+     - 1 to 9
+     - 10 to 18
+     - 19 to 36
+   * - RTL at e5ca952
+     - 999, 1000, 1000, 995, 1000, 997, 999, 1000, 1000
+     - 998, 1000, 995, 1000, 1000, 999, 999, 997, 1000
+     - below 1000 at 11 seeds, lowest 995
+   * - oldest work first
+     - 1000 at every seed
+     - 1000 at every seed
+     - 1000 except 998 at seed 27
+
+Overdue thresholds of 4, 6, 8, 12 and 16 grants each missed at some of the first 18 seeds, and only 7 gave 1000 throughout, so the margin is thin. A quick synthesis (Yosys, not the flow) gave 890 more slice cells (+8.4%, most of them in the window) and 915 more top cells, and the slice gains 21 output bits. The bench passed except the round-robin check of ``+test=agecap``, which tests the present rule. The change has not been made: it changes both levels, so the slice must be built and signed off again, the agecap test rewritten from the specification, and the rule reviewed. The workload's figure therefore stays at 995 (pending).
