@@ -60,29 +60,434 @@ The top's abstract blocks Metal1 to TopMetal1 over the whole outline and leaves 
 
 The mode constraints are written by the timer from the files in ``constraints/``, which read the sign-off's ``sdc.tcl``. Their port budgets count from the clock pin of one register near the mean clock arrival over the slow and fast corners (``-reference_pin``), so they serve only with the netlist and parasitics. A budget for the Liberty view counts from the clock pin instead, later by that register's clock arrival (runs/views.rst).
 
-Kit
----
-
-The block uses IHP SG13G2 standard cells and two-port SRAMs ``RM_IHPSG13_2P_512x32_c2_bm_bist`` (16) and ``RM_IHPSG13_2P_512x16_c2_bm_bist`` (2). The release withdrew ``RM_IHPSG13_2P_1024x32_c2_bm_bist``. ``kit/withdraw_sram.sh`` deletes its views from an installed kit, so that any design that still names it fails to link, and ``make kit`` runs it before synthesis. ``tests/kit/check_withdrawn.sh`` shows the link failure.
-
-Clocks and resets
------------------
-
-``core_clk`` (115 MHz) and ``apb_pclk`` (50 MHz) are asynchronous. Both are constrained at 40 ns in the shift mode. Each reset is asserted asynchronously and released inside the block through a two-stage synchronizer, and must be held low for at least 80 ns. ``core_rst_n`` must also reset the parser's motion output, the memory controller's request and return channels and the interpolator's input, because credits and bursts in flight on those interfaces are dropped by both sides together.
-
-Every input is timed from an ``sg13g2_buf_4`` driver and every output into 10 fF. The port budgets of the top's SDC are the specification's: motion input 3.5 ns, memory request and return 3.9 ns, interpolator output 4.3 ns and APB 8 ns, each counted from the mean clock arrival at the block's registers, and 10 ns on the scan ports in the shift mode. That mean is taken over the top's own registers, with the slices as macros, as sign-off takes it (4.986 ns at the slow corner and 2.212 ns at the fast one in T20). Timed flat, with the slices' registers counted too, the reference lies earlier (1.925 ns at the fast corner in T20), and the return data inputs (``mret_data``) then miss hold by up to 0.026 ns (runs/flat_timing.rst). A chip-level budget taken from a flat mean needs about 0.03 ns more hold at those inputs.
-
-Test
+Pins
 ----
 
-``scan_mode`` and ``scan_en`` are 0 in functional use. In the shift mode both are 1. ``scan_mode`` then hands every flip-flop's reset to the reset ports and ``scan_en`` opens every clock gate. The top has nine chains on ``scan_in[8:0]`` and ``scan_out[8:0]``. Chains 0 to 7 run through two slice chains each and then a share of the top's core flip-flops, and chain 8 holds the APB flip-flops.
+The pins of ``rfs_top`` are placed by flow/rfs_top/pins.tcl and read here from T21's layout (die 4,040 x 2,020 um). A position is the pin's centre in um from the die's south-west corner, measured along its edge (y on the west and east edges, x on the north and south edges). Bit 0 of a bus lies at the south or west end, and the bits alternate between the two layers given. Every signal pin is 1.0 by 0.26 um. The budgets are those of constraints/rfs_top_func.sdc and count from the mean clock arrival described under Port budgets.
 
-Floorplan and power
--------------------
+.. list-table::
+   :header-rows: 1
 
-The motion input and both memory-controller ports are on the west edge, the interpolator output on the east edge, APB at the west end of the north edge and scan on the south edge. Top-level signals use Metal1 to TopMetal1. TopMetal2 straps across the die are the block's supply pins (``VDD``, ``VSS``), and the chip's grid joins them there. The static IR drop is shared as 2.0% of the supply inside each slice and 1.0% in the top.
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Layer
+     - Position (um)
+     - Budget (ns)
+     - Clock
+   * - ``core_clk``
+     - in
+     - 1
+     - west
+     - Metal3
+     - 1,000.02
+     - clock
+     -
+   * - ``core_rst_n``
+     - in
+     - 1
+     - west
+     - Metal5
+     - 1,020.18
+     - asynchronous, at most 8.695 to the synchronizer
+     -
+   * - ``mv_valid``
+     - in
+     - 1
+     - west
+     - Metal3
+     - 1,074.78
+     - 3.5
+     - ``core_clk``
+   * - ``mv_ready``
+     - out
+     - 1
+     - west
+     - Metal5
+     - 1,084.02
+     - 3.5
+     - ``core_clk``
+   * - ``mv_data``
+     - in
+     - 96
+     - west
+     - Metal3, Metal5
+     - 1,093.26 to 1,975.26
+     - 3.5
+     - ``core_clk``
+   * - ``mret_valid``
+     - in
+     - 1
+     - west
+     - Metal3
+     - 43.68
+     - 3.9
+     - ``core_clk``
+   * - ``mret_tag``
+     - in
+     - 10
+     - west
+     - Metal3, Metal5
+     - 50.82 to 115.92
+     - 3.9
+     - ``core_clk``
+   * - ``mret_data``
+     - in
+     - 64
+     - west
+     - Metal3, Metal5
+     - 123.06 to 577.92
+     - 3.9
+     - ``core_clk``
+   * - ``mret_credit``
+     - out
+     - 1
+     - west
+     - Metal5
+     - 585.48
+     - 3.9
+     - ``core_clk``
+   * - ``mreq_valid``
+     - out
+     - 1
+     - west
+     - Metal3
+     - 592.62
+     - 3.9
+     - ``core_clk``
+   * - ``mreq_ready``
+     - in
+     - 1
+     - west
+     - Metal5
+     - 599.76
+     - 3.9
+     - ``core_clk``
+   * - ``mreq_data``
+     - out
+     - 48
+     - west
+     - Metal3, Metal5
+     - 606.90 to 946.26
+     - 3.9
+     - ``core_clk``
+   * - ``pix_credit``
+     - in
+     - 1
+     - east
+     - Metal3
+     - 714.42
+     - 4.3
+     - ``core_clk``
+   * - ``pix_valid``
+     - out
+     - 1
+     - east
+     - Metal5
+     - 723.66
+     - 4.3
+     - ``core_clk``
+   * - ``pix_data``
+     - out
+     - 64
+     - east
+     - Metal3, Metal5
+     - 732.90 to 1,305.36
+     - 4.3
+     - ``core_clk``
+   * - ``apb_pclk``
+     - in
+     - 1
+     - north
+     - Metal2
+     - 22.08
+     - clock
+     -
+   * - ``apb_presetn``
+     - in
+     - 1
+     - north
+     - Metal4
+     - 25.92
+     - asynchronous, at most 8.695 to the synchronizer
+     -
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - north
+     - Metal2, Metal4, Metal2
+     - 29.76, 34.08, 37.92
+     - 8.0
+     - ``apb_pclk``
+   * - ``apb_paddr``
+     - in
+     - 12
+     - north
+     - Metal2, Metal4
+     - 41.76 to 85.44
+     - 8.0
+     - ``apb_pclk``
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - north
+     - Metal2, Metal4
+     - 89.76 to 212.64
+     - 8.0
+     - ``apb_pclk``
+   * - ``apb_prdata``
+     - out
+     - 32
+     - north
+     - Metal2, Metal4
+     - 216.96 to 339.84
+     - 8.0
+     - ``apb_pclk``
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1 each
+     - north
+     - Metal4, Metal2
+     - 344.16, 348.00
+     - 8.0
+     - ``apb_pclk``
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1 each
+     - south
+     - Metal2, Metal4
+     - 47.04, 61.92
+     - 4.35
+     - ``core_clk``
+   * - ``scan_in``
+     - in
+     - 9
+     - south
+     - Metal2, Metal4
+     - 76.32 to 192.48
+     - 4.35 (bits 0 to 7), 10.0 (bit 8)
+     - ``core_clk`` (bits 0 to 7), ``apb_pclk`` (bit 8)
+   * - ``scan_out``
+     - out
+     - 9
+     - south
+     - Metal2, Metal4
+     - 206.88 to 322.56
+     - 4.35 (bits 0 to 7), 10.0 (bit 8)
+     - ``core_clk`` (bits 0 to 7), ``apb_pclk`` (bit 8)
+   * - ``VDD``, ``VSS``
+     - supply
+     -
+     - west to east
+     - TopMetal2
+     - straps across the die (Power)
+     -
+     -
 
-Configuration
+In the shift mode (constraints/rfs_top_shift.sdc) every port has a budget of 10.0 ns against a 40 ns clock.
+
+Port budgets
+------------
+
+An input budget is the latest time, after a clock edge has reached the block's port registers, at which the input may change. An output budget is the time that the receiver needs before the next such edge. The earliest change (``-min``) is 0 on all ports, and an input may change as soon as the edge has reached the port registers. Every input is timed from an ``sg13g2_buf_4`` driver and every output into 10 fF.
+
+The sign-off command counts the budgets from the mean clock arrival at the top's own port registers, with the slices timed by their Liberty views (``signoff help timing``). The SDC names one register near that mean as ``-reference_pin`` of each budget. The means of T21 are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+   * - ``core_clk``
+     - 3.494
+     - 2.263
+     - 1.582
+   * - ``apb_pclk``
+     - 1.281
+     - 0.828
+     - 0.570
+
+A chip-level budget must therefore count from these arrivals and not from the clock ports. Sign-off of T21 missed setup by 0.028 ns at three motion inputs (``mv_data[74]`` into ``u_footprint/capture_base[1]``). The flat run of T21 with S14 reads the same path at +0.220 ns, because it counts from a mean over all registers, the slices' included, which lies earlier. For the same reason the flat run misses hold by 0.013 ns at the fast corner from ``mret_tag[8]`` into ``u_ret_route/ret_valid[1]``, where sign-off passes by +0.078 ns. A chip-level budget taken from the flat mean needs that much more hold at the return inputs.
+
+Clocks
+------
+
+``core_clk`` (115 MHz) and ``apb_pclk`` (50 MHz) are asynchronous, and each has a separate tree inside the block. The chip's tree sees each clock port as one sink with the insertion delay below. The figures are T21's sign-off at the top's own registers (3,820 on ``core_clk``, 786 on ``apb_pclk``). Port skew is the largest distance of a port register's clock arrival from the mean, and sign-off allows 0.5 ns on ``core_clk`` and 0.6 ns on ``apb_pclk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean arrival (ns)
+     - Earliest to latest register (ns)
+     - Port skew (ns)
+   * - ``core_clk``
+     - slow
+     - 3.494
+     - 3.172 to 3.778 (0.606)
+     - 0.202
+   * - ``core_clk``
+     - typical
+     - 2.263
+     - 2.064 to 2.443 (0.379)
+     - 0.176
+   * - ``core_clk``
+     - fast
+     - 1.582
+     - 1.441 to 1.776 (0.334)
+     - 0.194
+   * - ``apb_pclk``
+     - slow
+     - 1.281
+     - 1.227 to 1.360 (0.132)
+     - 0.079
+   * - ``apb_pclk``
+     - typical
+     - 0.828
+     - 0.789 to 0.915 (0.126)
+     - 0.088
+   * - ``apb_pclk``
+     - fast
+     - 0.570
+     - 0.547 to 0.671 (0.124)
+     - 0.101
+
+The slices' registers lie under the top's tree and are seen only in flat timing. In the flat run of T21 with S14, without the 5% OCV derate, they receive ``core_clk`` at 2.899 to 3.344 ns (mean 3.176 ns) at the slow corner and 1.351 to 1.540 ns (mean 1.453 ns) at the fast one. Over all ``core_clk`` registers of the block the spread is therefore 0.88 ns at slow and 0.42 ns at fast. Paths between registers of the block are timed with the arrival at each register, so the spread concerns the chip only at the ports. There each path is timed with its port register's arrival, which lies within the port skew of the mean that the budgets count from, so a chip-level budget that counts from the mean needs no further margin for the spread.
+
+Scan shift runs both clocks at 25 MHz (40 ns in constraints/rfs_top_shift.sdc). Sign-off of T21 in the shift mode gives +3.146 ns of setup at slow and +0.078 ns of hold at fast.
+
+Resets and configuration
+------------------------
+
+``core_rst_n`` and ``apb_presetn`` are active low, asserted asynchronously and released through a synchronizer in their domain, so their ports are bounded only by a maximum delay. They may be asserted in either order or together. Their minimum lengths, what each does alone, and the response to an access in the first cycle after a release are given in interface.rst (Resets), which also names the neighbouring interfaces that must be reset with ``core_rst_n``. The minimum length is derived in specification.rst (Reset length).
+
+After reset, software programs the block and sets ``CTRL.CFG_VALID`` last, in the order given in interface.rst (APB registers). ``mv_ready`` stays low until the core domain has received ``CFG_VALID``. After a core reset alone the block resends the configuration to the core by itself, and after an APB reset software must program the block again (specification.rst, Configuration valid).
+
+Retire latency, credits and tile order
+--------------------------------------
+
+The retire latency is fixed, and the rule that starts a burst's retirement is given in interface.rst (Retire timing). The T20 sign-off bench measured that latency for every burst of the workload, with the RTL that T21 uses. The block grants the memory controller its return credits itself (interface.rst, Memory return). The interpolator grants the output credits, and the least count that sustains one beat per cycle and the most that the block holds are given in interface.rst (Interpolator output) and derived in specification.rst (Credit loops). Beats leave in block order and in the tile order of interface.rst (Footprint and tile order).
+
+Scan
+----
+
+``scan_mode`` and ``scan_en`` are 0 in functional use. For shift both are 1 and both clocks run at 25 MHz, with the resets inactive. ``scan_mode`` bypasses both reset synchronizers, and the reset ports then reach the flip-flops directly. ``scan_en`` drives the test enable of each clock gate (``sg13g2_slgcp_1``) and holds all gates open. Only shift is a timed mode. Capture, with ``scan_en`` at 0 and ``scan_mode`` at 1, is not constrained.
+
+The top has nine chains. Each of chains 0 to 7 runs from its ``scan_in`` port through two chains of one slice, as the RTL joins them, and then through a share of the top's ``core_clk`` flip-flops to its ``scan_out`` port. Chain 8 holds the APB flip-flops. No chain changes clock, so none needs a lockup latch. The lengths below are those of T21 on S14. Outside the slices T21 holds 3,820 ``core_clk`` and 786 ``apb_pclk`` flip-flops (sign-off), and S14 holds 2,775 in chains of 693, 694, 694 and 694.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Ports
+     - Clock
+     - Contents
+     - Length
+   * - 0, 2, 4, 6
+     - ``scan_in[n]``, ``scan_out[n]``
+     - ``core_clk``
+     - slice chains 0 and 1 of ``u_slice0``, ``u_slice1``, ``u_slice2`` and ``u_slice3`` in turn, then 477 top flip-flops
+     - 1,864
+   * - 1, 3, 5, 7
+     - ``scan_in[n]``, ``scan_out[n]``
+     - ``core_clk``
+     - slice chains 2 and 3 of ``u_slice0``, ``u_slice1``, ``u_slice2`` and ``u_slice3`` in turn, then 478 top flip-flops
+     - 1,866
+   * - 8
+     - ``scan_in[8]``, ``scan_out[8]``
+     - ``apb_pclk``
+     - APB flip-flops
+     - 786
+
+The longest chain takes 1,866 shift cycles, 74.6 us at 25 MHz. The scan flush shifted patterns through all 15 chains of the placed netlists (runs/scan_and_fourstate.rst). It was not run on T21 or S14. The chains and the clock gates are specified in specification.rst (Scan and clock gating).
+
+SRAMs and kit
 -------------
 
-Software programs ``PIC_SIZE``, ``AGE_CAP`` and the sixteen ``BASE`` registers, then sets ``CTRL.CFG_VALID``. After a reset of either domain the block resends the registers to its core domain by itself, but an APB reset returns every register to its reset value and clears ``CFG_VALID``, so software must program the block again before it accepts motion items.
+The block holds eighteen two-port SRAMs of the IHP SG13G2 kit. None of the withdrawn ``RM_IHPSG13_2P_1024x32_c2_bm_bist`` is placed at either level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Count
+     - Wrapper
+   * - ``u_slice*/u_rob/u_bank{0,1}_{lo,hi}/u_macro``
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 16 (4 in each slice)
+     - ``rfs_sram_512x32``
+   * - ``u_retire/u_rq{0,1}/u_macro``
+     - ``RM_IHPSG13_2P_512x16_c2_bm_bist``
+     - 2
+     - ``rfs_sram_512x16``
+
+Both wrappers use port A for writes and port B for reads, both on ``core_clk``. Their test and unused pins are tied inside the wrapper as below, so no BIST or test pin of a macro reaches a port of the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Tied to
+   * - ``A_DLY``, ``B_DLY``
+     - 1
+   * - ``A_BM``
+     - all ones
+   * - ``A_REN``, ``B_WEN``, ``B_DIN``, ``B_BM``
+     - 0
+   * - ``A_BIST_*``, ``B_BIST_*`` (enables, clocks, addresses, data and masks)
+     - 0
+   * - ``A_DOUT``
+     - unconnected
+
+``kit/withdraw_sram.sh`` deletes every view of ``RM_IHPSG13_2P_1024x32_c2_bm_bist`` from the kit under ``PDK_ROOT``, and fails if a view is left in the kit or in the flow's platform, so that any design that still names the shape fails to link. ``make kit`` runs it before synthesis, and ``tests/kit/check_withdrawn.sh`` shows the link failure.
+
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS``. Its supply pins are horizontal TopMetal2 straps, 5.0 um wide at a pitch of 75.6 um, across the full width of the die, and the chip's grid joins them (Hand-off). Inside the block, TopMetal1 straps (2.2 um at 75.6 um) run over the top's logic and join its Metal1 rails, Metal5 straps join the retire-queue SRAMs' Metal4 supply pins to TopMetal1, and TopMetal2 joins the slices' vertical TopMetal1 supply pins. ``VDD!`` and ``VDDARRAY!`` of each SRAM are on ``VDD`` and ``VSS!`` is on ``VSS``. flow/rfs_top/pdn.tcl builds the top's grid, and specification.rst (Power grid) describes both levels.
+
+The static IR drop limit of 3% per rail is shared between the levels as given in specification.rst (Power grid). Each level's drop is measured by sign-off with ideal supplies at the level's supply pins, on the power of the workload at the typical corner. Drop outside the block, up to its TopMetal2 pins, is not included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Share
+     - ``VDD``
+     - ``VSS``
+   * - ``rfs_slice``
+     - S14
+     - 2.0%
+     - 0.110% (1.31 mV)
+     - 0.113% (1.36 mV)
+   * - ``rfs_top``
+     - T20
+     - 1.0%
+     - 0.160%
+     - 0.186%
+   * - block, sum of the two
+     - S14, T20
+     - 3.0%
+     - 0.270%
+     - 0.299%
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Power on the workload, typical corner
+   * - ``rfs_top`` with its four slices
+     - T20, on S13
+     - 80.8 mW
+   * - ``rfs_slice``
+     - S14
+     - 15.3 mW, of which 8.67 mW in the clock network and 0.76 mW in the SRAMs
+
+The activity comes from the workload run without cell delays, so glitch power is not counted. The top's figure counts each slice with its own run's power. IR drop and power were not measured on T21.

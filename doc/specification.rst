@@ -517,6 +517,36 @@ Top-level hops
 
 The longest hop into a slice takes about a third of the slice's 5.0 ns input budget, and the remainder covers the clock skew between the top's registers and the slices' internal clock trees. Flat timing is run on every slice instance, because the slice's pin budget must hold in all four placements.
 
+Known risks
+-----------
+
+The requirements name the risks below. Each is measured on the preview runs S14 (slice, commit fbbceec) and T21 (top, commit e5ca952, on S14), the runs at hand when this table was written. "Flat" means the top's netlist and parasitics from T21's sign-off with the four slice instances read from S14's, in mode ``func``, timed by scripts/flat_timing.tcl in ``sta`` and queried at the slice pins in the same session. "Slice" means S14's netlist and parasitics timed alone with constraints/rfs_slice.sdc. Setup is read at the slow corner and hold at the fast one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Risk
+     - Measured
+     - Action
+   * - The return bus fans out from the west edge to four slices.
+     - Flat, T21 with S14. Worst setup slack at the ``ret_*`` pins is +5.238, +5.115, +4.274 and +4.344 ns for ``u_slice0`` to ``u_slice3``, and worst hold slack +0.480, +0.536, +0.766 and +0.705 ns. The slew at the first cell behind a return pin is at most 0.99 ns on ``ret_data`` and 1.28 ns on ``ret_valid`` of ``u_slice2`` at the slow corner, against the cells' limit of 2.51 ns. The largest load on a return-bus driver is 0.738 pF, on an ``sg13g2_buf_16`` repeater (limit 4.8 pF). At the west edge the flat run misses hold by 0.013 ns from ``mret_tag[8]`` into ``u_ret_route/ret_valid[1]``, where sign-off, with the slices timed by their Liberty views, passes by +0.078 ns.
+     - The return router drives the western slices from its registers and the eastern slices through ``sg13g2_buf_16`` repeaters. 72 of the 75 return pins of the slice enter through a hold delay cell (``sg13g2_dlygate4sd3_1``) placed by the slice's hold repair. The top's repair stage now repairs the return inputs against a hold budget 0.1 ns tighter (commit 802036f).
+   * - The gathered data must reach the east edge within the fixed latency.
+     - Flat, T21 with S14, hop by hop. Setup slack is at least +5.528 ns on ``rob_read`` into the slices, +4.724 ns on ``rob_data`` into the channel registers (``u_slice1``), +6.226 ns from the channel registers to the gather register, +7.125 ns from the gather register to the output register and +3.036 ns from the output register to ``pix_data`` against the interpolator output budget. Worst hold slack on these hops is +0.058 ns (``u_slice2`` ``rob_data[53]`` into its channel register). The bench measures a retire latency of 8 cycles for every burst (``bench_retire_latency_cycles`` in T20's sign-off, with the RTL that T21 uses).
+     - The channel registers split the slice-to-gather hop, so no hop needs more than one cycle (Retire path and latency). No change was needed.
+   * - One slice design has to meet its ports in all four placements.
+     - Flat, T21 with S14. Worst slack over the slice ports, clock, reset and scan aside, is +4.369, +4.133, +3.888 and +3.934 ns of setup for ``u_slice0`` to ``u_slice3``, each from the dispatcher into ``disp_burst_q[29]``, and +0.120, +0.109, +0.058 and +0.103 ns of hold, on the request outputs into the arbiter's queue and the retire outputs into the gather's channel registers. Counting the paths inside each instance as well, the flat script reads +0.769 to +0.782 ns of setup and +0.002 ns of hold in every instance.
+     - S14's sign-off failed at two port registers that global placement had drawn 640 and 787 um from their pins. The input buffer of ``disp_data[29]`` drove 345.7 fF against 300 fF, and one register gave its clock branch 220 ps of slew against 150 ps at the typical corner. The slice's repair stage now limits wires to 500 um and buffers clock sinks more than 600 um from their driver on the routed design (commit 190b8df).
+   * - Four SRAM strips in each slice block Metal1 to Metal4 and have their pins on one edge.
+     - S14. Global routing had no overflow (35.2% of 518,078 resources used). Detailed routing ended with 0 violations after the repair stage's reroute, and sign-off found 0 opens, shorts and router rule violations, a clean DRC run of 862 rules and no antenna violation. Pin access found an access point for each of the 59,774 standard-cell pins and for every macro pin.
+     - With stacked banks, global routing overflowed over bank 1 in all variants tried (2,889 to 7,400, or not converged). The banks now stand on the south and north edges with their pins facing one 343 um band, so only the slice's port nets pass bank 1, through the sides and the column gap (Floorplan, runs/slice_outline.rst).
+   * - The rebank adds a bank decode and a select after the read register without adding a cycle.
+     - Slice, S14. Setup slack is +0.793 ns from the macro's read clock through ``B_DOUT`` into the read register (``u_bank0_hi``), +4.920 ns from a read register through the bank select into ``rob_data`` and +2.949 ns from ``captured_bank`` into ``rob_data`` (fanout 8, four buffers). Hold slack is +0.157 and +0.366 ns on the last two.
+     - The bank select follows the read register in the next stage, so the macro's access keeps its cycle to itself (SRAM read path, 1.12 ns left in the estimate). No change was needed.
+   * - The one-cycle pick drives a wide descriptor mux at high fanout.
+     - Slice, S14. Setup slack into the winner registers is +0.766 ns, from ``entry_valid[14]`` to ``winner_row_mates[13]`` through 30 cells, 9 of them buffers that take 2.49 ns of the 6.94 ns data delay. Into the descriptor it is +0.875 ns (``winner_row[6]``, 26 cells, 9 buffers, 2.59 ns), and into the hit registers of the next cycle +0.903 ns. No net on these paths drives more than 8 loads. Hold slack into the winner registers is +0.100 ns.
+     - The grant is split into a select copy and an update copy (Pending window), and repair buffers the rest to the kit's fanout of 8. The pick loop was estimated with 1.64 ns left for the wires across the band, and 0.77 ns of slack remains.
+
 Power grid
 ----------
 
