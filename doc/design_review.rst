@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture was reviewed against the requirements before any design work, by working concrete cases through it and recomputing its budgets. Each fault below was shown with a failing case, and the fix is now part of specification.rst or interface.rst. R11 and R12 were found on a second reading of the fixed architecture, and R13 to R19 on a review of the interface specification that followed it. Later changes to the architecture are reviewed in the same way and added here.
+The architecture was reviewed against the requirements before any design work, by working concrete cases through it and recomputing its budgets. Each fault below was shown with a failing case, and the fix is now part of specification.rst or interface.rst. R11 and R12 were found on a second reading of the fixed architecture, R13 to R19 on a review of the interface specification that followed it, and R20 to R23 on a review of the slice's second floorplan and the top's clock tree. Later changes to the architecture are reviewed in the same way and added here.
 
 Testbench runs are named by their plusarg (``+test=rowhit``), and placement runs by their record under runs/.
 
@@ -109,5 +109,25 @@ Testbench runs are named by their plusarg (``+test=rowhit``), and placement runs
      - Tie-breaks among urgent requests were open, so a fixed priority was conforming and at ``AGE_CAP`` 0 could starve one slice. Odd or zero picture sizes and the counting points of the status counters were undefined.
      - Round robin among urgent and among other requests, pointer at slice 0 after reset. Odd or zero sizes are refused with ``apb_pslverr``. Each counter names its event, and the snapshot instant is bounded.
      - ``+test=agecap``, ``+test=config``
+   * - R20
+     - minor
+     - The slice's outline was sized at 53.7% of S13's final cell area and the floorplan check accepts 52% to 56% on the final database, while the die area limit leaves room for a core of 209 rows, which gives 52.0% on S14's cells.
+     - None. The specification's target is 52% or more, and S14 gives 52.5% by the corrected count. A row of margin is kept because the final cell area moves with each repair.
+     - ``make check-final`` on the final slice
+   * - R21
+     - moderate
+     - The slice's repair stage buffers only clock sinks more than 600 um from their driver. A sink 590 um away on Metal2 gives a wire ramp of up to 139 ps, which leaves little of the 150 ps clock slew limit for the driver, and S14 failed that limit with 220 ps.
+     - The limit was set from S14's only outlier (787 um), since buffering from 200 um gave 156 buffers and overflowed global routing. Sign-off's clock slew check on the next routed slice decides.
+     - ``clocks`` slew items of the slice's sign-off, ``make clock-slew``
+   * - R22
+     - moderate
+     - Flat timing of T21 missed hold by 0.013 ns from ``mret_tag[8]`` into ``u_ret_route/ret_valid[1]``, which the top's own sign-off passes at +0.078 ns, and the new trunk moves the clock arrival at that register.
+     - The top's repair stage repairs the return inputs against a hold budget 0.1 ns tighter (commit 802036f).
+     - ``make flat-timing`` on the next routed top
+   * - R23
+     - minor
+     - The top's core is 528 rows from y = 11.34 um, so a northern slice flush with the core's top edge is not on a row boundary, and a snapped slice would leave a gap or pass the core.
+     - None. Slices are placed on the site grid in x and flush in y, and the placement check of T21 found every instance legal and inside the die.
+     - sign-off ``placement`` of T21, ``make check-floorplan``
 
 The budgets recomputed in the review (the SRAM read path, the pick loop and the longest hop across the die), the pin counts, the east column, the SRAM gaps and the IR split were found to fit. They are derived again in the specification.
