@@ -35,11 +35,7 @@ if {[info exists ::env(RFS_ECO_CLOCK_TCL)]} {
 }
 
 # margins for the new route that follows
-set design_arguments [list -cap_margin 20 -slew_margin 20]
-if {[info exists ::env(RFS_ECO_MAX_WIRE_LENGTH)]} {
-  lappend design_arguments -max_wire_length $::env(RFS_ECO_MAX_WIRE_LENGTH)
-}
-repair_design {*}$design_arguments
+repair_design -cap_margin 20 -slew_margin 20
 set setup_margin 0.15
 if {[info exists ::env(RFS_ECO_SETUP_MARGIN)]} {
   set setup_margin $::env(RFS_ECO_SETUP_MARGIN)

@@ -72,8 +72,8 @@ export HOLD_SLACK_MARGIN = 0.1
 # S14 failed sign-off at two port registers that global placement had drawn 640 and 787 um from their pins
 # in the gaps: an input buffer drove 345.7 fF against 300, and one register gave its clock branch 220 ps
 # of slew against 150. Moving port registers, or buffering far clock sinks, before global routing
-# overflowed it through the gaps, so the repair stage mends them on the routed design.
-export RFS_ECO_MAX_WIRE_LENGTH = 500
+# overflowed it through the gaps, and so did a 500 um wire limit in the repair stage (304 buffers), so
+# the repair stage mends only those port nets on the routed design.
 export RFS_ECO_CLOCK_TCL = $(RFS_FLOW)/rfs_slice/port_clock.tcl
 export CAP_MARGIN = 20
 export SLEW_MARGIN = 20
