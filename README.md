@@ -4,32 +4,32 @@ The reference-fetch scheduler is the DRAM-bank-aware reorder block of a 1080p60 
 
 ![rfs_top after routing: four slices around the central channel, front end in the west column, retire queue in the east column](runs/rfs_top_final.png)
 
-**Status: both levels pass sign-off (SIGNOFF PASS).** Both levels are routed to GDS. The project's own checks pass except flat timing, which misses hold by up to 0.026 ns at the return data inputs, and the slice's utilization and band density targets. These and the workload's throughput at three of nine seeds are listed under Status and in `signoff/pending`. The RTL was frozen at commit 12a4d6a and has one change since, in the request arbiter (commit 536f95c).
+**Status: not signed off.** The slice was floorplanned again for the specification's die area (1,612 x 811 um, 52.5% utilization at S14) and the top was rebuilt on it at the specification's aspect (4,040 x 2,020 um) with a shorter clock tree (T21). Neither level has passed sign-off on the new outline yet: S14 failed clock slew and capacitance at two port registers, and T21's timing checks missed setup by 0.028 ns and the clock fanout limit. Flow fixes for each are committed and not yet run to GDS. The workload gives 995 beats per 1,000 cycles as the lowest of nine seeds. The RTL was frozen at commit 12a4d6a and has one change since, in the request arbiter (commit 536f95c).
 
 ## Targets and results
 
-All figures at the slow corner (1.08 V, 125 C) with 5% OCV and 0.26 ns setup uncertainty unless stated, from the runs named (runs/index.rst). S13 is `make rfs_slice-final` at commit 010e047 (rebuilt byte for byte at b152deb). T20 is `make rfs_top-final` at commit 0bfdef4 on S13's views, signed off by `signoff run signoff/rfs_top.toml -j 10 --record`. S13 was signed off again at commit 536f95c (SIGNOFF PASS), since its bench runs the top's RTL. The project's own checks were run one by one on S13 and T20; `make signoff` was not run end to end at these commits.
+All figures at the slow corner (1.08 V, 125 C) with 5% OCV and 0.26 ns setup uncertainty unless stated, from the runs named (runs/index.rst). S14 is the slice on the new outline, built at commit fbbceec and signed off by a full `signoff run` (its bench and gate-level runs were disturbed by a rebuild and are not counted). T21 is the top at e5ca952 on S14, checked by `signoff run --only lock,design,size,placement,parasitics,corners,slack,clocks,electrical`. S13 and T20 are the signed-off levels on the earlier outline (1,620 x 870 um and 4,080 x 2,022 um), both SIGNOFF PASS.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained throughput | 1000 beats per 1,000 cycles | 995, the lowest of seeds 1 to 9 (999 at 1 and 7, 995 at 4, 997 at 6, 1000 at the rest), not met | bench `+test=workload`, `signoff run signoff/rfs_top.toml --only lock,design,bench` on the RTL of 9b5f810 |
-| Retire latency | fixed, at most 8 cycles | 8 for every burst of all 12 runs | bench, sign-off of S13 and T20 |
-| Core clock, setup, slice | 115 MHz (8.695 ns) | WNS +0.233 ns | sign-off of S13 |
-| Core clock, setup, top by the slice's views | 115 MHz | WNS +0.245 ns | sign-off of T20 |
-| Core clock, flat across the hierarchy | 115 MHz | +0.243 ns (all endpoints), +0.243 to +0.250 ns by slice instance | `make flat-timing`, S13 and T20 |
-| Hold, fast corner | no violation | +0.061 ns slice, +0.062 ns top; flat -0.021 ns at fast and -0.026 ns at slow at the `mret_data` inputs (open), +0.061 ns inside the slice instances | sign-off, `make flat-timing` |
-| Slice utilization | 52% | 38.8% placed, 46.2% final, not met | S13, `make check-final` |
-| Placed density of any slice region | at most 65% | band 55.6% placed, 66.4% final, not met after the tree and repairs | S13 |
-| Slice size | about 16,000 cells | 15,872 placed, 17,600 final, at `WINDOW_DEPTH` 26 | S13 |
-| Top size (own logic) | about 13,000 cells | 17,718 placed (T14), 23,212 final (T20) | T14, T20 |
-| Static IR drop | 3% per rail (2% slice, 1% top) | 0.127% (VDD) slice, 0.186% (VSS) top | sign-off |
-| DRC, LVS, antennas | clean | clean on both levels, the kit's extra rules included (density not checked) | sign-off |
-| Coverage | 90% of lines and branches | 100% and 100% on both levels | sign-off |
-| Mutants | 85% and 70% | top 28 of 30 and 17 of 20 (27 of 30 at T20's sign-off, before the round that catches survivor 27), slice 30 of 30 and 19 of 20 | sign-off, runs/mutants.rst |
-| Scan | every flop scanned, 4 chains a slice, 9 at the top within 10% | 2,775 flops in 693 to 694 per slice chain; top chains 0 to 7 of 1,864 or 1,866, chain 8 of 786; all 15 flushed on the final netlists | `make scan-flush` on S13 and T20 |
+| Retire latency | fixed, at most 8 cycles | 8 for every burst of every run | bench |
+| Slice die area | at most 1,321,000 um2 | 1,307,332 um2 (1,612 x 811 um) | S14 |
+| Top outline aspect | 1.98 to 2.02 | 2.000 (4,040 x 2,020 um) | T21 |
+| Slice utilization | 52% | 44.6% placed, 52.5% final | S14, `make check-final` |
+| Placed density of any slice region | at most 65% at placement | band 48.8%, column gap 55.3% placed; 57.3% and 63.3% final | S14 |
+| Core clock, setup, slice | 115 MHz (8.695 ns) | WNS +0.612 ns | sign-off of S14 |
+| Core clock, setup, top | 115 MHz | WNS -0.028 ns at three motion inputs, not met | T21 |
+| Hold | no violation | +0.002 ns slice (S14), +0.078 ns top (T21); flat -0.013 ns at `mret_tag[8]` (fast) | sign-off, flat timing of T21 with S14 |
+| Clock at the top's port registers | as short as the tree allows | 3.494 ns slow, 1.582 ns fast (T20: 4.986 and 2.212 ns); port skew 0.202 ns; clock slew 84.8 ps | T21 |
+| Clock slew, slice | at most 150 ps | 220 ps at one port register's branch, not met | S14 |
+| Top size (own logic) | about 13,000 cells | 14,144 at synthesis, 17,646 placed, 22,239 final | T21 |
+| Static IR drop | 3% per rail (2% slice, 1% top) | 0.127% (VDD) slice at S13, 0.186% (VSS) top at T20 | sign-off |
+| DRC, LVS | clean | clean at S14 and at S13 and T20 (density not checked) | sign-off |
+| Coverage | 90% of lines and branches | 100% and 100% on both levels | sign-off of S13 and T20 |
+| Mutants | 85% and 70% | top 28 of 30 and 17 of 20, slice 30 of 30 and 19 of 20 | sign-off of S13 and T20, runs/mutants.rst |
+| Scan | every flop scanned, 4 chains a slice, 9 at the top | 2,775 flops in 693 to 694 per slice chain; top chains of 1,864 or 1,866 and 786 | S13 and T20 |
 | SRAMs | 18, none of the withdrawn 1024x32 | 16 x 512x32, 2 x 512x16 | RTL, `tests/kit/check_withdrawn.sh` |
-
-The slice's standard-cell area at S13 is 347,724 um2 (348,263 um2 by sign-off's count of 17,683 cells, against the floorplan check's 17,584; the 99 cells between them were not identified). At 52% utilization that area implies a free core of 668,700 um2 and, with 602,600 um2 of SRAMs, a core of 1,271,300 um2 (795 um tall at the present width, against 846.7 um now).
 
 ## Layout
 
@@ -57,11 +57,11 @@ The project needs the installed IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`), OpenROA
 | Command | What it does |
 |---|---|
 | `make ci` | the landing checks, as `.ci/run` runs them: kit link test, reference model tests, bench and mutants on both levels, slice flow to global placement, early sign-off and floorplan checks of both levels |
-| `make signoff` | both levels from the sources to GDS, `signoff run` on each, then the floorplan targets on the final databases, flat timing, clock-pin slew, the scan flush and the four-state run |
+| `make signoff` | both levels from the sources to GDS, the hand-off views, `signoff run` on both levels side by side, then the floorplan targets on the final databases, flat timing, the views read-back, clock-pin slew, the scan flush, the four-state run and the strict antenna check |
 | `make bench` | `signoff run --only lock,design,bench` on both levels |
 | `make model` | the Murphi models (about 12 minutes) |
 | `make rfs_slice-final`, `make rfs_top-final` | the flow of each level to GDS; each stage restarts from the stage before and is redone when its inputs' content changes |
-| `make views` | the slice's hand-off views (LEF, Liberty at three corners, netlist, SPEF, SDC, GDS) in `build/views/rfs_slice` |
+| `make views`, `make check-views` | the hand-off views of both levels (GDS, LEF, Liberty and SPEF at three corners, netlist, SDC of each mode, macro list) in `build/views/LEVEL`, and their read-back |
 | `make flat-timing`, `make clock-slew` | flat timing of the top with every slice instance, and clock-pin slew of each level, on the sign-off runs' netlists and parasitics |
 | `make scan-flush`, `make fourstate` | the scan flush of every chain on the final netlists, and the four-state Icarus run of the top's RTL |
 | `make antenna`, `make antenna-rfs_slice`, `make antenna-rfs_top` | the antenna check of each level's final GDS by a stricter copy of the kit's deck, made at run time, which counts a diode only from the layer where it joins (runs/antenna.rst); a step of `make signoff` |
@@ -76,21 +76,20 @@ Figures come from the commits and runs named above; runs/index.rst lists every d
 
 Closed:
 
-- the first full pass of both levels: scan (4 chains a slice, 9 at the top, flushed on the final netlists), clock trees (the top's balanced against the slices' insertion delay from their views), timing repair at the slow and fast corners, a repair stage on extracted parasitics before fill, routing with antenna repair, fill and GDS for `rfs_slice` and `rfs_top` (runs/slice_outline.rst, runs/slice_route.rst, runs/top_route.rst);
-- the slice's hand-off views, one corner a session (`make views`);
-- `rfs_slice` is signed off: SIGNOFF PASS, 28 checks, both modes, three corners (runs/signoff_rfs_slice.rst);
-- the project's own checks, each seen failing on a bad input: flat timing (`make flat-timing`), clock-pin slew (`make clock-slew`, passes), scan flush (passes on the final netlists), four-state Icarus run (passes), floorplan and density targets on the placed and final databases (`make check-floorplan`, `make check-final`);
-- coverage of lines and branches is 100% on both levels (runs/coverage.rst);
-- `rfs_top` is signed off: SIGNOFF PASS, 30 checks, both modes, three corners (T20, runs/signoff_rfs_top.rst), with equiv and rtl on the slices' scan inputs kept on their ports (T18), the throughput goal at 1000 beats per 1,000 cycles, hold, port registers' clock skew (0.287 ns), clock slew at typical (116.6 ps), capacitance, DRC with the extra rules and LVS among them;
-- the workload's throughput: late bursts were traced to the arbiter's queue, where urgent runs of other slices held a request issued just short of the age cap; a queue head passed over by four grants now competes as urgent (runs/bench_throughput.rst);
-- `make signoff` rebuilds both levels and runs the command and the scripts; it last ran end to end at b152deb on the built levels (every step passed but flat timing); at T20 its steps were run one by one;
-- RTL freeze at commit 12a4d6a (doc/specification.rst), with one change since, the arbiter's overdue rule (536f95c).
+- the slice on the specification's die area: bank 0 on the south edge and bank 1 on the north edge with one band between them, after stacked banks overflowed global routing in every variant tried (runs/slice_outline.rst); 52.5% utilization on the final database by a count that now includes antenna diodes;
+- the top at the specification's aspect, and its clock tree: trunk buffers 600 um apart, estimated and routed on Metal4 and above, slice views without a driving cell at the clock port, and the repair stage's parasitics as sign-off reads them; the clock reaches the top's port registers 1.5 ns earlier at slow than at T20, and the repair stages added 1,009 hold buffers against 2,818 (runs/top_route.rst);
+- hand-off views of both levels (`make views`) and their read-back (`make check-views`, runs/views.rst); integration notes (doc/integration.rst); the known-risk table in the specification, measured on S14 and T21;
+- the stricter antenna check of both levels' GDS as a step of `make signoff` (runs/antenna.rst), with the top's repair counting a gate behind each slice input and the SRAMs' internal Metal2;
+- the workload's figure is the lowest of nine seeds, each a 5,000-burst stream after a core reset;
+- the project's own checks, each seen failing on a bad input: flat timing, clock-pin slew, scan flush, four-state run, floorplan targets, views read-back, strict antennas;
+- RTL freeze at commit 12a4d6a, with one change since, the arbiter's overdue rule (536f95c).
 
-Open (the first two with their figures in `signoff/pending`):
+Open (with their figures in `signoff/pending` where a check judges them):
 
-- flat timing misses hold at the return data inputs (`mret_data` into `u_ret_route/ret_data`) by up to 0.026 ns at slow and 0.021 ns at fast: the flat session counts the port budgets from a reference earlier than the top's own mean that sign-off uses, where hold passes at +0.062 ns (runs/flat_timing.rst);
-- slice utilization 46.2% against 52%, and the band's final density 66.4% against 65% (runs/slice_outline.rst);
-- the workload gives 999 beats per 1,000 cycles at seeds 6, 7 and 8 of nine (1000 at the bench's seed, which sign-off judges); the remaining late bursts wait in their windows while round robin serves the slice with the oldest work once in four grants; serving the oldest work first gave 1000 on all nine seeds in a scratch experiment but changes both levels (runs/bench_throughput.rst);
-- the top's own logic is 23,212 final cells against an estimate of 13,000.
+- neither level is signed off on the new outline, and `make signoff` from a clean checkout has not completed at these commits: a run at ff0472b overflowed global routing of the slice with port registers moved, and a run at 802036f overflowed the repair stage's new route with a 500 um wire limit; the fixes of S14's and T21's misses (commits 16aa4b1, 802036f and 377958b) have not been run to GDS;
+- the workload's throughput, 995 against 1000: seven priority rules inside the top were tried and none gave 1000 at every seed; an oldest-work-first arbiter with the slice's oldest window entry gave 1000 at seeds 1 to 18 on a scratch copy and needs a change to both levels (runs/bench_throughput.rst);
+- flat hold at the return inputs, -0.013 ns at T21 (the top's repair now holds those inputs 0.1 ns tighter, not yet run);
+- the top's Liberty view is up to 0.36 ns optimistic at its inputs against flat timing (runs/views.rst);
+- the top's own logic is 22,239 final cells against an estimate of 13,000 (14,144 at synthesis; the growth after placement is 1,394 cells of clock tree, 1,498 hold buffers and 1,401 antenna diodes at T21).
 
-`.ci/run` in a fresh clone (empty HOME) at commit 21e6bf5: `ci: 10 passed, 0 failed` in 18 minutes 42 seconds.
+`.ci/run` in a fresh clone (empty HOME) at commit cc82272: `ci: 10 passed, 0 failed` in about 15 minutes.
