@@ -2,7 +2,7 @@
 
 The reference-fetch scheduler is the DRAM-bank-aware reorder block of a 1080p60 HEVC/VVC decoder. It takes motion data from the lookahead parser, widens each prediction unit's footprint by the luma 8-tap and chroma 4-tap margins, splits it into 32-byte tile bursts mapped to DDR3L banks, rows and columns, and hands each burst to one of four bank slices. Each slice keeps a pending window that issues the oldest request hitting an open row, within an age cap, and writes the returned beats into its reorder buffer on four two-port 512x32 SRAMs. A retire queue on two 512x16 SRAMs gathers the beats back in block order, one 64-bit beat per cycle, with a fixed 8-cycle retire latency. The block is closed on IHP SG13G2 at 115 MHz as `rfs_top` holding four instances of one hardened `rfs_slice`.
 
-![rfs_top after routing: four slices around the central channel, front end in the west column, retire queue in the east column](runs/rfs_top_final.png)
+![rfs_top after routing (T21): four slices around the central channel, front end in the west column, retire queue in the east column](runs/rfs_top_final.png)
 
 **Status: not signed off.** The slice was floorplanned again for the specification's die area (1,612 x 811 um, 52.5% utilization at S14) and the top was rebuilt on it at the specification's aspect (4,040 x 2,020 um) with a shorter clock tree (T21). Neither level has passed sign-off on the new outline yet: S14 failed clock slew and capacitance at two port registers, and T21's timing checks missed setup by 0.028 ns and the clock fanout limit. Flow fixes for each are committed and not yet run to GDS. The workload gives 995 beats per 1,000 cycles as the lowest of nine seeds. The RTL was frozen at commit 12a4d6a and has one change since, in the request arbiter (commit 536f95c).
 
