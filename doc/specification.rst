@@ -55,7 +55,7 @@ The first placement (runs/placement.rst, commit 4c6d517), the first full pass to
      - slice +0.13 ns, top -0.24 ns (ideal clocks)
      - slice +0.233 ns and top met by sign-off, +0.239 ns flat (S13, T20)
 
-The slice's outline has changed twice since the plan. At the first placement a core sized for 52% utilization (752 um tall) left the northern band too small for the window, and global routing overflowed by 3,381, so the slice returned to the plan's 1,620 x 870 um. The cells proved smaller than the estimate assumed, so that outline gave 46.2% utilization at S13 and missed the die area limit of 1,321,000 um2 when it was locked. The present outline of 1,612 x 811 um places the two SRAM rows on the south and north edges with one band between them (Floorplan), and the final slice reaches 52.5% (S14, runs/slice_outline.rst). The top's figures are those of T20, which was built on S13, and the top's present outline is given under Floorplan. The top's own logic is 28% above its estimate at placement, mostly in the APB registers (both copies of the configuration and of the snapshot) and the arbiter's request queues.
+The slice's outline has changed twice since the plan. At the first placement a core sized for 52% utilization (752 um tall) left the northern band too small for the window, and global routing overflowed by 3,381, so the slice returned to the plan's 1,620 x 870 um. The cells proved smaller than the estimate assumed, so that outline gave 46.2% utilization at S13 and missed the die area limit of 1,321,000 um2 when it was locked. The present outline of 1,612 x 811 um places the two SRAM rows on the south and north edges with one band between them (Floorplan), and the final slice reaches 52.5% (S14, runs/slice_outline.rst). The top's figures are those of T20, which was built on S13, and the top's present outline is given under Floorplan. The top's own size is given under Top size.
 
 Data flow
 ---------
@@ -446,6 +446,61 @@ The width follows from the columns and the slices, and the height from the aspec
 The busiest cut of the channel lies between the western and eastern slices. About 440 signals cross it (est.): the return broadcast (75), dispatch to the eastern slices (2 x 52), their requests (2 x 46), the ROB data of the western slices (2 x 65), their retire commands and head counts, configuration, status and scan. Metal3 and Metal5 give 4.76 horizontal tracks per um, so the 373.8 um channel holds about 1,780 tracks and the cut uses about 25% of them. The rest is left for the channel registers, the buffer trees of the return broadcast, the clock trunk and the escape of the slices' pins.
 
 The top's ports sit as follows: the motion input in the north half of the west edge, both memory-controller ports in its south half, the clock and core reset in its middle, the interpolator output on the east edge, APB at the west end of the north edge and scan on the south edge.
+
+Top size
+~~~~~~~~
+
+The plan estimated about 13,000 cells for the top's own logic. The measured counts of T21 (the top on S14) are below, by unit at synthesis (``1_synth.odb``), placement (``3_place.odb``) and the final database (``6_final.odb``). Fill is not counted. Cells at the top of the hierarchy are the port buffers, the tree, hold and antenna cells that the flow adds outside any unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Synthesis
+     - Placement
+     - Final
+   * - ``u_footprint``
+     - 4,004
+     - 4,127
+     - 4,628
+   * - ``u_apb_regs``
+     - 3,813
+     - 4,486
+     - 4,663
+   * - ``u_dispatch``
+     - 2,790
+     - 3,121
+     - 3,355
+   * - ``u_req_arb``
+     - 2,355
+     - 2,719
+     - 2,923
+   * - ``u_gather``
+     - 1,004
+     - 1,255
+     - 1,320
+   * - ``u_addr_map``
+     - 453
+     - 472
+     - 559
+   * - ``u_retire``
+     - 289
+     - 419
+     - 499
+   * - ``u_ret_route``
+     - 138
+     - 160
+     - 163
+   * - top of the hierarchy
+     - 14
+     - 887
+     - 4,129
+   * - total
+     - 14,860
+     - 17,646
+     - 22,239
+
+Synthesis gives 14,860 cells, 14% above the estimate, most of the excess in the APB registers, which hold both copies of the configuration and of the status snapshot. Placement removes the synthesis buffers and adds 3,284 port and repair buffers and 216 ties. After placement the top grows by 4,593 cells: 1,394 clock-tree cells (the tree, the split of over-fanout clock nets and the port registers' branch buffers), 1,498 hold buffers, 1,401 antenna diodes (1,336 of them beside the slices' pins), 73 repair buffers, and 227 cells from gate cloning and splitting in repair. No function was padded or cut to reach the estimate.
 
 Timing budgets
 --------------
