@@ -73,7 +73,7 @@ export HOLD_SLACK_MARGIN = 0.1
 # in the gaps: an input buffer drove 345.7 fF against 300, and one register gave its clock branch 220 ps
 # of slew against 150. Moving port registers, or buffering far clock sinks, before global routing
 # overflowed it through the gaps, and so did a 500 um wire limit in the repair stage (304 buffers), so
-# the repair stage mends only those port nets on the routed design.
+# the repair stage mends only those port nets on the routed design, inputs and outputs.
 export RFS_ECO_CLOCK_TCL = $(RFS_FLOW)/rfs_slice/port_clock.tcl
 export CAP_MARGIN = 20
 export SLEW_MARGIN = 20

@@ -25,3 +25,40 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "port input buffers resized for long nets: $resized"
+
+# port output registers whose net to the output buffer reaches more than 400 um (S15: req_data[7]
+# drove 327.6 fF)
+proc net_span {net} {
+  set xs {}
+  set ys {}
+  foreach term [$net getITerms] {
+    lassign [$term getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  return [ord::dbu_to_microns [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]]
+}
+
+set resized 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  foreach term [$net getITerms] {
+    if {![$term isOutputSignal] || ![string match sg13g2_buf* [[[$term getInst] getMaster] getName]]} {
+      continue
+    }
+    set inner [[[$term getInst] findITerm A] getNet]
+    foreach source [$inner getITerms] {
+      set register [$source getInst]
+      if {[$source isOutputSignal] && [[$register getMaster] getName] eq "sg13g2_sdfrbpq_1" && [net_span $inner] > 400.0} {
+        replace_cell [$register getName] sg13g2_sdfrbpq_2
+        incr resized
+      }
+    }
+  }
+}
+puts "port output registers resized for long nets: $resized"
