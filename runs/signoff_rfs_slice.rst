@@ -1,6 +1,55 @@
 Sign-off of the slice
 =====================
 
+S15 on the locked outline
+-------------------------
+
+S15 is the slice of a ``make signoff`` run from a clean checkout at commit 377958b (1,612 x 811 um, edge banks, the repair stage resizing 14 long-net input buffers and buffering one far clock sink). Its sign-off ran as ``signoff run signoff/rfs_slice.toml -j 6 --out build/signoff/rfs_slice.early`` in that checkout while the top was being built. Every check passed but two:
+
+.. code-block:: text
+
+   FAIL  electrical   15 of 19 items passed
+         capacitance/func/slow_1p08V_125C 2 pins over; worst req_data[7]$_DFF_P_/Q 365.9 fF (at most 300), place4134/X 331.6 fF
+   FAIL  record       10 of 16 items passed (figures compared with S13's record; the outline changed)
+   PASS  clocks       10 of 10 items passed    clock slew 101.0 ps, port skew 0.196 ns
+   PASS  slack        42 of 42 items passed    setup +0.659 ns, hold +0.020 ns
+   PASS  goals        1 of 1 items passed      die_area_um2 1,307,332 (at most 1,321,000)
+   PASS  drc, lvs, antenna, ir, routing, equiv, rtl, gatesim, coverage (100%, 100%), mutants (100%, 95%)
+
+S14 had failed clock slew (220 ps) and capacitance at the input buffer of ``disp_data[29]`` (345.7 fF). Both are mended in S15. The output register ``req_data[7]``, which global placement put far from its pin in the column gap, now drives 365.9 fF through its own Q, and a placement repair buffer drives 331.6 fF. The repair stage now gives the stronger scan flip-flop to port output registers whose net to the output buffer reaches more than 400 um (16 registers on S15, commit 0efa0a3). This was not run, and the repair buffer is not covered by it. The bench's workload figure is 995 (the throughput goal belongs to the top).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S13
+     - S14
+     - S15
+   * - die
+     - 1,620 x 870 um
+     - 1,612 x 811 um
+     - 1,612 x 811 um
+   * - cell area, sign-off
+     - 348,263 um2
+     - 340,733 um2
+     - 340,853 um2
+   * - setup, hold
+     - +0.233, +0.061 ns
+     - +0.612, +0.002 ns
+     - +0.659, +0.020 ns
+   * - clock slew, typical
+     - not recorded
+     - 220.1 ps
+     - 101.0 ps
+   * - worst capacitance over 300 fF
+     - none
+     - 345.7 fF
+     - 365.9 fF
+   * - power
+     - 14.99 mW
+     - 15.31 mW
+     - 15.34 mW
+
 ``signoff run signoff/rfs_slice.toml -j 6 --record`` ran every check on the routed slice S13 (``make rfs_slice-final`` at commit 010e047, RTL of 12a4d6a), in the modes ``func`` and ``shift`` at the slow, typical and fast corners. The verdict is SIGNOFF PASS.
 
 .. code-block:: text
