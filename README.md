@@ -87,7 +87,7 @@ Closed:
 
 Open (with their figures in `signoff/pending` where a check judges them):
 
-- neither level is signed off on the new outline, and `make signoff` from a clean checkout has not completed at these commits: a run at ff0472b overflowed global routing of the slice with port registers moved, and a run at 802036f overflowed the repair stage's new route with a 500 um wire limit; the fixes of S14's and T21's misses (commits 16aa4b1, 802036f and 377958b) have not been run to GDS;
+- neither level is signed off on the new outline, and `make signoff` from a clean checkout has not completed at these commits: a run at ff0472b overflowed global routing of the slice with port registers moved, a run at 802036f overflowed the repair stage's new route with a 500 um wire limit, and the run at 377958b gave S15 (capacitance at one output register and one repair buffer) and was still building the top when this status was written; the output-register fix (0efa0a3) and the top's fixes (16aa4b1, 802036f) have not been judged by sign-off;
 - the workload's throughput, 995 against 1000: seven priority rules inside the top were tried and none gave 1000 at every seed; an oldest-work-first arbiter with the slice's oldest window entry gave 1000 at seeds 1 to 18 on a scratch copy and needs a change to both levels (runs/bench_throughput.rst);
 - flat hold at the return inputs, -0.013 ns at T21 (the top's repair now holds those inputs 0.1 ns tighter, not yet run);
 - the top's Liberty view is up to 0.36 ns optimistic at its inputs against flat timing (runs/views.rst);
