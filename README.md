@@ -93,4 +93,4 @@ Open (with their figures in `signoff/pending` where a check judges them):
 - the top's Liberty view is up to 0.36 ns optimistic at its inputs against flat timing (runs/views.rst);
 - the top's own logic is 22,239 final cells against an estimate of 13,000 (14,144 at synthesis; the growth after placement is 1,394 cells of clock tree, 1,498 hold buffers and 1,401 antenna diodes at T21).
 
-`.ci/run` in a fresh clone (empty HOME) at commit cc82272: `ci: 10 passed, 0 failed` in about 15 minutes.
+`.ci/run` in a fresh clone (empty HOME) at commit 1bca9b6: `ci: 10 passed, 0 failed` in about 17 minutes.
