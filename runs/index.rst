@@ -286,5 +286,15 @@ One row for each run that decided something. Timing is at the slow corner (1.08 
      - 0, kit's deck clean
      - 17,383
      - 52.5% (340,853 um2)
+   * - T22
+     - top on S15, clean checkout at 377958b advanced to 802036f before the top
+     - GDS, SIGNOFF FAIL through the slice's level only, throughput goal open
+     - +0.243 (sign-off)
+     - 0
+     - +0.058 (sign-off)
+     - 0
+     - 0, kit's deck clean
+     - 22,102
+     - 516,337 um2
 
 Records: placement.rst (the floorplan and window-depth decisions), slice_outline.rst, slice_route.rst, top_route.rst, signoff_rfs_slice.rst, signoff_rfs_top.rst, flat_timing.rst, scan_and_fourstate.rst, coverage.rst, bench_throughput.rst, mutants.rst, kit_withdrawal.rst, views.rst, antenna.rst. Report excerpts are in excerpts/. The layout pictures of the placed levels are rfs_slice_place.png and rfs_top_place.png, and of the final levels rfs_slice_final.png (S14) and rfs_top_final.png (T21). Sign-off's figures of record are in signoff.csv.

@@ -1,6 +1,22 @@
 Sign-off of the top
 ===================
 
+T22 from a clean checkout
+-------------------------
+
+``SIGNOFF_RECORD=1 make signoff`` ran in a fresh clone of commit 377958b with an empty build folder (the clone was advanced to 802036f before its top step began, which changes only the top's repair stage and a run record; no slice input changed). It built S15 and T22 (the top on S15, 4,040 x 2,020 um, with the clock-fanout split and the return inputs repaired against a 0.1 ns tighter hold budget) and ran both levels' sign-off side by side with ``-j 4`` each. The figures went into runs/signoff.csv.
+
+.. code-block:: text
+
+   SIGNOFF FAIL rfs_top (not signed off): 27 passed; failed: levels; open: goals
+   FAIL  levels   /var/cache/rfs-clean/signoff/rfs_slice.early/report.json says FAIL
+   OPEN  goals    bench_beats_per_kcycle 995 (at least 1000); outline_aspect 2.0 (1.98 to 2.02)
+   PASS  slack    setup +0.243 ns, hold +0.058 ns
+   PASS  clocks   port skew 0.305 ns, clock slew 105.5 ps, core clock at the port registers 3.866 ns (slow), 1.742 ns (fast)
+   PASS  electrical, drc, lvs, antenna, ir (0.117% VDD, 0.145% VSS), power (78.3 mW), bench, gatesim, equiv, rtl, coverage, mutants (28 of 30, 17 of 20)
+
+The top fails only through its level: the slice S15 failed capacitance (runs/signoff_rfs_slice.rst), and the throughput goal stands open. T21's misses are mended: setup went from -0.028 to +0.243 ns once the footprint's capture branch gained its stage, and every clock buffer is within the fanout of 8 (40 buffers split the over-fanout nets). The repair stages added 1,045 hold buffers after the tree and 17 in the repair stage.
+
 T20: SIGNOFF PASS
 -----------------
 
