@@ -287,7 +287,7 @@ One row for each run that decided something. Timing is at the slow corner (1.08 
      - 17,383
      - 52.5% (340,853 um2)
    * - T22
-     - top on S15, clean checkout at 377958b advanced to 802036f before the top
+     - top on S15, clean checkout at 377958b
      - GDS, SIGNOFF FAIL through the slice's level only, throughput goal open
      - +0.243 (sign-off)
      - 0

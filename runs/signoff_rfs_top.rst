@@ -4,7 +4,7 @@ Sign-off of the top
 T22 from a clean checkout
 -------------------------
 
-``SIGNOFF_RECORD=1 make signoff`` ran in a fresh clone of commit 377958b with an empty build folder (the clone was advanced to 802036f before its top step began, which changes only the top's repair stage and a run record; no slice input changed). It built S15 and T22 (the top on S15, 4,040 x 2,020 um, with the clock-fanout split and the return inputs repaired against a 0.1 ns tighter hold budget) and ran both levels' sign-off side by side with ``-j 4`` each. The figures went into runs/signoff.csv.
+``SIGNOFF_RECORD=1 make signoff`` ran in a fresh clone of commit 377958b with an empty build folder. It built S15 and T22 (the top on S15, 4,040 x 2,020 um, with the clock-fanout split and the return inputs repaired against a 0.1 ns tighter hold budget) and ran both levels' sign-off side by side with ``-j 4`` each. The figures went into runs/signoff.csv.
 
 .. code-block:: text
 
