@@ -4,31 +4,31 @@ The reference-fetch scheduler is the DRAM-bank-aware reorder block of a 1080p60 
 
 ![rfs_top after routing (T21): four slices around the central channel, front end in the west column, retire queue in the east column](runs/rfs_top_final.png)
 
-**Status: not signed off.** The slice was floorplanned again for the specification's die area (1,612 x 811 um, 52.5% utilization at S14) and the top was rebuilt on it at the specification's aspect (4,040 x 2,020 um) with a shorter clock tree (T21). Neither level has passed sign-off on the new outline yet. S15, the slice of a `make signoff` run from a clean checkout at 377958b, passed every check but capacitance at one output register (365.9 fF against 300) and one repair buffer. T21's timing checks missed setup by 0.028 ns and the clock fanout limit. Flow fixes for these are committed and not yet run to GDS. The workload gives 995 beats per 1,000 cycles as the lowest of nine seeds. The RTL was frozen at commit 12a4d6a and has one change since, in the request arbiter (commit 536f95c).
+**Status: not signed off.** The slice was floorplanned again for the specification's die area (1,612 x 811 um, 52.5% utilization at S14) and the top was rebuilt on it at the specification's aspect (4,040 x 2,020 um) with a shorter clock tree (T21). Neither level has passed sign-off on the new outline yet. `make signoff` from a clean checkout at 377958b built S15 and T22. S15 passed every check but capacitance at one output register (365.9 fF against 300) and one repair buffer, and T22 passed every check of its own and fails only through the slice's level, with the throughput goal open. The fix of S15's capacitance (0efa0a3) is committed and not yet run. The workload gives 995 beats per 1,000 cycles as the lowest of nine seeds. The RTL was frozen at commit 12a4d6a and has one change since, in the request arbiter (commit 536f95c).
 
 ## Targets and results
 
-All figures at the slow corner (1.08 V, 125 C) with 5% OCV and 0.26 ns setup uncertainty unless stated, from the runs named (runs/index.rst). S14 is the slice on the new outline, built at commit fbbceec and signed off by a full `signoff run` (its bench and gate-level runs were disturbed by a rebuild and are not counted). S15 is the slice of a `make signoff` run from a clean checkout at 377958b, signed off by a full `signoff run` in that checkout. T21 is the top at e5ca952 on S14, checked by `signoff run --only lock,design,size,placement,parasitics,corners,slack,clocks,electrical`. S13 and T20 are the signed-off levels on the earlier outline (1,620 x 870 um and 4,080 x 2,022 um), both SIGNOFF PASS.
+All figures at the slow corner (1.08 V, 125 C) with 5% OCV and 0.26 ns setup uncertainty unless stated, from the runs named (runs/index.rst). S14 is the slice on the new outline, built at commit fbbceec and signed off by a full `signoff run` (its bench and gate-level runs were disturbed by a rebuild and are not counted). S15 and T22 are the levels of `SIGNOFF_RECORD=1 make signoff` from a clean checkout at 377958b (the slice's figures from a full `signoff run` of S15 in that checkout, the same as the run's own). T21 is the top at e5ca952 on S14, checked by `signoff run --only lock,design,size,placement,parasitics,corners,slack,clocks,electrical`. S13 and T20 are the signed-off levels on the earlier outline (1,620 x 870 um and 4,080 x 2,022 um), both SIGNOFF PASS.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained throughput | 1000 beats per 1,000 cycles | 995, the lowest of seeds 1 to 9 (999 at 1 and 7, 995 at 4, 997 at 6, 1000 at the rest), not met | bench `+test=workload`, `signoff run signoff/rfs_top.toml --only lock,design,bench` on the RTL of 9b5f810 |
 | Retire latency | fixed, at most 8 cycles | 8 for every burst of every run | bench |
 | Slice die area | at most 1,321,000 um2 | 1,307,332 um2 (1,612 x 811 um) | S14 |
-| Top outline aspect | 1.98 to 2.02 | 2.000 (4,040 x 2,020 um) | T21 |
+| Top outline aspect | 1.98 to 2.02 | 2.000 (4,040 x 2,020 um) | T22 |
 | Slice utilization | 52% | 44.6% placed, 52.5% final | S14, `make check-final` |
 | Placed density of any slice region | at most 65% at placement | band 48.8%, column gap 55.3% placed; 57.3% and 63.3% final | S14 |
 | Core clock, setup, slice | 115 MHz (8.695 ns) | WNS +0.659 ns | sign-off of S15 |
-| Core clock, setup, top | 115 MHz | WNS -0.028 ns at three motion inputs, not met | T21 |
-| Hold | no violation | +0.020 ns slice (S15), +0.078 ns top (T21); flat -0.013 ns at `mret_tag[8]` (fast) | sign-off, flat timing of T21 with S14 |
-| Clock at the top's port registers | as short as the tree allows | 3.494 ns slow, 1.582 ns fast (T20: 4.986 and 2.212 ns); port skew 0.202 ns; clock slew 84.8 ps | T21 |
+| Core clock, setup, top | 115 MHz | WNS +0.243 ns (-0.028 ns at T21) | sign-off of T22 |
+| Hold | no violation | +0.020 ns slice (S15), +0.058 ns top (T22); flat -0.013 ns at `mret_tag[8]` (fast) | sign-off, flat timing of T21 with S14 |
+| Clock at the top's port registers | as short as the tree allows | 3.866 ns slow, 1.742 ns fast (T20: 4.986 and 2.212 ns); port skew 0.305 ns; clock slew 105.5 ps | T22 |
 | Clock slew, slice | at most 150 ps | 101.0 ps (220 ps at S14) | S15 |
 | Top size (own logic) | about 13,000 cells | 14,144 at synthesis, 17,646 placed, 22,239 final | T21 |
-| Static IR drop | 3% per rail (2% slice, 1% top) | 0.127% (VDD) slice at S13, 0.186% (VSS) top at T20 | sign-off |
+| Static IR drop | 3% per rail (2% slice, 1% top) | top 0.117% (VDD) and 0.145% (VSS) at T22 | sign-off |
 | Capacitance, slice | at most 300 fF | 365.9 fF at `req_data[7]`, not met | S15 |
-| DRC, LVS | clean | clean at S15, S14, S13 and T20 (density not checked) | sign-off |
-| Coverage | 90% of lines and branches | 100% and 100% on both levels | sign-off of S15 and T20 |
-| Mutants | 85% and 70% | top 28 of 30 and 17 of 20 (T20), slice 100% and 95% (S15) | sign-off, runs/mutants.rst |
+| DRC, LVS | clean | clean at S15 and T22 (density not checked) | sign-off |
+| Coverage | 90% of lines and branches | 100% and 100% on both levels | sign-off of S15 and T22 |
+| Mutants | 85% and 70% | top 28 of 30 and 17 of 20, slice 100% and 95% | sign-off of T22 and S15, runs/mutants.rst |
 | Scan | every flop scanned, 4 chains a slice, 9 at the top | 2,775 flops in 693 to 694 per slice chain; top chains of 1,864 or 1,866 and 786 | S13 and T20 |
 | SRAMs | 18, none of the withdrawn 1024x32 | 16 x 512x32, 2 x 512x16 | RTL, `tests/kit/check_withdrawn.sh` |
 
@@ -87,7 +87,7 @@ Closed:
 
 Open (with their figures in `signoff/pending` where a check judges them):
 
-- neither level is signed off on the new outline, and `make signoff` from a clean checkout has not completed at these commits: a run at ff0472b overflowed global routing of the slice with port registers moved, a run at 802036f overflowed the repair stage's new route with a 500 um wire limit, and the run at 377958b gave S15 (capacitance at one output register and one repair buffer) and was still building the top when this status was written; the output-register fix (0efa0a3) and the top's fixes (16aa4b1, 802036f) have not been judged by sign-off;
+- neither level is signed off on the new outline: in the clean run at 377958b, S15 failed capacitance at the output register `req_data[7]` (365.9 fF) and a repair buffer (331.6 fF), and T22 fails through the slice's level; the output-register fix (0efa0a3) has not been run, and the repair buffer is not covered by it; two earlier clean runs (ff0472b, 802036f) failed in the slice's global route on attempted fixes;
 - the workload's throughput, 995 against 1000: seven priority rules inside the top were tried and none gave 1000 at every seed; an oldest-work-first arbiter with the slice's oldest window entry gave 1000 at seeds 1 to 18 on a scratch copy and needs a change to both levels (runs/bench_throughput.rst);
 - flat hold at the return inputs, -0.013 ns at T21 (the top's repair now holds those inputs 0.1 ns tighter, not yet run);
 - the top's Liberty view is up to 0.36 ns optimistic at its inputs against flat timing (runs/views.rst);
