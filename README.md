@@ -20,7 +20,7 @@ All figures at the slow corner (1.08 V, 125 C) with 5% OCV and 0.26 ns setup unc
 | Placed density of any slice region | at most 65% at placement | band 48.8%, column gap 55.3% placed; 57.3% and 63.3% final | S14 |
 | Core clock, setup, slice | 115 MHz (8.695 ns) | WNS +0.659 ns | sign-off of S15 |
 | Core clock, setup, top | 115 MHz | WNS +0.243 ns (-0.028 ns at T21) | sign-off of T22 |
-| Hold | no violation | +0.020 ns slice (S15), +0.058 ns top (T22); flat -0.013 ns at `mret_tag[8]` (fast) | sign-off, flat timing of T21 with S14 |
+| Hold | no violation | +0.020 ns slice (S15), +0.058 ns top (T22), flat +0.020 ns (fast) and +0.153 ns (slow) | sign-off, `make flat-timing` of T22 with S15 |
 | Clock at the top's port registers | as short as the tree allows | 3.866 ns slow, 1.742 ns fast (T20: 4.986 and 2.212 ns); port skew 0.305 ns; clock slew 105.5 ps | T22 |
 | Clock slew, slice | at most 150 ps | 101.0 ps (220 ps at S14) | S15 |
 | Top size (own logic) | about 13,000 cells | 14,144 at synthesis, 17,646 placed, 22,239 final | T21 |
@@ -82,6 +82,7 @@ Closed:
 - hand-off views of both levels (`make views`) and their read-back (`make check-views`, runs/views.rst); integration notes (doc/integration.rst); the known-risk table in the specification, measured on S14 and T21;
 - the stricter antenna check of both levels' GDS as a step of `make signoff` (runs/antenna.rst), with the top's repair counting a gate behind each slice input and the SRAMs' internal Metal2;
 - the workload's figure is the lowest of nine seeds, each a 5,000-burst stream after a core reset;
+- flat timing across the hierarchy passes in both modes at both corners (T22 with S15: setup +0.243 ns, hold +0.020 ns), after the return inputs' hold was repaired against the flat reference (runs/flat_timing.rst);
 - the project's own checks, each seen failing on a bad input: flat timing, clock-pin slew, scan flush, four-state run, floorplan targets, views read-back, strict antennas;
 - RTL freeze at commit 12a4d6a, with one change since, the arbiter's overdue rule (536f95c).
 
@@ -89,7 +90,6 @@ Open (with their figures in `signoff/pending` where a check judges them):
 
 - neither level is signed off on the new outline: in the clean run at 377958b, S15 failed capacitance at the output register `req_data[7]` (365.9 fF) and a repair buffer (331.6 fF), and T22 fails through the slice's level; the output-register fix (0efa0a3) has not been run, and the repair buffer is not covered by it; two earlier clean runs (ff0472b, 802036f) failed in the slice's global route on attempted fixes;
 - the workload's throughput, 995 against 1000: seven priority rules inside the top were tried and none gave 1000 at every seed; an oldest-work-first arbiter with the slice's oldest window entry gave 1000 at seeds 1 to 18 on a scratch copy and needs a change to both levels (runs/bench_throughput.rst);
-- flat hold at the return inputs, -0.013 ns at T21 (the top's repair now holds those inputs 0.1 ns tighter, not yet run);
 - the top's Liberty view is up to 0.36 ns optimistic at its inputs against flat timing (runs/views.rst);
 - the top's own logic is 22,239 final cells against an estimate of 13,000 (14,144 at synthesis; the growth after placement is 1,394 cells of clock tree, 1,498 hold buffers and 1,401 antenna diodes at T21).
 
