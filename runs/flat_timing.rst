@@ -1,6 +1,8 @@
 Flat timing and clock-pin slew
 ==============================
 
+Sign-off times each level alone, and the top sees each slice only through its Liberty view. Paths between the top and a slice's own registers, and the slice's registers under the top's clock tree, are therefore timed by the project's own flat run. ``make flat-timing`` links ``rfs_top`` with all four slice instances read from the slice's netlist, reads the top's parasitics and the slice's parasitics once for each instance (``read_spef -path u_sliceN``), applies the top's SDC of each mode with propagated clocks, and reports setup and hold at the slow and fast corners. ``make clock-slew`` reports the slew at every pin of the clock network of the slice alone and of the flat top, at the slow, typical and fast corners in both modes. Both run in ``sta`` (OpenSTA 3.1.0), one session for each mode and corner, and write to ``build/timing/``.
+
 T22 with four S15 slices
 ------------------------
 
@@ -15,8 +17,6 @@ T22 with four S15 slices
    flat-timing: PASS
 
 T20 missed hold at the return inputs by 0.026 ns (slow) and T21 by 0.013 ns (fast), since the flat session counts the input budgets from the mean arrival of every register, which lay before the top's own port registers. The new tree brought the slices' registers close to the top's, and the repair stage now repairs the return inputs against a hold budget 0.1 ns tighter than the specification's (commit 802036f). The flat check's reference was not changed.
-
-Sign-off times each level alone, and the top sees each slice only through its Liberty view. Paths between the top and a slice's own registers, and the slice's registers under the top's clock tree, are therefore timed by the project's own flat run. ``make flat-timing`` links ``rfs_top`` with all four slice instances read from the slice's netlist, reads the top's parasitics and the slice's parasitics once for each instance (``read_spef -path u_sliceN``), applies the top's SDC of each mode with propagated clocks, and reports setup and hold at the slow and fast corners. ``make clock-slew`` reports the slew at every pin of the clock network of the slice alone and of the flat top, at the slow, typical and fast corners in both modes. Both run in ``sta`` (OpenSTA 3.1.0), one session for each mode and corner, and write to ``build/timing/``.
 
 Inputs
 ------
