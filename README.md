@@ -90,7 +90,7 @@ Open (with their figures in `signoff/pending` where a check judges them):
 
 - neither level is signed off on the new outline: in the clean run at 377958b, S15 failed capacitance at the output register `req_data[7]` (365.9 fF) and a repair buffer (331.6 fF), and T22 fails through the slice's level; the output-register fix (0efa0a3) has not been run, and the repair buffer is not covered by it; two earlier clean runs (ff0472b, 802036f) failed in the slice's global route on attempted fixes;
 - the workload's throughput, 995 against 1000: seven priority rules inside the top were tried and none gave 1000 at every seed; an oldest-work-first arbiter with the slice's oldest window entry gave 1000 at seeds 1 to 18 on a scratch copy and needs a change to both levels (runs/bench_throughput.rst);
-- the top's Liberty view is up to 0.36 ns optimistic at its inputs against flat timing (runs/views.rst);
+- the Liberty views of both levels differ from flat timing at their ports by up to 0.34 ns (slice) and 1.67 ns (top, at the reset input), against 0.02 ns allowed by `make check-views` (runs/views.rst);
 - the top's own logic is 22,239 final cells against an estimate of 13,000 (14,144 at synthesis; the growth after placement is 1,394 cells of clock tree, 1,498 hold buffers and 1,401 antenna diodes at T21).
 
 `.ci/run` in a fresh clone (empty HOME) at commit 1bca9b6: `ci: 10 passed, 0 failed` in about 17 minutes.
