@@ -153,11 +153,12 @@ def main():
     if not os.path.isfile(arguments.gds):
         print(f"{name}: FAIL layout missing: {arguments.gds}")
         return 1
-    report = os.path.join(arguments.out, f"{name}.lyrdb")
+    # klayout reads relative paths from the input's folder
+    report = os.path.abspath(os.path.join(arguments.out, f"{name}.lyrdb"))
     log = os.path.join(arguments.out, f"{name}.log")
     if os.path.exists(report):
         os.remove(report)
-    command = ["klayout", "-b", "-r", strict_deck, "-rd", f"input={arguments.gds}", "-rd", f"topcell={name}",
+    command = ["klayout", "-b", "-r", strict_deck, "-rd", f"input={os.path.abspath(arguments.gds)}", "-rd", f"topcell={name}",
                "-rd", f"report={report}", "-rd", f"threads={arguments.threads}"]
     with open(log, "w") as output:
         status = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT).returncode
