@@ -4,7 +4,7 @@ The reference-fetch scheduler is the DRAM-bank-aware reorder block of a 1080p60 
 
 ![rfs_top after routing (T21): four slices around the central channel, front end in the west column, retire queue in the east column](runs/rfs_top_final.png)
 
-**Status: not signed off.** The slice was floorplanned again for the specification's die area (1,612 x 811 um, 52.5% utilization at S14) and the top was rebuilt on it at the specification's aspect (4,040 x 2,020 um) with a shorter clock tree (T21). Neither level has passed sign-off on the new outline yet. `make signoff` from a clean checkout at 377958b built S15 and T22. S15 passed every check but capacitance at one output register (365.9 fF against 300) and one repair buffer, and T22 passed every check of its own and fails only through the slice's level, with the throughput goal open. The fix of S15's capacitance (0efa0a3) is committed and not yet run. The workload gives 995 beats per 1,000 cycles as the lowest of nine seeds. The RTL was frozen at commit 12a4d6a and has one change since, in the request arbiter (commit 536f95c).
+**Status: not signed off.** The slice was floorplanned again for the specification's die area (1,612 x 811 um, 52.5% utilization at S14) and the top was rebuilt on it at the specification's aspect (4,040 x 2,020 um) with a shorter clock tree (T21). Neither level has passed sign-off on the new outline yet. `make signoff` from a clean checkout at 377958b built S15 and T22 and ended with four steps not passed: both sign-off runs, the views read-back and the strict antenna check, which could not write its report (fixed in 0cb36fe and run again after the clean run); the floorplan targets, flat timing, clock-pin slew, the scan flush and the four-state run passed. S15 passed every check but capacitance at one output register (365.9 fF against 300) and one repair buffer, and T22 passed every check of its own and fails only through the slice's level, with the throughput goal open. The fix of S15's capacitance (0efa0a3) is committed and not yet run. The workload gives 995 beats per 1,000 cycles as the lowest of nine seeds. The RTL was frozen at commit 12a4d6a and has one change since, in the request arbiter (commit 536f95c).
 
 ## Targets and results
 
