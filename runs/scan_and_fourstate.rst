@@ -149,3 +149,8 @@ Not run
 - Icarus with the kit's cell models for the flush. Only the Verilator models were used, and they carry no delays.
 - Capture cycles in mode ``shift`` and any test of the reset bypass. The flush holds both resets inactive.
 - ``scan_out`` in the four-state run, since it carries scan data and the RTL ties it to 0.
+
+Clean run of 377958b
+--------------------
+
+In ``make signoff`` from a clean checkout at 377958b (S15 and T22) the scan flush passed on all 15 chains (top chains of 1,864 or 1,866 and 786 flip-flops, 0 bits wrong) and the four-state run passed (18,221 samples of control outputs, none unknown). ``make clock-slew`` passed on both levels at every corner and mode (least margin 0.554 ns at slow, at an SRAM's ``B_CLK``).

@@ -132,3 +132,8 @@ Not run
 -------
 
 The shift mode was not compared at the ports. The slice's views were not written again with the present script on S13, since the top would then have to be rebuilt. ``make signoff`` was not run end to end with the new steps.
+
+Clean run of 377958b
+--------------------
+
+``make views`` and ``make check-views`` ran as steps of ``make signoff`` from a clean checkout at 377958b (S15 and T22). The LEF and GDS checks passed on both levels (the slice 1,612 x 811 um, the top 4,040 x 2,020 um). The port timing of the Liberty views failed on both levels: the slice's view differs from flat timing by up to 0.34 ns at ``req_data[7]`` (setup, slow), and the top's by up to 1.67 ns at ``core_rst_n`` and 0.82 ns at ``apb_presetn`` (setup), about 0.3 ns elsewhere, against 0.02 ns allowed. The top's data ports at the fast corner (``mv``, ``mret``, ``mreq``, ``pix``, ``apb`` hold) agreed within 0.001 ns. The cause of the remaining differences was not traced.
