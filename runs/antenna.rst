@@ -129,3 +129,17 @@ Open
 ----
 
 The flow was not rerun with the repair, so its effect on the top's routing, its diode count and the strict deck's result stand open until the next ``make rfs_top-final`` and ``make antenna``. The slice's SRAM pins get no such step in the slice's own global routing hook, which its standing 201.9 does not yet call for. The kit's own deck was not run on either level's GDS in this work. No via, poly, contact or diode rule was broken on either level.
+
+Clean run of 377958b
+--------------------
+
+The step could not write its report in the clean run (klayout took the relative report path from the GDS's folder), so it failed there. With absolute paths (commit 0cb36fe) it was run again on the same S15 and T22 databases in that checkout:
+
+.. code-block:: text
+
+   rfs_slice: FAIL Ant.b_Metal4 to Ant.b_TopMetal2 in rfs_slice at (1200.130, 177.000) to (1200.260, 179.585) ratio 247.2
+   rfs_slice: FAIL Ant.b_Metal4 to Ant.b_TopMetal2 in rfs_slice at (513.990, 214.835) to (514.120, 217.420) ratio 220.6
+   rfs_slice: 72 report items, 9 violations, 2 over 220 or on another rule, 7 standing between 200 and 220
+   rfs_top: 72 report items, 9 violations, 2 over 220 or on another rule, 7 standing between 200 and 220
+
+The top's own nets are now clean: the two nets above 220 at T20 (368.7 at a slice input and 265.7 at a retire-queue SRAM pin) are gone, and every violation of the top lies inside the slice cell. The slice's two failing ratios and its seven standing ones (200.2 to 216.7) lie at bank 0's and bank 1's pin edges, where the SRAMs' internal pin metal adds to the slice's routing, as it did at the top's retire-queue SRAM before the top's repair counted it. The same correction in the slice's repair (each SRAM input's gate area reduced by its internal ratio) is the next change; it was not made in this closure.

@@ -4,7 +4,7 @@ The reference-fetch scheduler is the DRAM-bank-aware reorder block of a 1080p60 
 
 ![rfs_top after routing (T21): four slices around the central channel, front end in the west column, retire queue in the east column](runs/rfs_top_final.png)
 
-**Status: not signed off.** The slice was floorplanned again for the specification's die area (1,612 x 811 um, 52.5% utilization at S14) and the top was rebuilt on it at the specification's aspect (4,040 x 2,020 um) with a shorter clock tree (T21). Neither level has passed sign-off on the new outline yet. `make signoff` from a clean checkout at 377958b built S15 and T22 and ended with four steps not passed: both sign-off runs, the views read-back and the strict antenna check, which could not write its report (fixed in 0cb36fe and run again after the clean run); the floorplan targets, flat timing, clock-pin slew, the scan flush and the four-state run passed. S15 passed every check but capacitance at one output register (365.9 fF against 300) and one repair buffer, and T22 passed every check of its own and fails only through the slice's level, with the throughput goal open. The fix of S15's capacitance (0efa0a3) is committed and not yet run. The workload gives 995 beats per 1,000 cycles as the lowest of nine seeds. The RTL was frozen at commit 12a4d6a and has one change since, in the request arbiter (commit 536f95c).
+**Status: not signed off.** The slice was floorplanned again for the specification's die area (1,612 x 811 um, 52.5% utilization at S14) and the top was rebuilt on it at the specification's aspect (4,040 x 2,020 um) with a shorter clock tree (T21). Neither level has passed sign-off on the new outline yet. `make signoff` from a clean checkout at 377958b built S15 and T22 and ended with four steps not passed: both sign-off runs, the views read-back and the strict antenna check, which could not write its report (fixed in 0cb36fe; run again on the same databases, it finds two ratios above 220 inside the slice); the floorplan targets, flat timing, clock-pin slew, the scan flush and the four-state run passed. S15 passed every check but capacitance at one output register (365.9 fF against 300) and one repair buffer, and T22 passed every check of its own and fails only through the slice's level, with the throughput goal open. The fix of S15's capacitance (0efa0a3) is committed and not yet run. The workload gives 995 beats per 1,000 cycles as the lowest of nine seeds. The RTL was frozen at commit 12a4d6a and has one change since, in the request arbiter (commit 536f95c).
 
 ## Targets and results
 
@@ -90,7 +90,8 @@ Open (with their figures in `signoff/pending` where a check judges them):
 
 - neither level is signed off on the new outline: in the clean run at 377958b, S15 failed capacitance at the output register `req_data[7]` (365.9 fF) and a repair buffer (331.6 fF), and T22 fails through the slice's level; the output-register fix (0efa0a3) has not been run, and the repair buffer is not covered by it; two earlier clean runs (ff0472b, 802036f) failed in the slice's global route on attempted fixes;
 - the workload's throughput, 995 against 1000: seven priority rules inside the top were tried and none gave 1000 at every seed; an oldest-work-first arbiter with the slice's oldest window entry gave 1000 at seeds 1 to 18 on a scratch copy and needs a change to both levels (runs/bench_throughput.rst);
+- the strict antenna check finds two ratios above 220 inside the slice (247.2 and 220.6 at SRAM pin edges, S15); the top's own nets are clean (runs/antenna.rst);
 - the Liberty views of both levels differ from flat timing at their ports by up to 0.34 ns (slice) and 1.67 ns (top, at the reset input), against 0.02 ns allowed by `make check-views` (runs/views.rst);
 - the top's own logic is 22,239 final cells against an estimate of 13,000 (14,144 at synthesis; the growth after placement is 1,394 cells of clock tree, 1,498 hold buffers and 1,401 antenna diodes at T21).
 
-`.ci/run` in a fresh clone (empty HOME) at commit 1bca9b6: `ci: 10 passed, 0 failed` in about 17 minutes.
+`.ci/run` in a fresh clone (empty HOME) at commit ca9b930: `ci: 10 passed, 0 failed` in about 16 minutes.
