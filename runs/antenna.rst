@@ -142,4 +142,4 @@ The step could not write its report in the clean run (klayout took the relative 
    rfs_slice: 72 report items, 9 violations, 2 over 220 or on another rule, 7 standing between 200 and 220
    rfs_top: 72 report items, 9 violations, 2 over 220 or on another rule, 7 standing between 200 and 220
 
-The top's own nets are now clean: the two nets above 220 at T20 (368.7 at a slice input and 265.7 at a retire-queue SRAM pin) are gone, and every violation of the top lies inside the slice cell. The slice's two failing ratios and its seven standing ones (200.2 to 216.7) lie at bank 0's and bank 1's pin edges, where the SRAMs' internal pin metal adds to the slice's routing, as it did at the top's retire-queue SRAM before the top's repair counted it. The same correction in the slice's repair (each SRAM input's gate area reduced by its internal ratio) is the next change; it was not made in this closure.
+The top's own nets are now clean: the two nets above 220 at T20 (368.7 at a slice input and 265.7 at a retire-queue SRAM pin) are gone, and every violation of the top lies inside the slice cell. The slice's two failing ratios and its seven standing ones (200.2 to 216.7) lie at bank 0's and bank 1's pin edges, where the SRAMs' internal pin metal adds to the slice's routing, as it did at the top's retire-queue SRAM before the top's repair counted it. The same correction in the slice's repair (each SRAM input's gate area reduced by its internal ratio) is the next change and has not been made.
