@@ -53,7 +53,7 @@ port_budget output $outside 5.0 [get_ports disp_credit]
 port_budget input $outside 5.0 [get_ports {ret_valid ret_slot[*] ret_beat[*] ret_data[*]}]
 
 # requests
-port_budget output $outside 5.0 [get_ports {req_valid req_data[*]}]
+port_budget output $outside 5.0 [get_ports {req_valid req_data[*] oldest_valid oldest_seq[*]}]
 port_budget input $outside 5.0 [get_ports req_credit]
 
 # retire

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture was reviewed against the requirements before any design work, by working concrete cases through it and recomputing its budgets. Each fault below was shown with a failing case, and the fix is now part of specification.rst or interface.rst. R11 and R12 were found on a second reading of the fixed architecture, R13 to R19 on a review of the interface specification that followed it, and R20 to R23 on a review of the slice's second floorplan and the top's clock tree. Later changes to the architecture are reviewed in the same way and added here.
+The architecture was reviewed against the requirements before any design work, by working concrete cases through it and recomputing its budgets. Each fault below was shown with a failing case, and the fix is now part of specification.rst or interface.rst. R11 and R12 were found on a second reading of the fixed architecture, R13 to R19 on a review of the interface specification that followed it, R20 to R23 on a review of the slice's second floorplan and the top's clock tree, and R24 to R32 on a review of the change from round robin to oldest work first between slices. Later changes to the architecture are reviewed in the same way and added here.
 
 Testbench runs are named by their plusarg (``+test=rowhit``), and placement runs by their record under runs/.
 
@@ -129,5 +129,50 @@ Testbench runs are named by their plusarg (``+test=rowhit``), and placement runs
      - The top's core is 528 rows from y = 11.34 um, so a northern slice flush with the core's top edge is not on a row boundary, and a snapped slice would leave a gap or pass the core.
      - None. Slices are placed on the site grid in x and flush in y, and the placement check of T21 found every instance legal and inside the die.
      - sign-off ``placement`` of T21, ``make check-floorplan``
+   * - R24
+     - major
+     - The arbiter's age order read each slice's ``oldest_seq`` straight from the slice's output register. The path then crosses the channel from a far slice and passes a 10-bit subtract, a compare and a select and three more compares before the head select, about 5.0 ns of logic at the slow corner on a stand-in, against about 4.5 ns left after the slice's output budget.
+     - ``oldest_valid`` and ``oldest_seq`` are registered in the arbiter, so the order uses the window as it was one cycle earlier. The workload gives 1000 at every seed with the register (runs/bench_throughput.rst).
+     - top sign-off ``slack``, ``make flat-timing``
+   * - R25
+     - moderate
+     - The starvation bound rests on the passed-over count, which must hold at 7 and clear when its head is taken. If it wrapped, overdue heads would lose their place. An exhaustive search on a stand-in gave at most 9 grants past a head, against the 10 stated.
+     - None. The count holds at 7 and clears on a pop. The stated bound of 10 is kept as the safe figure.
+     - ``+test=agecap`` and ``+test=rowhit``, the bound of ten grants in their stalled rounds
+   * - R26
+     - moderate
+     - Ages are taken modulo 1024 from ``disp_newest``. If that number were the next to be given, or could fall behind a burst already sent, a young burst would look oldest. The specification said fewer than 1,024 bursts are in flight and the interface at most 1,024.
+     - ``disp_newest`` is defined in interface.rst as never older than any burst already sent. With at most 1,024 bursts in flight no age exceeds 1,023, and the specification now says so.
+     - ``+test=agecap``, ``+test=workload``
+   * - R27
+     - moderate
+     - Widths outside the change could drop the sequence number, since the arbiter's queue entries were written for 44 bits and the top declared ``oldest_seq`` as [9:0].
+     - Queue entries and masks take ``$bits(slice_request_t)``, and the top uses ``SEQ_BITS``.
+     - sign-off ``design`` (lint), ``+test=workload``
+   * - R28
+     - moderate
+     - The window's one-cycle pick carries ten more bits through its descriptor select, and the new oldest-entry select is correct only while ``older_than`` orders every pair of valid entries.
+     - None in the RTL. ``older_than`` is the age matrix that the urgent pick already relies on.
+     - slice sign-off ``slack``, ``+test=agecap``
+   * - R29
+     - minor
+     - The unit table kept the arbiter at 1,400 cells, and the top's and the slice's counts moved with the change.
+     - The unit table and Top size give the counts of the new synthesis.
+     - ``make check-floorplan``
+   * - R30
+     - minor
+     - The pin table did not name the new slice outputs.
+     - The west side row names ``oldest_valid`` and ``oldest_seq``, which were moved there from the column gap.
+     - ``make check-floorplan`` (pins)
+   * - R31
+     - moderate
+     - The age-cap limit assumed that an urgent request is taken first at the arbiter. It can now wait up to ten grants, about 40 cycles at the sustained rate.
+     - The round trip is now taken as (L + 20 + 40) / 4 = 79 bursts, so values above about 430 can stop the dispatcher on the worst traffic.
+     - ``+test=agecap``
+   * - R32
+     - minor
+     - The order depends on signals inside the top, and distinct sequence numbers never tie, so the tie rule cannot be reached and mutants of it survive.
+     - None. The testbench checks the order and the bound from the request order at ``mreq`` in its stalled rounds, where every burst was dispatched before the memory ran. A surviving mutant of the tie rule is listed with the mutant runs.
+     - ``+test=agecap``, sign-off ``mutants``
 
 The budgets recomputed in the review (the SRAM read path, the pick loop and the longest hop across the die), the pin counts, the east column, the SRAM gaps and the IR split were found to fit. They are derived again in the specification.

@@ -305,7 +305,7 @@ Requests meeting on one resource
    * - Returns for two slices in consecutive cycles
      - Each beat goes to its own slice, and neither waits.
    * - Two slices requesting in one cycle
-     - An urgent request goes first. A queue head that four grants to other slices have passed over counts as urgent for arbitration, without changing the ``urgent`` bit that it carries. Among urgent requests, and among the others, the arbiter takes the slices in round-robin order: the pointer starts at slice 0 after reset and moves to the slice after each winner.
+     - A queue head that seven grants to other slices have passed over is overdue, and overdue heads go first. Among the overdue heads, or among all heads when none is overdue, the arbiter takes the slice with the oldest work, and the lower slice number when two are equal. A slice's work is its queue head and, if its ``oldest_valid`` was 1 in the cycle before, the burst that its ``oldest_seq`` showed then. The age of a burst is the newest sequence number minus its own, modulo 1024. The ``urgent`` bit that a request carries does not change the order. A queue head is passed over by at most ten grants to other slices, seven before it is overdue and then one for each other slice's overdue head.
    * - An access in the first cycle after a reset ends
      - See Resets.
 
@@ -445,8 +445,12 @@ The slice is hardened once and placed four times. Every slice input and output i
      - a return beat for this slice
    * - ``req_valid``, ``req_data``
      - out
-     - 1, 44
+     - 1, 54
      - a request to the arbiter
+   * - ``oldest_valid``, ``oldest_seq``
+     - out
+     - 1, 10
+     - sequence number of the oldest burst in the pending window, valid while the window holds a burst
    * - ``req_credit``
      - in
      - 1
@@ -494,7 +498,7 @@ The slice is hardened once and placed four times. Every slice input and output i
    * - [39:30]
      - ``seq``, the burst's sequence number, counting every burst dispatched to any slice
 
-.. list-table:: ``req_data[43:0]``
+.. list-table:: ``req_data[53:0]``
    :header-rows: 1
 
    * - Bits
@@ -517,6 +521,8 @@ The slice is hardened once and placed four times. Every slice input and output i
      - ``row_hit``
    * - [43:40]
      - ``row_pending``
+   * - [53:44]
+     - ``seq``, the burst's sequence number
 
 The slice takes every burst that the dispatcher sends. The dispatcher holds one credit for each window entry (``WINDOW_DEPTH`` after reset, one constant shared by the slice and the dispatcher) and one for each of the slice's 256 reorder-buffer slots. It spends one of each on a dispatch, regains a window credit for each ``disp_credit`` pulse, and regains a slot credit with each retire grant to the slice. Because bursts wait in per-slice queues after their retire entries are written, the dispatcher also holds at most 1,024 bursts between its intake and their retire grants, the depth of the retire queue. The slice gives bursts slots in dispatch order, from slot 0 after reset.
 
@@ -537,5 +543,9 @@ Slice timing at the pins, in cycles after an input is at the pin in cycle 0:
      - the burst is eligible for ``req_valid`` from cycle 4
    * - ``req_credit``
      - the credit can be spent from cycle 2
+   * - ``disp_valid``
+     - the burst can be on ``oldest_seq`` from cycle 3
+
+A burst leaves ``oldest_seq`` in the cycle in which its request is on ``req_valid``.
 
 The top registers ``hd_count`` once more, so a grant in cycle g is reflected in the retire controller's view in cycle g + 5. The controller subtracts its grants of the last four cycles from that view.

@@ -218,7 +218,7 @@ Each planted fault is a likely mistake in the RTL. Its counterexample is the sti
 What the models leave out
 -------------------------
 
-The message model issues window entries in any order and arbitrates between slices in any order, which covers urgency and round robin. It has no timing, so the retire latency, the grant spacing and the credit loops' lengths are left to the pipeline model and the testbench. The rule that a receiver sends its initial credits no earlier than 8 cycles after its own release is replaced by sending them once both ends are out of reset. The APB side, the configuration crossing and the footprint and address map are not modeled.
+The message model issues window entries in any order and arbitrates between slices in any order, which covers urgency and the oldest-work order. It has no timing, so the retire latency, the grant spacing and the credit loops' lengths are left to the pipeline model and the testbench. The rule that a receiver sends its initial credits no earlier than 8 cycles after its own release is replaced by sending them once both ends are out of reset. The APB side, the configuration crossing and the footprint and address map are not modeled.
 
 With ``AGE_CAP`` up to 3 the window part ran past five minutes (more than 4 million states), so it is checked for ``AGE_CAP`` 0 to 2. It keeps ages rather than sequence numbers and saturates them, so the 10-bit sequence compare and its wrap are not modeled. The wrap is harmless because the dispatcher holds at most 1,024 bursts between numbering and retire grant, so at most 1,023 are numbered after any burst still in a window. The port registers, the request output queue and the descriptor mux are fixed delays and are left out, as are ``row_pending`` and the status pulses. The retire part has no reset, reads the retire queue without the SRAM read-ahead, and has no ROB SRAM timing. The read-ahead must deliver an entry within 14 cycles of its burst reaching the slice's dispatch pins, which is the earliest the burst can be ready with a controller that answers in the next cycle.
 

@@ -24,7 +24,7 @@ The first placement (runs/placement.rst, commit 4c6d517), the first full pass to
      - Final (routed, repaired and filled)
    * - ``WINDOW_DEPTH``
      - 32
-     - 26, the depth that brings the placed slice nearest 16,000 cells (24 gives 14,800, 32 gives 20,490)
+     - 26. It brought the placed slice nearest 16,000 cells under round robin (24 gave 14,800, 32 gave 20,490). With the oldest-work arbiter 24 gives 15,848 and 26 gives 17,241, but 24 loses throughput, so 26 is kept (runs/placement.rst)
      -
    * - Slice cells
      - 16,000
@@ -62,7 +62,7 @@ Data flow
 
 A motion item enters on the west edge. The footprint generator widens the unit's luma footprint by the margins of the 8-tap filter (3 samples before and 4 after, in each direction) and each chroma footprint by those of the 4-tap filter (1 before and 2 after). It clamps the footprint to the picture and walks it in tiles of 8 bytes by 4 lines, luma first. The address map turns each tile into a DDR3L bank, row and column. The bank is taken from the tile coordinates so that neighbouring tiles fall in different banks, and bank bits [2:1] name the slice, so slice n owns banks 2n and 2n+1.
 
-The dispatcher hands the bursts to the slices in block order, gives each a 10-bit sequence number, and writes one retire-queue entry (slice number and burst attributes) per burst. A slice allocates the next slot of its reorder buffer (ROB) to each burst it receives, so its bursts retire in dispatch order, and places the request in its pending window. The window issues the oldest request that hits an open row unless an entry has reached the age cap. The top arbiter merges the four slices' requests onto the memory request port, urgent requests and queue heads that four grants have passed over first, and then in round-robin order. Returns arrive on the west edge in any order between bursts. The return router passes each beat to the slice named in its tag, and the slice writes it into the burst's ROB slot.
+The dispatcher hands the bursts to the slices in block order, gives each a 10-bit sequence number, and writes one retire-queue entry (slice number and burst attributes) per burst. A slice allocates the next slot of its reorder buffer (ROB) to each burst it receives, so its bursts retire in dispatch order, and places the request in its pending window. The window issues the oldest request that hits an open row unless an entry has reached the age cap. The top arbiter merges the four slices' requests onto the memory request port. Queue heads that seven grants have passed over go first, and otherwise the slice that holds the oldest work, in its queue or in its window, is served. Returns arrive on the west edge in any order between bursts. The return router passes each beat to the slice named in its tag, and the slice writes it into the burst's ROB slot.
 
 The retire controller reads the retire queue in order. When the head burst is complete in its slice and four output credits are held, the burst is granted, and its four beats leave the east edge on four consecutive cycles, a fixed 8 cycles after the grant.
 
@@ -115,7 +115,7 @@ Units
      - 2,500
    * - ``rfs_req_arb``
      - top
-     - four request queues, four-to-one arbiter, urgent and overdue heads first, then round robin
+     - four request queues, four-to-one arbiter, overdue heads first, then the slice with the oldest work
      - 1,400
    * - ``rfs_ret_route``
      - top
@@ -134,7 +134,7 @@ Units
      - APB3 registers and the crossings to and from the core domain
      - 1,600
 
-The figures are placed counts, and the slice totals 16,000 cells and the top 13,800 (est.). The arbiter is counted at 1,400 rather than 600 because its four request queues of four 44-bit entries alone hold 704 flip-flops. Cells are counted at the first synthesis and again at the first placement, where tie cells, the scan-enable and reset buffer trees and hold repair add about 17%. ``WINDOW_DEPTH`` (32 planned, 24 to 48 accepted, 26 chosen) is set on the placed count, to bring the placed slice nearest 16,000 cells within the density bound given under Floorplan. Throughput does not depend on it. The SRAM tie-offs share their tie cells.
+The figures are placed counts, and the slice totals 16,000 cells and the top 13,800 (est.). The arbiter is counted at 1,400 rather than 600 because its four request queues of four 54-bit entries alone hold 864 flip-flops. Cells are counted at the first synthesis and again at the first placement, where tie cells, the scan-enable and reset buffer trees and hold repair add about 17%. ``WINDOW_DEPTH`` (32 planned, 24 to 48 accepted, 26 chosen) is set on the placed count, to bring the placed slice nearest 16,000 cells within the density bound given under Floorplan, and no lower than the workload needs. With the oldest-work arbiter, 24 entries gave 999 beats per 1,000 cycles at two of the nine seeds. The SRAM tie-offs share their tie cells.
 
 Kit cells and macros are named only in the wrappers ``rfs_sram_512x32``, ``rfs_sram_512x16``, ``rfs_clock_gate`` (``sg13g2_slgcp_1``, test enable on ``scan_en``), ``rfs_sync`` (two flip-flops) and ``rfs_reset_sync``.
 
@@ -155,9 +155,9 @@ Age cap
 
 ``AGE_CAP`` comes from its APB register and is at most the retire-queue depth. Its reset value of 64 is derived from the memory latency. The controller's read latency under load, from the request transfer to the last beat, is taken as at most L = 256 cycles (2.2 us, est.), a pessimistic figure that covers a refresh, a write drain and row misses behind other clients. It must be replaced by the controller's own figure when that is known. An entry is made urgent once it has waited as long as one such access, so reordering can at most double a burst's latency. At the sustained rate of one burst every 4 cycles that wait is L / 4 = 64 dispatches. When the dispatcher runs faster, as it does after a stall, an entry turns urgent sooner, which only brings the order closer to dispatch order.
 
-The age cap bounds the wait in the window only. A request that leaves its window just short of the cap is not urgent, and it then waits in the arbiter's queue behind the heads of other slices. With urgent heads always served first, runs of urgent requests from the other slices held such a queue head for up to 429 cycles in the sustained workload, long enough to stall the retire head (runs/bench_throughput.rst). A queue head therefore counts as urgent once four grants to other slices have passed it over. It is then taken within one round of the urgent heads, so at most seven grants after it reached the head of its queue. The bit that it carries to the controller is not changed.
+The age cap bounds the wait in the window only. A request that leaves its window just short of the cap is not urgent, and it then waits in the arbiter's queue behind the heads of other slices. With urgent heads always served first, runs of urgent requests from the other slices held such a queue head for up to 429 cycles in the sustained workload, long enough to stall the retire head (runs/bench_throughput.rst). The arbiter therefore serves the slice with the oldest work, which is the older of its queue head and the oldest entry of its window. Each request carries its sequence number, and each slice reports the sequence number of its oldest window entry. Ages are taken from the dispatcher's newest number, and they never wrap, because at most 1,024 bursts lie between the dispatcher's intake and the retire grant, so no age exceeds 1,023. The arbiter registers each slice's oldest entry, since that bus crosses the channel, and so orders on the window as it was one cycle earlier. A slice whose window holds the oldest burst is then granted its younger queue heads, which returns its request credits sooner. To keep a bound, a queue head that seven grants to other slices have passed over is overdue and goes ahead of the age order. It is taken at most ten grants after it reached the head of its queue, because each of the other three slices can have at most one overdue head taken ahead of it. The urgent bit that a request carries to the controller does not change the order between slices.
 
-The retire queue bounds the cap from above. A bypassed burst holds the retire head, and the dispatcher can run past it only until a slice runs out of ROB slots. A footprint one tile column wide maps onto two slices, so in the worst case 2 x 256 = 512 bursts can be dispatched past a stalled head. The cap, plus the bursts dispatched while the urgent entry makes its round trip ((L + 20) / 4 = 69, with about 20 cycles of the block's own pipeline, est.), must stay below that, so values above about 440 can stop the dispatcher on such traffic.
+The retire queue bounds the cap from above. A bypassed burst holds the retire head, and the dispatcher can run past it only until a slice runs out of ROB slots. A footprint one tile column wide maps onto two slices, so in the worst case 2 x 256 = 512 bursts can be dispatched past a stalled head. The cap, plus the bursts dispatched while the urgent entry makes its round trip ((L + 20 + 40) / 4 = 79, with about 20 cycles of the block's own pipeline and up to ten grants of about 4 cycles each at the arbiter, est.), must stay below that, so values above about 430 can stop the dispatcher on such traffic.
 
 Note that when every window is full and the traffic is spread over four slices, an entry ages by about 4 x 32 = 128 dispatches while its window turns over once in dispatch order. With the reset value, the older half of a full window is then urgent and the pick follows dispatch order until the windows drain below half. Software that prefers row hits under sustained back-pressure can raise ``AGE_CAP`` to between 128 and 440.
 
@@ -380,7 +380,7 @@ The 65% bound on the density of every region is the plan's guard for routability
 Slice pins
 ~~~~~~~~~~
 
-Every slice pin is on the north edge, on Metal2 and Metal4, and every slice port is registered. The pins lie in the three gaps beside bank 1, where Metal1 to Metal4 are free. Each group is spread evenly over its gap, 6 um in from the ends, alternating between Metal2 and Metal4 on the 0.48 um grid. In the top the returns therefore enter at the end of the slice nearest the return router, and the retire port leaves at the end nearest the gather.
+Every slice pin is on the north edge, on Metal2 and Metal4, and every slice port is registered. The pins lie in the three gaps beside bank 1, where Metal1 to Metal4 are free. Each group is spread evenly over its gap, 6 um in from the ends, alternating between Metal2 and Metal4 on the 0.48 um grid. In the top the returns therefore enter at the end of the slice nearest the return router, and the retire port leaves at the end nearest the gather. The oldest window entry (``oldest_valid``, ``oldest_seq``) leaves on the west side too, nearest the arbiter, because with these 21 pins in the column gap global routing overflowed beside bank 1 (runs/slice_outline.rst, S16).
 
 .. list-table::
    :header-rows: 1
@@ -390,20 +390,20 @@ Every slice pin is on the north edge, on Metal2 and Metal4, and every slice port
      - Pins
      - Mean pitch
    * - west side
-     - ``ret_valid``, ``ret_slot``, ``ret_beat``, ``ret_data``
-     - 75
-     - 0.78 um
+     - ``oldest_valid``, ``oldest_seq``, ``ret_valid``, ``ret_slot``, ``ret_beat``, ``ret_data``
+     - 86
+     - 0.68 um
    * - column gap
      - ``disp_*``, ``req_*``, ``cfg_age_cap``, ``stat_*``, ``core_clk``, ``rst_n``, ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
-     - 123
-     - 0.72 um
+     - 133
+     - 0.67 um
    * - east side
      - ``rob_read``, ``rob_valid``, ``rob_data``, ``hd_count``
      - 69
      - 0.85 um
    * - total
      -
-     - 267
+     - 288
      -
 
 The slice's own port budgets are 5.0 ns for inputs and 5.0 ns for outputs.
@@ -669,7 +669,9 @@ The slice is tested where it stands, by the top's testbench (``instance = "dut.u
 
 The sustained workload (``+test=workload``) sends nine streams in one simulation, from seed ``+seed`` (1 by default) to ``+seed`` + 8. Each stream is a coding-tree-unit walk of at least 5,000 bursts, drawn from its own seed just before it is sent, with 8 return credits and 16 interpolator credits. A stream is measured between its 40% and 80% bursts, a window of at least 2,000 bursts (8,000 beats) that opens after the reorder lag has built up and closes about a retire queue ahead of the stream's end. The count is rounded down, so one 4-cycle gap in the window gives 999 beats per 1,000 cycles. The run prints each stream's count on a line of its own and then ``FIGURE beats_per_kcycle`` as the lowest of the nine, which is judged against the throughput goal. The retire latency is judged over every burst of every stream.
 
-The core is reset between streams (``core_rst_n`` alone, 80 ns), and the next stream is sent once ``STATUS`` shows the core out of reset. Its first item waits for ``mv_ready``, which rises only after the resend. Draining to idle would not be enough, because an idle core keeps its open rows, its slot and sequence counters and the arbiter's round-robin pointer, so the first bursts of a stream would depend on the stream before it. A core reset returns all of these to their reset values (Resets and the arbitration rules in interface.rst) and resets the memory-controller and interpolator models with them. The core's configuration after the resend equals the programmed one, so each stream starts from the state of a run of its own and gives the same count. ``+seed=N +seeds=1`` runs stream N alone.
+The arbiter's rule between slices is checked from the order of requests at ``mreq`` alone, since the testbench does not look inside the design. The check applies where every burst was dispatched before the memory ran, in the stalled rounds of ``+test=agecap`` and ``+test=rowhit``. There each slice's queue head and window follow from the port order, and every grant is judged against the overdue rule, the oldest-work order and the bound of ten grants. The queue depth is taken as a range, because the top's delays from a grant to ``req_credit`` and from a request to its queue are not specified, and a round fails if it judged fewer than 40 grants. Grants under random traffic are not judged, which is a known gap of the testbench.
+
+The core is reset between streams (``core_rst_n`` alone, 80 ns), and the next stream is sent once ``STATUS`` shows the core out of reset. Its first item waits for ``mv_ready``, which rises only after the resend. Draining to idle would not be enough, because an idle core keeps its open rows, its slot and sequence counters and the arbiter's passed-over counts, so the first bursts of a stream would depend on the stream before it. A core reset returns all of these to their reset values (Resets and the arbitration rules in interface.rst) and resets the memory-controller and interpolator models with them. The core's configuration after the resend equals the programmed one, so each stream starts from the state of a run of its own and gives the same count. ``+seed=N +seeds=1`` runs stream N alone.
 
 Reference model
 ---------------

@@ -56,8 +56,9 @@ package rfs_pkg;
     logic [7:0] col;
   } slice_burst_t;
 
-  // request from a slice to the arbiter, req_data[43:0]
+  // request from a slice to the arbiter, req_data[53:0]
   typedef struct packed {
+    logic [SEQ_BITS-1:0] seq;
     logic [3:0] row_pending;
     logic row_hit;
     logic urgent;

@@ -7,6 +7,9 @@ module rfs_req_arb
   input  logic [3:0] req_valid,
   input  slice_request_t [3:0] req_data,
   output logic [3:0] req_credit,
+  input  logic [SEQ_BITS-1:0] newest,
+  input  logic [3:0] oldest_valid,
+  input  logic [3:0][SEQ_BITS-1:0] oldest_seq,
   output logic mreq_valid,
   input  logic mreq_ready,
   output mem_request_t mreq_data
@@ -19,28 +22,24 @@ module rfs_req_arb
   logic [3:0][2:0] count;
   slice_request_t [3:0] head;
   logic [3:0] head_valid;
-  logic [3:0] head_urgent;
+  logic [3:0] head_overdue;
+  logic [3:0][SEQ_BITS-1:0] head_age;
+  logic [3:0][SEQ_BITS-1:0] window_age;
+  logic [3:0][SEQ_BITS-1:0] work_age;
+  logic [3:0] beaten;
   logic [3:0] candidate;
-  logic [3:0] after_last;
-  logic [3:0] candidate_after;
   logic [3:0] pick;
   logic [1:0] pick_slice;
-  logic [1:0] last_slice;
   logic take;
   logic [3:0] pop;
-  logic [3:0][43:0] head_masked;
+  logic [3:0][$bits(slice_request_t)-1:0] head_masked;
   slice_request_t chosen;
   mem_request_t request;
   logic output_clk;
   logic [3:0][2:0] passed_over;
   logic [3:0] overdue;
-
-  function automatic logic [3:0] lowest_one(input logic [3:0] bits);
-    lowest_one[0] = bits[0];
-    lowest_one[1] = bits[1] & ~bits[0];
-    lowest_one[2] = bits[2] & ~|bits[1:0];
-    lowest_one[3] = bits[3] & ~|bits[2:0];
-  endfunction
+  logic [3:0] oldest_valid_q;
+  logic [3:0][SEQ_BITS-1:0] oldest_seq_q;
 
   // per-slice queues, one entry for each request credit
   for (genvar s = 0; s < 4; s++) begin : g_queue
@@ -75,8 +74,8 @@ module rfs_req_arb
 
     assign head[s] = entry[s][read_index[s]];
     assign head_valid[s] = count[s] != 3'd0;
-    // A head that four grants have passed over competes as urgent, so that urgent runs from the other
-    // slices can't hold it back without bound. The urgent bit that it carries to the controller is unchanged.
+    // A head that seven grants have passed over goes ahead of the age order, so that a slice with older work
+    // can't hold it back without bound.
     always_ff @(posedge core_clk or negedge rst_n) begin
       if (!rst_n) begin
         passed_over[s] <= '0;
@@ -87,29 +86,56 @@ module rfs_req_arb
       end
     end
 
-    assign overdue[s] = passed_over[s] == 3'd4;
-    assign head_urgent[s] = head_valid[s] & (head[s].urgent | overdue[s]);
-    assign head_masked[s] = head[s] & {44{pick[s]}};
+    assign overdue[s] = passed_over[s] == 3'd7;
+    assign head_overdue[s] = head_valid[s] & overdue[s];
+    assign head_masked[s] = head[s] & {$bits(slice_request_t){pick[s]}};
+
+    // oldest work of the slice, its queue head or the oldest entry still in its window
+    // Every burst between the dispatcher's intake and its retire grant is fewer than 1,024 bursts old,
+    // so the distance from the newest number orders them without wrapping.
+    assign head_age[s] = newest - head[s].seq;
+    assign window_age[s] = newest - oldest_seq_q[s];
+    assign work_age[s] = (oldest_valid_q[s] & (window_age[s] > head_age[s])) ? window_age[s] : head_age[s];
   end
 
-  // urgent and overdue heads first, then round robin from the slice after the last winner
-  assign candidate = (|head_urgent) ? head_urgent : head_valid;
-
-  always_comb begin
-    case (last_slice)
-      2'd0: after_last = 4'b1110;
-      2'd1: after_last = 4'b1100;
-      2'd2: after_last = 4'b1000;
-      default: after_last = 4'b0000;
-    endcase
+  // The slices' oldest entries are registered here, since their wires cross the channel and the age
+  // order behind them must still fit the cycle. The order then sees them one cycle late.
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      oldest_valid_q <= '0;
+    end else begin
+      oldest_valid_q <= oldest_valid;
+    end
   end
 
-  assign candidate_after = candidate & after_last;
-  assign pick = (|candidate_after) ? lowest_one(candidate_after) : lowest_one(candidate);
+  always_ff @(posedge core_clk) begin
+    oldest_seq_q <= oldest_seq;
+  end
+
+  // overdue heads first, then among them or among all heads the oldest work, the lower slice on a tie
+  assign candidate = (|head_overdue) ? head_overdue : head_valid;
+
+  for (genvar s = 0; s < 4; s++) begin : g_age_order
+    logic [3:0] older;
+
+    for (genvar t = 0; t < 4; t++) begin : g_other
+      if (t < s) begin : g_lower
+        assign older[t] = candidate[t] & (work_age[t] >= work_age[s]);
+      end else if (t > s) begin : g_higher
+        assign older[t] = candidate[t] & (work_age[t] > work_age[s]);
+      end else begin : g_self
+        assign older[t] = 1'b0;
+      end
+    end
+
+    assign beaten[s] = |older;
+  end
+
+  assign pick = candidate & ~beaten;
   assign pick_slice = {pick[3] | pick[2], pick[3] | pick[1]};
 
   // output register, held until taken
-  assign take = (|candidate) & (~mreq_valid | mreq_ready);
+  assign take = (|head_valid) & (~mreq_valid | mreq_ready);
   assign pop = {4{take}} & pick;
   assign chosen = head_masked[0] | head_masked[1] | head_masked[2] | head_masked[3];
 
@@ -137,13 +163,9 @@ module rfs_req_arb
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       mreq_valid <= 1'b0;
-      last_slice <= '0;
       req_credit <= '0;
     end else begin
       mreq_valid <= take | (mreq_valid & ~mreq_ready);
-      if (take) begin
-        last_slice <= pick_slice;
-      end
       req_credit <= pop;
     end
   end

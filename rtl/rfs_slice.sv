@@ -14,6 +14,8 @@ module rfs_slice
   output logic req_valid,
   output logic [$bits(slice_request_t)-1:0] req_data,
   input  logic req_credit,
+  output logic oldest_valid,
+  output logic [SEQ_BITS-1:0] oldest_seq,
   input  logic rob_read,
   output logic rob_valid,
   output logic [63:0] rob_data,
@@ -51,6 +53,8 @@ module rfs_slice
   logic issue;
   logic request_valid;
   slice_request_t request;
+  logic window_oldest_valid;
+  logic [SEQ_BITS-1:0] window_oldest_seq;
 
   logic read_enable;
   logic [SLOT_BITS+1:0] read_address;
@@ -130,7 +134,9 @@ module rfs_slice
     .credit_return(req_credit_q),
     .issue(issue),
     .request_valid(request_valid),
-    .request(request)
+    .request(request),
+    .oldest_valid(window_oldest_valid),
+    .oldest_seq(window_oldest_seq)
   );
 
   // reorder buffer
@@ -185,17 +191,23 @@ module rfs_slice
     rob_data <= beat_data;
   end
 
+  always_ff @(posedge core_clk) begin
+    oldest_seq <= window_oldest_seq;
+  end
+
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       req_valid <= 1'b0;
       disp_credit <= 1'b0;
       rob_valid <= 1'b0;
+      oldest_valid <= 1'b0;
       stat_hit <= 1'b0;
       stat_urgent <= 1'b0;
     end else begin
       req_valid <= request_valid;
       disp_credit <= issue;
       rob_valid <= beat_valid;
+      oldest_valid <= window_oldest_valid;
       stat_hit <= request_valid & request.row_hit;
       stat_urgent <= request_valid & request.urgent;
     end

@@ -69,6 +69,8 @@ module rfs_top
   logic [3:0] req_valid;
   slice_request_t [3:0] req_data;
   logic [3:0] req_credit;
+  logic [3:0] oldest_valid;
+  logic [3:0][SEQ_BITS-1:0] oldest_seq;
 
   logic [3:0] rob_read;
   logic [3:0] rob_valid;
@@ -180,6 +182,9 @@ module rfs_top
     .req_valid(req_valid),
     .req_data(req_data),
     .req_credit(req_credit),
+    .newest(disp_newest),
+    .oldest_valid(oldest_valid),
+    .oldest_seq(oldest_seq),
     .mreq_valid(mreq_valid),
     .mreq_ready(mreq_ready),
     .mreq_data(mreq_data)
@@ -238,6 +243,8 @@ module rfs_top
     .req_valid(req_valid[0]),
     .req_data(req_data[0]),
     .req_credit(req_credit[0]),
+    .oldest_valid(oldest_valid[0]),
+    .oldest_seq(oldest_seq[0]),
     .rob_read(rob_read[0]),
     .rob_valid(rob_valid[0]),
     .rob_data(rob_data[0]),
@@ -266,6 +273,8 @@ module rfs_top
     .req_valid(req_valid[1]),
     .req_data(req_data[1]),
     .req_credit(req_credit[1]),
+    .oldest_valid(oldest_valid[1]),
+    .oldest_seq(oldest_seq[1]),
     .rob_read(rob_read[1]),
     .rob_valid(rob_valid[1]),
     .rob_data(rob_data[1]),
@@ -294,6 +303,8 @@ module rfs_top
     .req_valid(req_valid[2]),
     .req_data(req_data[2]),
     .req_credit(req_credit[2]),
+    .oldest_valid(oldest_valid[2]),
+    .oldest_seq(oldest_seq[2]),
     .rob_read(rob_read[2]),
     .rob_valid(rob_valid[2]),
     .rob_data(rob_data[2]),
@@ -322,6 +333,8 @@ module rfs_top
     .req_valid(req_valid[3]),
     .req_data(req_data[3]),
     .req_credit(req_credit[3]),
+    .oldest_valid(oldest_valid[3]),
+    .oldest_seq(oldest_seq[3]),
     .rob_read(rob_read[3]),
     .rob_valid(rob_valid[3]),
     .rob_data(rob_data[3]),

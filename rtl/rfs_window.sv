@@ -13,7 +13,9 @@ module rfs_window
   input  logic credit_return,
   output logic issue,
   output logic request_valid,
-  output slice_request_t request
+  output slice_request_t request,
+  output logic oldest_valid,
+  output logic [SEQ_BITS-1:0] oldest_seq
 );
 
   localparam int CREDIT_BITS = $clog2(REQ_CREDITS + 1);
@@ -68,6 +70,7 @@ module rfs_window
   logic select_chroma;
   logic [3:0] select_ref_pic;
   logic select_hit;
+  logic [SEQ_BITS-1:0] select_seq;
 
   logic winner_clock;
   logic winner_valid;
@@ -79,6 +82,8 @@ module rfs_window
   logic [3:0] winner_ref_pic;
   logic winner_hit;
   logic winner_urgent;
+  logic [SEQ_BITS-1:0] winner_seq;
+  logic [WINDOW_DEPTH-1:0] oldest_entry;
   logic [WINDOW_DEPTH-1:0] winner_row_mates;
   logic [COUNT_BITS-1:0] pending_count;
 
@@ -205,6 +210,7 @@ module rfs_window
     select_chroma = 1'b0;
     select_ref_pic = '0;
     select_hit = 1'b0;
+    select_seq = '0;
     for (int entry = 0; entry < WINDOW_DEPTH; entry++) begin
       select_col |= entry_col[entry] & {COL_BITS{grant_select[entry]}};
       select_row |= entry_row[entry] & {ROW_BITS{grant_select[entry]}};
@@ -213,6 +219,7 @@ module rfs_window
       select_chroma |= entry_chroma[entry] & grant_select[entry];
       select_ref_pic |= entry_ref_pic[entry] & {4{grant_select[entry]}};
       select_hit |= entry_hit[entry] & grant_select[entry];
+      select_seq |= entry_seq[entry] & {SEQ_BITS{grant_select[entry]}};
     end
   end
 
@@ -280,6 +287,7 @@ module rfs_window
     winner_ref_pic <= select_ref_pic;
     winner_hit <= select_hit;
     winner_urgent <= any_urgent;
+    winner_seq <= select_seq;
     winner_row_mates <= mates_next;
   end
 
@@ -300,6 +308,7 @@ module rfs_window
   end
 
   assign request_valid = winner_valid;
+  assign request.seq = winner_seq;
   assign request.col = winner_col;
   assign request.row = winner_row;
   assign request.bank_lsb = winner_bank;
@@ -309,5 +318,19 @@ module rfs_window
   assign request.urgent = winner_urgent;
   assign request.row_hit = winner_hit;
   assign request.row_pending = (pending_count > COUNT_BITS'(15)) ? 4'd15 : pending_count[3:0];
+
+  // oldest pending entry, for the arbiter's order between slices
+  for (genvar entry = 0; entry < WINDOW_DEPTH; entry++) begin : g_oldest
+    assign oldest_entry[entry] = entry_valid[entry] & ~|(entry_valid & older_than[entry]);
+  end
+
+  always_comb begin
+    oldest_seq = '0;
+    for (int entry = 0; entry < WINDOW_DEPTH; entry++) begin
+      oldest_seq |= entry_seq[entry] & {SEQ_BITS{oldest_entry[entry]}};
+    end
+  end
+
+  assign oldest_valid = |entry_valid;
 
 endmodule

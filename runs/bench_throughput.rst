@@ -174,4 +174,24 @@ A rule that needs the slice was then measured on a scratch copy of commit e5ca95
      - 1000 at every seed
      - 1000 except 998 at seed 27
 
-Overdue thresholds of 4, 6, 8, 12 and 16 grants each missed at some of the first 18 seeds, and only 7 gave 1000 throughout, so the margin is thin. A quick synthesis (Yosys, not the flow) gave 890 more slice cells (+8.4%, most of them in the window) and 915 more top cells, and the slice gains 21 output bits. The bench passed except the round-robin check of ``+test=agecap``, which tests the present rule. The change has not been made: it changes both levels, so the slice must be built and signed off again, the agecap test rewritten from the specification, and the rule reviewed. The workload's figure therefore stays at 995 (pending).
+Overdue thresholds of 4, 6, 8, 12 and 16 grants each missed at some of the first 18 seeds, and only 7 gave 1000 throughout, so the margin is thin. A quick synthesis (Yosys, not the flow) gave 890 more slice cells (+8.4%, most of them in the window) and 915 more top cells, and the slice gains 21 output bits.
+
+Oldest work first, adopted
+--------------------------
+
+The rule was then made in the RTL, with one change from the design review (doc/design_review.rst, R24): the arbiter registers each slice's ``oldest_valid`` and ``oldest_seq``, because that bus crosses the channel and the age order behind it must fit the cycle. The order therefore sees each window as it was one cycle earlier. ``WINDOW_DEPTH`` stays at 26 (runs/placement.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seeds
+     - 1 to 9 (the sign-off figure)
+     - 10 to 36
+   * - oldest work first, registered in the arbiter, depth 26
+     - 1000 at every seed
+     - 1000 except 998 at seed 27
+   * - the same at depth 24
+     - 999 at seeds 2 and 4, 1000 at the rest
+     - not run
+
+The seeds 1 to 9 come from ``signoff run signoff/rfs_top.toml --only lock,design,bench`` (``FIGURE beats_per_kcycle 1000``, retire latency 8), the seeds 10 to 36 from the same bench binary with ``+test=workload +seed=N +seeds=9``. Seed 27 shows that the margin stays thin, and it is listed as a known weakness. The round-robin check of ``+test=agecap`` was replaced by a check of the new rule, written from interface.rst.

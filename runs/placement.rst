@@ -20,6 +20,18 @@ Depth  Synthesis   Placement
 
 26 entries is nearest 16,000 (27 would add about 600), so ``WINDOW_DEPTH`` is 26 from commit 12a4d6a. The bench's throughput and latency did not change (999 and 8).
 
+With the oldest-work arbiter the placed slice grew from 15,753 cells (S15) to 17,241, so the depth was placed again on the new RTL at 24 and 25 entries, on the floorplan of S15 with the new pins in the column gap, in scratch copies of the checkout (``make check-floorplan``, cells counted as the specification defines them).
+
+=====  =============  ===========  ==========================================
+Depth  Placed cells   Utilization  Workload, lowest of seeds 1 to 9
+=====  =============  ===========  ==========================================
+24     15,848         43.4%        999 (seeds 2 and 4), ``+test=rowhit`` fails
+25     17,229         45.9%        not run
+26     17,241         47.0%        1000
+=====  =============  ===========  ==========================================
+
+24 entries is nearest 16,000, but it gives 999 at two seeds and fails the refilled-entry check of ``+test=rowhit``, so ``WINDOW_DEPTH`` stays at 26. The step of 1,400 cells between 24 and 25 entries, against about 700 an entry under round robin, was not traced.
+
 Slice outline
 -------------
 

@@ -642,12 +642,16 @@ module rfs_tb;
 
   // stalls the memory, offers tile items, then lets the window choose
   task automatic stalled_round(int columns[$], int rows[$]);
+    int start;
+    int judged;
+    start = u_scoreboard.request_order.size();
     u_memory.hold_ready_low = 1;
     foreach (columns[i]) u_motion.push(tile_item(columns[i], rows[i]));
     wait_accepted(4000);
     wait_core_cycles(200);
     u_memory.hold_ready_low = 0;
     drain(6000);
+    check_arbiter_order(start, "stalled tile items", judged);
   endtask
 
   // deep window on distinct rows behind a stalled memory
@@ -899,13 +903,159 @@ module rfs_tb;
     expect_order(0, base, order, $sformatf("AGE_CAP %0d with %0d younger hits", u_scoreboard.registers.age_cap, hits_after));
   endtask
 
-  // round robin while every slice has requests waiting at the arbiter
-  task automatic round_robin_round(string what);
-    int start;
+  // arbiter rule
+  localparam int REQUEST_CREDITS = 4;
+  localparam int OVERDUE_PASSES = 7;
+  localparam int MOST_PASSES = 10;
+  // the top's delays from a grant to req_credit and from req_valid to its queue are not given, so a freed queue
+  // entry is taken as refilled only six grants later, and the first two grants after a stall are not judged
+  localparam int REFILL_GRANTS = 6;
+  localparam int EARLY_GRANTS = 2;
+
+  // arbiter order over the requests from start on, all of them dispatched before the memory ran
+  // each queue passes its slice's requests in issue order, so the port order gives every queue head and window
+  task automatic check_arbiter_order(int start, string what, output int judged);
     int slices[$];
-    bit urgent[$];
-    int remaining[SLICES];
-    int checked;
+    int bursts[SLICES][$];
+    int taken[SLICES];
+    int last[SLICES];
+    bit next_queued[SLICES];
+    int base;
+    int longest;
+    int by_window;
+    int by_overdue;
+    judged = 0;
+    longest = 0;
+    by_window = 0;
+    by_overdue = 0;
+    base = u_scoreboard.burst_count();
+    for (int k = start; k < u_scoreboard.request_order.size(); k++) begin
+      int index;
+      index = u_scoreboard.request_order[k];
+      slices.push_back(int'(u_scoreboard.expected[index].bank[2:1]));
+      bursts[slices[$]].push_back(index);
+      if (index < base) base = index;
+    end
+    foreach (bursts[s]) begin
+      if (bursts[s].size() > WINDOW_DEPTH + REQUEST_CREDITS + 1) begin
+        fail($sformatf("bench: %s: slice %0d has %0d requests, more than its window and queue hold", what, s,
+                       bursts[s].size()));
+        return;
+      end
+      taken[s] = 0;
+      last[s] = -1;
+      next_queued[s] = 0;
+    end
+
+    foreach (slices[k]) begin
+      int winner;
+      int queued_low[SLICES];
+      int queued_high[SLICES];
+      int passed_low[SLICES];
+      int passed_high[SLICES];
+      bit rivals;
+      bit overdue_rival;
+      bit older_rival;
+      bit older_overdue_rival;
+      bit older_head;
+      winner = slices[k];
+
+      // queue depth and passes of each head
+      foreach (bursts[s]) begin
+        int remaining;
+        int recent;
+        remaining = bursts[s].size() - taken[s];
+        recent = 0;
+        for (int j = k - REFILL_GRANTS; j < k; j++)
+          if (j >= 0 && slices[j] == s) recent++;
+        queued_low[s] = remaining < REQUEST_CREDITS - recent ? remaining : REQUEST_CREDITS - recent;
+        if (queued_low[s] < 0) queued_low[s] = 0;
+        queued_high[s] = remaining < REQUEST_CREDITS ? remaining : REQUEST_CREDITS;
+        if (last[s] < 0) begin
+          passed_low[s] = k > EARLY_GRANTS ? k - EARLY_GRANTS : 0;
+          passed_high[s] = k;
+        end else begin
+          passed_high[s] = k - last[s] - 1;
+          passed_low[s] = next_queued[s] ? passed_high[s] : passed_high[s] - REFILL_GRANTS;
+          if (passed_low[s] < 0) passed_low[s] = 0;
+        end
+      end
+      if (queued_low[winner] < 1) queued_low[winner] = 1;
+
+      // bound on passes
+      if (passed_low[winner] > longest) longest = passed_low[winner];
+      if (passed_low[winner] > MOST_PASSES)
+        fail($sformatf("%s: burst %0d of slice %0d was granted after %0d grants to other slices, more than %0d", what,
+                       bursts[winner][taken[winner]] - base, winner, passed_low[winner], MOST_PASSES));
+
+      // overdue heads first, then the oldest work
+      rivals = 0;
+      overdue_rival = 0;
+      older_rival = 0;
+      older_overdue_rival = 0;
+      older_head = 0;
+      if (k >= EARLY_GRANTS) begin
+        foreach (bursts[s]) begin
+          bit older;
+          if (s == winner || queued_low[s] < 1) continue;
+          rivals = 1;
+          // block-order indices order bursts as newest minus own does
+          older = oldest_work(bursts[s], taken[s], queued_high[s]) <
+                  oldest_work(bursts[winner], taken[winner], queued_low[winner]);
+          if (older) older_rival = 1;
+          if (passed_low[s] >= OVERDUE_PASSES) overdue_rival = 1;
+          if (older && passed_low[s] >= OVERDUE_PASSES) older_overdue_rival = 1;
+          if (bursts[s][taken[s]] < bursts[winner][taken[winner]]) older_head = 1;
+        end
+      end
+      if (rivals) begin
+        judged++;
+        if (!(passed_high[winner] >= OVERDUE_PASSES && !older_overdue_rival) &&
+            !(passed_low[winner] < OVERDUE_PASSES && !overdue_rival && !older_rival)) begin
+          fail($sformatf("%s: grant %0d went to slice %0d; heads, oldest work and passes:%s", what, k, winner,
+                         queue_text(bursts, taken, queued_low, queued_high, passed_low, passed_high, base)));
+          return;
+        end
+        if (older_head && !older_rival) by_window++;
+        if (older_rival) by_overdue++;
+      end
+
+      next_queued[winner] = queued_low[winner] >= 2;
+      last[winner] = k;
+      taken[winner]++;
+    end
+    if (judged > 0)
+      $display("%s: arbiter order held on %0d grants, %0d to a younger head with older work, %0d to an overdue head, a head passed over %0d times at most",
+               what, judged, by_window, by_overdue, longest);
+  endtask
+
+  // older of a slice's queue head and its window's oldest burst, with queued requests in its queue
+  function automatic int oldest_work(int bursts[$], int head, int queued);
+    int oldest;
+    oldest = bursts[head];
+    for (int j = head + queued; j < bursts.size(); j++)
+      if (bursts[j] < oldest) oldest = bursts[j];
+    return oldest;
+  endfunction
+
+  function automatic string queue_text(int bursts[SLICES][$], int taken[SLICES], int queued_low[SLICES],
+                                       int queued_high[SLICES], int passed_low[SLICES], int passed_high[SLICES],
+                                       int base);
+    string text;
+    text = "";
+    foreach (bursts[s]) begin
+      if (taken[s] >= bursts[s].size()) continue;
+      text = {text, $sformatf(" slice %0d head %0d work %0d to %0d passed %0d to %0d;", s, bursts[s][taken[s]] - base,
+                              oldest_work(bursts[s], taken[s], queued_low[s] < 1 ? 1 : queued_low[s]) - base,
+                              oldest_work(bursts[s], taken[s], queued_high[s]) - base, passed_low[s], passed_high[s])};
+    end
+    return text;
+  endfunction
+
+  // every slice's queue full when the memory runs
+  task automatic oldest_work_round(string what);
+    int start;
+    int judged;
     u_memory.hold_ready_low = 1;
     start = u_scoreboard.request_order.size();
     for (int i = 0; i < 40; i++) u_motion.push(tile_item(4 * $urandom_range(50) + 2 * (i % 2), 2 * $urandom_range(100)));
@@ -913,51 +1063,9 @@ module rfs_tb;
     u_memory.hold_ready_low = 0;
     drain(20000);
 
-    // tile items alternate between slices 0 and 2 and slices 1 and 3, so every window holds about 20 entries
-    for (int i = start; i < u_scoreboard.request_order.size(); i++) begin
-      slices.push_back(int'(u_scoreboard.expected[u_scoreboard.request_order[i]].bank[2:1]));
-      urgent.push_back(u_scoreboard.request_urgent[i]);
-    end
-    foreach (remaining[s]) remaining[s] = 0;
-    foreach (slices[i]) remaining[slices[i]]++;
-
-    // the head of each slice's queue is its next request in port order, as long as no slice has just been
-    // drained by back-to-back grants and the heads are all urgent or all not
-    checked = 0;
-    for (int i = 0; i + 1 < slices.size(); i++) begin
-      bit head_urgent[SLICES];
-      int urgent_heads;
-      bit distinct;
-      remaining[slices[i]]--;
-      if (remaining[0] < 3 || remaining[1] < 3 || remaining[2] < 3 || remaining[3] < 3) break;
-      urgent_heads = 0;
-      foreach (head_urgent[s]) begin
-        head_urgent[s] = 0;
-        for (int j = i + 1; j < slices.size(); j++) begin
-          if (slices[j] == s) begin
-            head_urgent[s] = urgent[j];
-            break;
-          end
-        end
-        if (head_urgent[s]) urgent_heads++;
-      end
-      distinct = i >= 3;
-      for (int j = i - 3; j >= 0 && j < i; j++)
-        for (int k = j + 1; k <= i; k++)
-          if (slices[j] == slices[k]) distinct = 0;
-      if (!distinct || (urgent_heads != 0 && urgent_heads != SLICES)) continue;
-      if (slices[i + 1] != (slices[i] + 1) % SLICES) begin
-        string text;
-        text = "";
-        for (int j = 0; j < i + 2; j++) text = {text, $sformatf(" %0d%s", slices[j], urgent[j] ? "u" : "")};
-        fail($sformatf("%s round: the arbiter took slice %0d after slice %0d; slices in port order%s", what,
-                       slices[i + 1], slices[i], text));
-        break;
-      end
-      checked++;
-    end
-    $display("round robin of %s requests held on %0d grants", what, checked);
-    if (checked < 8) fail($sformatf("round robin of %s requests checked on only %0d requests", what, checked));
+    // tile items alternate between slices 0 and 2 and slices 1 and 3, so every window holds about 16 entries
+    check_arbiter_order(start, $sformatf("%s round", what), judged);
+    if (judged < 40) fail($sformatf("%s round: arbiter order judged on only %0d grants", what, judged));
   endtask
 
   // P and Q on the open row while the slice has no request credit
@@ -1014,11 +1122,11 @@ module rfs_tb;
     write_register_checked(AGE_CAP, 32'd0);
     agecap_round(3, 1);
 
-    // arbiter order among urgent and among other requests
+    // arbiter order with every window deep, urgent and not
     set_workload_partners();
-    round_robin_round("urgent");
+    oldest_work_round("urgent");
     write_register_checked(AGE_CAP, 32'd1023);
-    round_robin_round("non-urgent");
+    oldest_work_round("non-urgent");
 
     set_busy_partners();
     write_register_checked(AGE_CAP, 32'd0);
