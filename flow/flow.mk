@@ -29,7 +29,7 @@ stage_floorplan = flow/$(1)/config.mk flow/common/layer_rc.tcl flow/common/track
   flow/common/keepout.tcl flow/$(1)/pins.tcl flow/$(1)/macros.tcl $(wildcard flow/$(1)/regions.tcl) flow/$(1)/pdn.tcl
 stage_place = flow/$(1)/config.mk flow/common/scan_chains.tcl flow/common/ties.tcl flow/common/place_repair.tcl flow/$(1)/global_place.tcl
 stage_cts = flow/$(1)/config.mk flow/common/post_cts.tcl flow/common/clock_sinks.tcl $(wildcard flow/$(1)/post_cts.tcl flow/$(1)/pre_cts.tcl)
-stage_route = flow/$(1)/config.mk flow/common/eco.tcl flow/common/global_route.tcl flow/common/clock_sinks.tcl $(wildcard flow/$(1)/global_route.tcl flow/$(1)/eco.tcl flow/$(1)/port_clock.tcl)
+stage_route = flow/$(1)/config.mk flow/common/eco.tcl flow/common/global_route.tcl flow/common/sram_antenna.tcl flow/common/clock_sinks.tcl $(wildcard flow/$(1)/global_route.tcl flow/$(1)/eco.tcl flow/$(1)/port_clock.tcl)
 stage_final = flow/$(1)/config.mk
 
 # ORFS targets and results of each stage

@@ -104,3 +104,40 @@ FM puts the banks on the outer edges with their pins facing the band, so the win
    FM 5_1_grt.log: Total 518078 182427 35.21% 0 / 0 / 0
 
 The trials ran in scratch copies of the checkout. F1 to F3 were stopped in global routing, and FM after its first global route and setup repair, since the same stages then ran in the slice's own build.
+
+Oldest-work arbiter on the edge-bank floorplan (S16)
+====================================================
+
+The oldest-work arbiter adds 21 slice outputs (``req_data`` from 44 to 54 bits, ``oldest_valid``, ``oldest_seq``) and the window's oldest-entry select. The floorplan of S15 was kept, and each change was judged at global route, 4 threads, in the slice's own build or in scratch copies of the checkout. Densities are from ``make check-floorplan`` on ``3_place.odb``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Placed cells, utilization
+     - Band, column gap
+     - Global route overflow
+   * - depth 26, new pins in the column gap
+     - 17,241, 47.0%
+     - 51.7%, 56.3%
+     - 1,443 after 30 extra iterations
+   * - depth 24, new pins in the column gap
+     - 15,848, 43.4%
+     - 47.4%, 55.1%
+     - 1,970
+   * - depth 24, ``oldest_*`` on the west side
+     - about 15,850
+     - not measured
+     - 0 after 14 extra iterations
+   * - depth 26, ``oldest_*`` on the west side
+     - about 17,240
+     - not measured
+     - 167
+   * - depth 26, ``oldest_*`` on the west side, partial blockages in the column gap during global placement (S16)
+     - 17,203, 46.9%
+     - 54.3%, 38.3%
+     - 0 after 14 extra iterations
+
+With the new pins in the column gap the overflow lay at that gap from the band's top edge to the pins, and along the north edge over bank 1, where nets to the gap's pins ran east and west on Metal5. The column gap held 144 pins and, beside bank 1, 12,900 um2 of cells, 340 of them the window's. With ``oldest_*`` moved to the west side, next to the returns and nearest the arbiter in the top, the overflow at depth 26 fell to 167, all at the column gap at the two banks' pin edges (x = 700 to 900 um, y = 150 to 250 and 550 to 600 um). The global placer had filled the gap beside bank 0, which holds no pins, with 560 of the window's cells (10,700 um2).
+
+S16 therefore holds the column gap sparse while the global placer runs: a partial blockage at 20% beside bank 0 and at 50% beside bank 1, which keeps room for the port registers of the gap's 133 pins. The detailed placer treats every blockage as hard, so ``flow/rfs_slice/global_place.tcl`` deletes them before legalization. The cells in the gap fell to 6,600 um2 beside bank 1 and 2,000 um2 beside bank 0, the band rose from 51.7% to 54.3% (the bound is 65%), and global routing converged with no overflow.

@@ -425,10 +425,10 @@ foreach bterm [$block getBTerms] {
   set fraction_x [expr {($x - $die_left) / $width}]
   set fraction_y [expr {($y - $die_bottom) / $height}]
   if {$level eq "rfs_slice"} {
-    # returns in the west side, the retire port in the east side, the rest in the column gap
+    # returns and the oldest entry in the west side, the retire port in the east side, the rest in the column gap
     set layers {Metal2 Metal4}
     set wanted north
-    if {[regexp {^ret_} $name]} {
+    if {[regexp {^(ret_|oldest_)} $name]} {
       set ok [expr {$x < [lindex $lefts 0]}]
     } elseif {[regexp {^(rob_|hd_)} $name]} {
       set ok [expr {$x > [lindex $rights end]}]

@@ -1,3 +1,5 @@
+source $::env(RFS_FLOW)/common/sram_antenna.tcl
+
 # derate the crowded lower layers before the router sees them, to keep detailed routing short
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5

@@ -16,3 +16,10 @@ close $report
 
 # supplies of the port, repair and tie cells added since the grid
 global_connect
+
+# the column gap's partial blockages served global placement only
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0.0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}

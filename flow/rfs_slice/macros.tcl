@@ -39,3 +39,15 @@ foreach inst [$block getInsts] {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
   $inst setPlacementStatus FIRM
 }
+
+# The global placer fills the column gap beside each bank with window logic, and global routing then
+# overflowed at the banks' pin edges, where the gap's cells and the band's nets to the SRAM pins meet
+# (S16). Partial blockages hold the gap sparse while the placer runs, and global_place.tcl takes them out
+# before legalization, since the detailed placer treats every blockage as hard. The gap beside bank 1 keeps
+# room for the port registers of its pins.
+set gap_left [expr {$core_left + ceil($side / $site) * $site + [ord::dbu_to_microns [[[ord::get_db] findMaster RM_IHPSG13_2P_512x32_c2_bm_bist] getWidth]]}]
+set gap_right [expr {$core_left + floor(($core_right - $core_left - $side - [ord::dbu_to_microns [[[ord::get_db] findMaster RM_IHPSG13_2P_512x32_c2_bm_bist] getWidth]]) / $site) * $site}]
+set sram_height [ord::dbu_to_microns [[[ord::get_db] findMaster RM_IHPSG13_2P_512x32_c2_bm_bist] getHeight]]
+set bank1_bottom [expr {$core_bottom + floor(($core_top - $core_bottom - $sram_height) / $row) * $row}]
+create_blockage -region [list $gap_left $core_bottom $gap_right [expr {$core_bottom + $sram_height}]] -max_density 20
+create_blockage -region [list $gap_left $bank1_bottom $gap_right $core_top] -max_density 50

@@ -6,12 +6,13 @@ proc bus {name width} {
   return $bits
 }
 
-# Every pin is on the north edge, in the three gaps beside and between the bank 1 SRAMs: returns in the
-# west gap, dispatch, requests, clock, reset, configuration, status and scan in the column gap, and the
-# retire port in the east gap.
-set west [concat ret_valid [bus ret_slot 8] [bus ret_beat 2] [bus ret_data 64]]
+# Every pin is on the north edge, in the three gaps beside and between the bank 1 SRAMs: returns and the
+# oldest window entry in the west gap, dispatch, requests, clock, reset, configuration, status and scan in
+# the column gap, and the retire port in the east gap. The oldest entry is kept out of the column gap,
+# whose nets then overflowed global routing beside bank 1.
+set west [concat oldest_valid [bus oldest_seq 10] ret_valid [bus ret_slot 8] [bus ret_beat 2] [bus ret_data 64]]
 set middle [concat disp_valid [bus disp_data 40] [bus disp_newest 10] disp_credit \
-  req_valid [bus req_data 44] req_credit [bus cfg_age_cap 10] stat_issue stat_hit stat_urgent \
+  req_valid [bus req_data 54] req_credit [bus cfg_age_cap 10] stat_issue stat_hit stat_urgent \
   rst_n core_clk scan_en scan_mode [bus scan_in 4] [bus scan_out 4]]
 set east [concat rob_read rob_valid [bus rob_data 64] [bus hd_count 3]]
 

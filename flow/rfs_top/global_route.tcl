@@ -1,7 +1,6 @@
-# The router's antenna check sees no gate behind a slice input, and it leaves out the Metal2 that an
-# SRAM pin runs inside the macro. Both are folded into the pins' gate area, so that the repairs after
-# routing count the top's wire against them. Every slice input drives one gate, the smallest of them an
-# sg13g2_dlygate4sd3_1 input of 0.1092 um2.
+# The router's antenna check sees no gate behind a slice input. It is given one, so that the repairs
+# after routing count the top's wire against it. Every slice input drives one gate, the smallest of them
+# an sg13g2_dlygate4sd3_1 input of 0.1092 um2.
 set tech [[ord::get_db] getTech]
 set slice_master [[ord::get_db] findMaster rfs_slice]
 set gate_pins 0
@@ -11,29 +10,7 @@ foreach mterm [$slice_master getMTerms] {
     incr gate_pins
   }
 }
-
-set ratio_limit 200.0
-foreach lef $::env(ADDITIONAL_LEFS) {
-  set sram_master [[ord::get_db] findMaster [file rootname [file tail $lef]]]
-  if {$sram_master eq "NULL" || ![string match RM_IHPSG13_* [$sram_master getName]]} {
-    continue
-  }
-  set file [open $lef]
-  set inside 0.0
-  foreach line [split [read $file] "\n"] {
-    if {[regexp {^\s*PIN (\S+)} $line match pin]} {
-      set inside 0.0
-    }
-    regexp {ANTENNAPARTIALMETALAREA ([\d.]+) LAYER Metal2 } $line match inside
-    if {[regexp {ANTENNAGATEAREA ([\d.]+) LAYER (\S+) } $line match gate layer] && $inside > 0.0} {
-      set area [expr {$gate * ($ratio_limit - $inside / $gate) / $ratio_limit}]
-      [[$sram_master findMTerm $pin] createDefaultAntennaModel] addGateAreaEntry $area [$tech findLayer $layer]
-      incr gate_pins
-    }
-  }
-  close $file
-}
-puts "antenna gate areas at slice and SRAM pins: $gate_pins"
+puts "antenna gate areas at slice pins: $gate_pins"
 
 # The slice's abstract carries no antenna figures, so a net that crosses its edge can break the antenna
 # rule in the GDS while the router's own check passes. Each such net gets a diode: beside the slice pin
