@@ -45,6 +45,11 @@ if {[info exists ::env(RFS_ECO_HOLD_MARGIN)]} {
   set hold_margin $::env(RFS_ECO_HOLD_MARGIN)
 }
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100
+
+# a level's own sizing of the repaired netlist
+if {[info procs ::rfs_eco_after_repair] ne ""} {
+  ::rfs_eco_after_repair
+}
 detailed_placement
 check_placement
 puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added"

@@ -65,22 +65,35 @@ puts "port output registers resized for long nets: $resized"
 
 # The new route after these repairs can take a long net far from its first path (S15: a repair buffer's
 # net to req_data[41] went from 117 fF in the first route to 329 fF at sign-off), so every driver of a
-# 300 fF cell on a net that reaches more than 500 um is given the next size up.
-set stronger {sg13g2_buf_1 sg13g2_buf_2 sg13g2_inv_1 sg13g2_inv_2 sg13g2_nand2_1 sg13g2_nand2_2
-  sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2}
-set resized 0
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [[$inst getMaster] getName]
-  if {![dict exists $stronger $master] || [regexp {^clk} [$inst getName]] || [$inst isDoNotTouch]} {
-    continue
-  }
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {[$term isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "SIGNAL" && [net_span $net] > 500.0} {
-      replace_cell [$inst getName] [dict get $stronger $master]
-      incr resized
-      break
+# 300 fF cell on a net that reaches more than 500 um is given the next size up. An SRAM input allows only
+# 0.595 ns of slew, which an sg13g2_buf_1 missed on a 475 um net in S16, so for nets to an SRAM the
+# reach is 150 um. This runs after the eco stage's own repairs, since they add buffers of their own.
+proc ::rfs_eco_after_repair {} {
+  set stronger {sg13g2_buf_1 sg13g2_buf_2 sg13g2_inv_1 sg13g2_inv_2 sg13g2_nand2_1 sg13g2_nand2_2
+    sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2}
+  set resized 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $stronger $master] || [regexp {^clk} [$inst getName]] || [$inst isDoNotTouch]} {
+      continue
+    }
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {![$term isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set reach 500.0
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [[[$load getInst] getMaster] isBlock]} {
+          set reach 150.0
+        }
+      }
+      if {[net_span $net] > $reach} {
+        replace_cell [$inst getName] [dict get $stronger $master]
+        incr resized
+        break
+      }
     }
   }
+  puts "drivers resized for long nets: $resized"
 }
-puts "drivers resized for nets over 500 um: $resized"
