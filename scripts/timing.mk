@@ -128,3 +128,20 @@ clock-slew-fault: $(TIMING_PREREQUISITES)
 	grep "over [1-9][0-9]* .* FAIL$$" $(FAULT_OUT)/slew_limit/summary.txt
 	@echo "clock-slew-fault: the bad input failed"
 
+# rows of the specification's known risks, the top flat with its slices and the slice alone, setup at
+# the slow corner and hold at the fast one
+RISKS_OUT := $(TIMING_OUT)/known_risks
+RISKS_RUNS := $(foreach level,rfs_top rfs_slice,$(foreach corner,slow fast,$(RISKS_OUT)/$(level)-$(corner)))
+
+# A run older than the constraints is read with the constraints of its own commit, because its
+# netlists lack the ports that were added since.
+RISKS_TOP_SDC ?= constraints/rfs_top_func.sdc
+RISKS_SLICE_SDC ?= constraints/rfs_slice.sdc
+
+$(RISKS_OUT)/%/status: $(TIMING_PREREQUISITES) FORCE
+	@echo "known risks $*"
+	@$(call timing_run,known_risks,$(firstword $(subst -, ,$*)),func,$(lastword $(subst -, ,$*)),$(if $(filter rfs_slice-%,$*),$(RISKS_SLICE_SDC),$(RISKS_TOP_SDC)),$(@D))
+
+.PHONY: known-risks
+known-risks: $(addsuffix /status,$(RISKS_RUNS))
+	$(call timing_summary,known-risks,$(RISKS_RUNS))
