@@ -1068,6 +1068,45 @@ module rfs_tb;
     if (judged < 40) fail($sformatf("%s round: arbiter order judged on only %0d grants", what, judged));
   endtask
 
+  // O waits in the window on a closed row while the younger hits H1 to H4 fill the queue, and the rival's
+  // only burst Y lies between O and H1 in block order
+  // with the newest number on H4, O is 5 old, Y 4 and H1 3, so O in the window puts H1 ahead of Y
+  task automatic window_work_round(int slice, int rival);
+    int base;
+    int start;
+    int judged;
+    int order[$];
+    base = u_scoreboard.burst_count();
+    start = u_scoreboard.request_order.size();
+    u_memory.hold_ready_low = 1;
+    for (int i = 0; i < 5; i++) u_motion.push(window_item(slice, 63, i));
+    wait_accepted(1000);
+    wait_core_cycles(40);
+
+    u_motion.push(window_item(slice, 40, 5));
+    u_motion.push(window_item(rival, 41, 6));
+    for (int i = 0; i < 4; i++) u_motion.push(window_item(slice, 63, 7 + i));
+    wait_accepted(1000);
+    wait_core_cycles(40);
+
+    // four requests through move the prefix out of the queue and the hits into it
+    for (int i = 0; i < 4; i++) pass_one_request();
+    u_memory.hold_ready_low = 0;
+    drain(4000);
+
+    for (int i = 0; i < 5; i++) order.push_back(base + i);
+    for (int i = 0; i < 4; i++) order.push_back(base + 7 + i);
+    order.push_back(base + 5);
+    expect_order(slice, base, order, $sformatf("slice %0d with O in its window behind the hits", slice));
+    if (request_position(base + 7) != request_position(base + 4) + 1) begin
+      int granted[$];
+      for (int k = start; k < u_scoreboard.request_order.size(); k++) granted.push_back(u_scoreboard.request_order[k] - base);
+      fail($sformatf("slice %0d holds O (5 old) in its window, so its head H1 (3 old) goes before slice %0d's Y (4 old); port order%s",
+                     slice, rival, list_text(granted)));
+    end
+    check_arbiter_order(start, $sformatf("slice %0d window against slice %0d", slice, rival), judged);
+  endtask
+
   // P and Q on the open row while the slice has no request credit
   // the port takes one request offset cycles before P and Q are offered (after, when negative),
   // and the sweep returns that credit to the slice in the cycle Q enters the window
@@ -1127,6 +1166,9 @@ module rfs_tb;
     oldest_work_round("urgent");
     write_register_checked(AGE_CAP, 32'd1023);
     oldest_work_round("non-urgent");
+
+    // a young head before an older rival, by the age of its window
+    for (int slice = 0; slice < SLICES; slice++) window_work_round(slice, (slice + 1) % SLICES);
 
     set_busy_partners();
     write_register_checked(AGE_CAP, 32'd0);
