@@ -55,6 +55,20 @@ The arbiter's overdue rule (commit 536f95c) moved the draw again. T20's sign-off
 
 ``signoff run signoff/rfs_top.toml --only lock,design,bench,coverage,mutants`` with the new round (build/signoff/rfs_top.t20tb): bench 16 of 16, coverage 100%, mutants passed with survivors 8, 14, 91, 100 and 101 only. Survivor 27 is caught. A scratch copy of the RTL with that age bit forced showed the round failing (332 errors in ``+test=rowhit``), and the round passes on the real RTL.
 
+The oldest-work arbiter (commit 5e7c52c) moved the draw once more. The top's sign-off of T23 (the top on S16, commit e8b07a3) passed with 27 of 30 and 17 of 20, with survivors 8, 14 and 92 (the former 91) as above and a new one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Now
+     - Reason
+   * - 4, ``rfs_req_arb.sv``: bit 2 of slice 1's window age stuck at 0 in the comparison with its head's age
+     - caught by ``+test=agecap``
+     - The check of the arbiter's order judged only grants where every slice's queue could be read from the port order, and right after a run of grants to one slice it leaves that slice out. A directed round now makes each slice's head 3 bursts old while its window holds one 5 old, with the next slice's only request 4 old, and checks that the slice is granted first.
+
+``signoff run signoff/rfs_top.toml --only lock,design,bench,coverage,mutants`` at commit 687937e: bench 16 of 16, coverage 100%, 28 of 30 (two proved equivalent) and 17 of 20, with survivors 8, 14, 92, 101 and 102, the last two the former 100 and 101. A scratch copy of the RTL with the mutation made by hand fails ``+test=agecap`` ("slice 1 holds O (5 old) in its window, so its head H1 (3 old) goes before slice 2's Y (4 old)").
+
 Slice level
 -----------
 
