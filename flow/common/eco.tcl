@@ -36,6 +36,11 @@ if {[info exists ::env(RFS_ECO_CLOCK_TCL)]} {
 
 # margins for the new route that follows
 repair_design -cap_margin 20 -slew_margin 20
+
+# a level's own sizing of the repaired netlist, ahead of the timing repair so that hold sees it
+if {[info procs ::rfs_eco_after_repair] ne ""} {
+  ::rfs_eco_after_repair
+}
 set setup_margin 0.15
 if {[info exists ::env(RFS_ECO_SETUP_MARGIN)]} {
   set setup_margin $::env(RFS_ECO_SETUP_MARGIN)
@@ -45,11 +50,6 @@ if {[info exists ::env(RFS_ECO_HOLD_MARGIN)]} {
   set hold_margin $::env(RFS_ECO_HOLD_MARGIN)
 }
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100
-
-# a level's own sizing of the repaired netlist
-if {[info procs ::rfs_eco_after_repair] ne ""} {
-  ::rfs_eco_after_repair
-}
 detailed_placement
 check_placement
 puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added"

@@ -67,7 +67,9 @@ puts "port output registers resized for long nets: $resized"
 # net to req_data[41] went from 117 fF in the first route to 329 fF at sign-off), so every driver of a
 # 300 fF cell on a net that reaches more than 500 um is given the next size up. An SRAM input allows only
 # 0.595 ns of slew, which an sg13g2_buf_1 missed on a 475 um net in S16, so for nets to an SRAM the
-# reach is 150 um. This runs after the eco stage's own repairs, since they add buffers of their own.
+# reach is 150 um. This runs after the eco stage's design repair, which adds buffers of its own, and
+# before its timing repair, since sizing up a driver after hold repair left two SRAM inputs 0.01 ns short
+# of hold in S17.
 proc ::rfs_eco_after_repair {} {
   set stronger {sg13g2_buf_1 sg13g2_buf_2 sg13g2_inv_1 sg13g2_inv_2 sg13g2_nand2_1 sg13g2_nand2_2
     sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2}
