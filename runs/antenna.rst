@@ -143,3 +143,16 @@ The step could not write its report in the clean run (klayout took the relative 
    rfs_top: 72 report items, 9 violations, 2 over 220 or on another rule, 7 standing between 200 and 220
 
 The top's own nets are now clean: the two nets above 220 at T20 (368.7 at a slice input and 265.7 at a retire-queue SRAM pin) are gone, and every violation of the top lies inside the slice cell. The slice's two failing ratios and its seven standing ones (200.2 to 216.7) lie at bank 0's and bank 1's pin edges, where the SRAMs' internal pin metal adds to the slice's routing, as it did at the top's retire-queue SRAM before the top's repair counted it. The same correction in the slice's repair (each SRAM input's gate area reduced by its internal ratio) is the next change and has not been made.
+
+Slice with the SRAM pin model (S17)
+-----------------------------------
+
+The slice's global routing hook now sources flow/common/sram_antenna.tcl, the same step as the top's, which reduces each SRAM input's gate area by the ratio that its internal Metal2 takes (commit e8b07a3). ``make antenna-rfs_slice`` on S17's GDS, two threads:
+
+.. code-block:: text
+
+   rfs_slice: FAIL Ant.b_Metal4 to Ant.b_TopMetal2 in rfs_slice at (440.890, 626.085) to (441.020, 628.670) ratio 222.6
+   rfs_slice: standing Ant.b_Metal4 to Ant.b_TopMetal2 in rfs_slice at (398.560, 605.050) to (398.690, 607.635) ratio 214.7
+   rfs_slice: 16 report items, 2 violations, 1 over 220 or on another rule, 1 standing between 200 and 220
+
+Nine violations fell to two, both at bank 1's pins, where the shapes inside the macro carry more of the net than the LEF's Metal2 figure. The model now leaves the outside wire 85% of the ratio (commit d562025), and the result is in the clean run's record.

@@ -296,5 +296,35 @@ One row for each run that decided something. Timing is at the slow corner (1.08 
      - 0, kit's deck clean
      - 22,102
      - 516,337 um2
+   * - S16
+     - slice, oldest-work arbiter, ``oldest_*`` on the west side, column gap sparse in global placement, e8b07a3
+     - GDS, sign-off failed slew at one SRAM input (0.669 ns against 0.595) and a stale pending row
+     - +0.254 (sign-off)
+     - 0
+     - +0.050 (sign-off)
+     - 0
+     - 0, kit's deck clean
+     - 17,203 placed
+     - 54.9% (356,513 um2)
+   * - T23
+     - top on S16, e8b07a3
+     - GDS, SIGNOFF FAIL through the slice's level only, throughput goal met (1000)
+     - +0.611 (sign-off)
+     - 0
+     - +0.041 (sign-off)
+     - 0
+     - 0, kit's deck clean
+     - 23,840
+     - 542,607 um2
+   * - S17
+     - slice, long-net drivers sized after the repair stage's repairs, 66744a1
+     - GDS, sign-off missed hold by 0.0095 ns at two SRAM inputs (fast), stopped after 22 checks; strict antenna 222.6
+     - passed (sign-off)
+     - 0
+     - -0.0095 (sign-off)
+     - 0
+     - not run
+     - not counted
+     - not counted
 
 Records: placement.rst (the floorplan and window-depth decisions), slice_outline.rst, slice_route.rst, top_route.rst, signoff_rfs_slice.rst, signoff_rfs_top.rst, flat_timing.rst, scan_and_fourstate.rst, coverage.rst, bench_throughput.rst, mutants.rst, kit_withdrawal.rst, views.rst, antenna.rst. Report excerpts are in excerpts/. The layout pictures of the placed levels are rfs_slice_place.png and rfs_top_place.png, and of the final levels rfs_slice_final.png (S14) and rfs_top_final.png (T21). Sign-off's figures of record are in signoff.csv.

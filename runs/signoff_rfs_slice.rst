@@ -1,6 +1,33 @@
 Sign-off of the slice
 =====================
 
+S16 and S17 with the oldest-work arbiter
+----------------------------------------
+
+S16 is the slice at commit e8b07a3: the oldest-work arbiter's 21 outputs, ``oldest_*`` on the west side, the column gap held sparse during global placement, the SRAM pins' antenna model and long-net drivers sized up in the repair stage (runs/slice_outline.rst). Its sign-off ran as ``signoff run signoff/rfs_slice.toml -j 4`` on the build in place:
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 20 items passed
+         slew/func/slow_1p08V_125C: 1 pins over; worst u_rob/u_bank1_lo/u_macro/A_DIN[13] 0.6689 ns (at most 0.5952)
+         pending/capacitance*: nothing fails under the pending row rfs_slice:electrical:capacitance*: remove the row
+   FAIL  record       (figures compared with S15's record; the RTL changed)
+   PASS  slack        setup +0.254 ns (u_window/entry_urgent[11] to winner_seq[3]), hold +0.050 ns
+   PASS  clocks       clock slew 144.9 ps, port skew 0.166 ns
+   PASS  mutants      96.7% and 95%
+   PASS  drc, lvs, antenna, ir (0.172%), routing, equiv, rtl, gatesim, coverage (100%, 100%), bench (1000)
+
+Both capacitance misses of S15 are gone. The slew miss is at an SRAM input, driven by an ``sg13g2_buf_1`` that the repair stage's own design repair had added on a 475 um net, after the stage's sizing had run. Setup fell from +0.659 to +0.254 ns, on the one-cycle pick into the new ``winner_seq`` bits of the descriptor. Sign-off's cell area is 356,513 um2, 54.9% of the core less the SRAMs.
+
+S17 (commit 66744a1) sized the drivers after the repair stage's design and timing repairs, and for nets to an SRAM from 150 um (101 drivers). Its sign-off passed electrical and every other check run, but missed hold at the fast corner:
+
+.. code-block:: text
+
+   FAIL  slack        40 of 42 items passed
+         hold/func/fast_1p32V_m40C: -0.00953 ns, ret_data_q[32]$_DFF_P_/Q to u_rob/u_bank0_hi/u_macro/A_DIN[0]; 2 of 5867 endpoints miss
+
+The sizing came after the hold repair and made two return-data paths into an SRAM faster. It now runs between the design repair and the timing repair (commit d562025). S17's sign-off was stopped after 22 checks (drc, ir, gatesim and mutants not run), and the strict antenna check of its GDS found one ratio of 222.6 and one of 214.7 at bank 1's pins (runs/antenna.rst).
+
 S15 on the locked outline
 -------------------------
 

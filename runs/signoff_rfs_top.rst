@@ -1,6 +1,23 @@
 Sign-off of the top
 ===================
 
+T23 with the oldest-work arbiter
+--------------------------------
+
+T23 is the top at commit e8b07a3 on S16, the first build with the oldest-work arbiter. Its sign-off (``signoff run signoff/rfs_top.toml -j 5`` on the build in place) passed every check of its own and failed only through the slice's level and the record's comparison:
+
+.. code-block:: text
+
+   SIGNOFF FAIL rfs_top (not signed off): 29 passed; failed: levels, record
+   FAIL  levels   rfs_slice: report.json says FAIL (S16, slew at one SRAM input)
+   PASS  goals    5 of 5 items passed (bench_beats_per_kcycle 1000)
+   PASS  slack    setup +0.611 ns, hold +0.041 ns (slices timed by their Liberty views)
+   PASS  clocks   port skew 0.201 ns, clock slew 70.4 ps, insertion 3.537 ns at slow
+   PASS  mutants  27 of 30 and 17 of 20, survivors 4, 8, 14 and 92
+   PASS  drc, lvs, antenna, ir (0.142%), power (79.5 mW), electrical, equiv, gatesim, coverage
+
+The throughput goal passes with the workload at 1000 as the lowest of nine seeds. Survivor 4, a bit of slice 1's window age in the arbiter's comparison, is now caught by a directed round (runs/mutants.rst). Setup rose from +0.243 to +0.611 ns, since the age order takes its slices' oldest entries from registers in the arbiter (design review R24) and the arbiter's path to the memory request register has 2.4 ns to spare. The top's own logic is 16,334 cells at synthesis, 19,572 placed and 23,840 final (T22: 14,860, 17,646 and 22,102), of which the arbiter is 3,833, 4,627 and 4,837 (2,355, 2,719 and 2,923 at T21).
+
 T22 from a clean checkout
 -------------------------
 
