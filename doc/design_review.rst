@@ -157,7 +157,7 @@ Testbench runs are named by their plusarg (``+test=rowhit``), and placement runs
    * - R29
      - minor
      - The unit table kept the arbiter at 1,400 cells, and the top's and the slice's counts moved with the change.
-     - The unit table and Top size give the counts of the new synthesis.
+     - Top size gives the measured counts of T23 by unit (the arbiter 3,833 cells at synthesis against 2,355 before). The unit table keeps the plan's estimates, marked as such.
      - ``make check-floorplan``
    * - R30
      - minor

@@ -450,7 +450,7 @@ The top's ports sit as follows: the motion input in the north half of the west e
 Top size
 ~~~~~~~~
 
-The plan estimated about 13,000 cells for the top's own logic. The measured counts of T21 (the top on S14) are below, by unit at synthesis (``1_synth.odb``), placement (``3_place.odb``) and the final database (``6_final.odb``). Fill is not counted. Cells at the top of the hierarchy are the port buffers, the tree, hold and antenna cells that the flow adds outside any unit.
+The plan estimated about 13,000 cells for the top's own logic. The measured counts of T23 (the top on S16, with the oldest-work arbiter) are below, by unit at synthesis (``1_synth.odb``), placement (``3_place.odb``) and the final database (``6_final.odb``). Fill is not counted. Cells at the top of the hierarchy are the port buffers, the tree, hold and antenna cells that the flow adds outside any unit.
 
 .. list-table::
    :header-rows: 1
@@ -461,46 +461,46 @@ The plan estimated about 13,000 cells for the top's own logic. The measured coun
      - Final
    * - ``u_footprint``
      - 4,004
-     - 4,127
-     - 4,628
+     - 4,137
+     - 4,253
+   * - ``u_req_arb``
+     - 3,833
+     - 4,627
+     - 4,837
    * - ``u_apb_regs``
-     - 3,813
-     - 4,486
-     - 4,663
+     - 3,809
+     - 4,493
+     - 4,751
    * - ``u_dispatch``
      - 2,790
-     - 3,121
-     - 3,355
-   * - ``u_req_arb``
-     - 2,355
-     - 2,719
-     - 2,923
+     - 3,127
+     - 3,299
    * - ``u_gather``
      - 1,004
      - 1,255
-     - 1,320
+     - 1,346
    * - ``u_addr_map``
      - 453
-     - 472
-     - 559
+     - 475
+     - 488
    * - ``u_retire``
      - 289
-     - 419
-     - 499
+     - 416
+     - 505
    * - ``u_ret_route``
      - 138
-     - 160
-     - 163
+     - 156
+     - 167
    * - top of the hierarchy
      - 14
-     - 887
-     - 4,129
+     - 886
+     - 4,194
    * - total
-     - 14,860
-     - 17,646
-     - 22,239
+     - 16,334
+     - 19,572
+     - 23,840
 
-Synthesis gives 14,860 cells, 14% above the estimate, most of the excess in the APB registers, which hold both copies of the configuration and of the status snapshot. Placement removes the synthesis buffers and adds 3,284 port and repair buffers and 216 ties. After placement the top grows by 4,593 cells: 1,394 clock-tree cells (the tree, the split of over-fanout clock nets and the port registers' branch buffers), 1,498 hold buffers, 1,401 antenna diodes (1,336 of them beside the slices' pins), 73 repair buffers, and 227 cells from gate cloning and splitting in repair. No function was padded or cut to reach the estimate.
+Synthesis gives 16,334 cells, 26% above the estimate. The APB registers hold both copies of the configuration and of the status snapshot, and the arbiter's four queues of four 54-bit requests and its age order take 3,833 cells against 2,355 under round robin. Placement removes the synthesis buffers and adds 3,821 port and repair buffers and 229 ties. After placement the top grows by 4,268 cells: 1,408 clock-tree cells (the tree, the split of over-fanout clock nets and the port registers' branch buffers), 1,016 hold buffers, 1,527 antenna diodes (most of them beside the slices' pins), 114 repair buffers, and 203 cells from gate cloning and splitting in repair. No function was padded or cut to reach the estimate.
 
 Timing budgets
 --------------
