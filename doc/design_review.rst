@@ -158,7 +158,7 @@ Testbench runs are named by their plusarg (``+test=rowhit``), and placement runs
      - minor
      - The unit table kept the arbiter at 1,400 cells, and the top's and the slice's counts moved with the change.
      - Top size gives the measured counts of T23 by unit (the arbiter 3,833 cells at synthesis against 2,355 before). The unit table keeps the plan's estimates, marked as such.
-     - ``make check-floorplan``
+     - Top size in the specification (T23)
    * - R30
      - minor
      - The pin table did not name the new slice outputs.
