@@ -1,6 +1,23 @@
 Sign-off of the slice
 =====================
 
+S18 from a clean checkout
+-------------------------
+
+S18 is the slice of ``SIGNOFF_RECORD=1 make signoff`` in a fresh clone of commit d562025 with an empty build folder: S17 with the long-net drivers sized between the repair stage's design repair and its timing repair, and the SRAM pins' outside wire held to 85% of the antenna ratio. While that run built the top, the slice's sign-off was run on the same build as ``signoff run signoff/rfs_slice.toml -j 3`` in the clone:
+
+.. code-block:: text
+
+   FAIL  record       12 of 16 items passed (figures compared with S15's record; the RTL changed)
+   PASS  slack        setup +0.389 ns (u_window/entry_urgent[22] to winner_row[5]), hold +0.048 ns
+   PASS  electrical   worst slew u_rob/u_bank0_lo/u_macro/A_DIN[28] 0.572 ns (at most 0.595)
+   PASS  clocks       clock slew 143.4 ps, port skew 0.167 ns, insertion 1.641 ns at slow
+   PASS  goals        die_area_um2 1,307,332 (at most 1,321,000)
+   PASS  mutants      29 of 30 and 19 of 20, survivors 12 and 98
+   PASS  drc, lvs, antenna, ir (0.174%), routing, equiv, rtl, gatesim, power (15.54 mW), coverage (100%, 100%), bench (1000)
+
+Every check of the design passed. The record compares the run's figures with S15's (synthesis cells 15,456 against 13,793, setup +0.389 against +0.659 ns, wire length 1.55 against 1.33 m), which the arbiter's change moved, so the figures were recorded with ``--record`` and committed before the clean run's own sign-off step. ``make check-final`` on S18's database gives 55.0% utilization (356,644 um2 of cells, 18,835 cells) and a band density of 63.1%. The strict antenna deck finds no violation on S18's GDS (``make antenna-rfs_slice``: 0 report items). Survivor 98 is the one explained in runs/mutants.rst. Survivor 12 is bit 2 of the window's oldest-entry sequence number.
+
 S16 and S17 with the oldest-work arbiter
 ----------------------------------------
 
