@@ -69,6 +69,8 @@ The oldest-work arbiter (commit 5e7c52c) moved the draw once more. The top's sig
 
 ``signoff run signoff/rfs_top.toml --only lock,design,bench,coverage,mutants`` at commit 687937e: bench 16 of 16, coverage 100%, 28 of 30 (two proved equivalent) and 17 of 20, with survivors 8, 14, 92, 101 and 102, the last two the former 100 and 101. A scratch copy of the RTL with the mutation made by hand fails ``+test=agecap`` ("slice 1 holds O (5 old) in its window, so its head H1 (3 old) goes before slice 2's Y (4 old)").
 
+S18's slice-level run (``signoff run signoff/rfs_slice.toml`` on the clean build of d562025) passed with 29 of 30 and 19 of 20, and survivors 98 (explained below) and 12, bit 2 of window entry 25's sequence number in the oldest-entry select of ``rfs_window.sv``, which makes that entry look 4 bursts older. Two rounds were added. In ``+test=agecap`` each slice's head is 3 and its window's oldest burst 4 bursts old, with a sequence number that has bit 2 set, and the next slice's only request is 5 old, so the next slice must be granted first. A second round fills slice 0's window so that its oldest burst (sequence number 596, 24 old) lands in entry 25 while slice 1's request is 25 old. It runs in ``+test=agecap`` and again in ``+test=rowhit``, since the slice's own bench runs no agecap. A scratch copy with entry 25's bit cleared in ``u_slice0`` fails both benches (``slice 0 holds O (24 old, sequence 348) in its last entry and slice 1 Y (25 old), so a grant to slice 1 goes before H1`` in the slice's rowhit), and one with the bit cleared in every entry fails rowhit's order check as well. On the real RTL the top's bench passes 16 of 16 and the slice's 6 of 6, both at 1000.
+
 Slice level
 -----------
 

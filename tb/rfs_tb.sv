@@ -868,6 +868,9 @@ module rfs_tb;
     // allocation in the cycle of an issue to its row, and in the cycle after
     for (int offset = -14; offset <= 2; offset++) issue_meets_alloc_round((offset + 16) % SLICES, offset);
 
+    // the oldest entry in the window's last slot, repeated here since the slice's own bench runs no agecap
+    last_entry_round(0, 1);
+
     // same-row bits of a refilled entry
     for (int slice = 0; slice < SLICES; slice++) refilled_entry_round(slice);
 
@@ -1107,6 +1110,98 @@ module rfs_tb;
     check_arbiter_order(start, $sformatf("slice %0d window against slice %0d", slice, rival), judged);
   endtask
 
+  // the rival's Y, then O in the window behind the hits H1 to H4, so Y is 5 old, O 4 and H1 3
+  // O's sequence number has bit 2 set, and a window that read it 4 older would put H1 ahead of Y
+  task automatic window_younger_round(int slice, int rival);
+    int base;
+    int start;
+    int judged;
+    int order[$];
+
+    // padding bursts to place O's sequence number
+    base = u_scoreboard.burst_count();
+    for (int i = 0; ((base + 6 + i) & 4) == 0; i++) u_motion.push(window_item(slice, 62, i));
+    drain(4000);
+
+    base = u_scoreboard.burst_count();
+    start = u_scoreboard.request_order.size();
+    u_memory.hold_ready_low = 1;
+    for (int i = 0; i < 5; i++) u_motion.push(window_item(slice, 63, i));
+    wait_accepted(1000);
+    wait_core_cycles(40);
+
+    u_motion.push(window_item(rival, 41, 6));
+    u_motion.push(window_item(slice, 40, 5));
+    for (int i = 0; i < 4; i++) u_motion.push(window_item(slice, 63, 7 + i));
+    wait_accepted(1000);
+    wait_core_cycles(40);
+
+    for (int i = 0; i < 4; i++) pass_one_request();
+    u_memory.hold_ready_low = 0;
+    drain(4000);
+
+    for (int i = 0; i < 5; i++) order.push_back(base + i);
+    for (int i = 0; i < 4; i++) order.push_back(base + 7 + i);
+    order.push_back(base + 6);
+    expect_order(slice, base, order, $sformatf("slice %0d with O at sequence %0d in its window behind the hits", slice,
+                                               (base + 6) % 1024));
+    if (request_position(base + 5) != request_position(base + 4) + 1) begin
+      int granted[$];
+      for (int k = start; k < u_scoreboard.request_order.size(); k++) granted.push_back(u_scoreboard.request_order[k] - base);
+      fail($sformatf("slice %0d holds O (4 old, sequence %0d) in its window, so slice %0d's Y (5 old) goes before its head H1 (3 old); port order%s",
+                     slice, (base + 6) % 1024, rival, list_text(granted)));
+    end
+    check_arbiter_order(start, $sformatf("slice %0d younger window against slice %0d", slice, rival), judged);
+  endtask
+
+  // the same order with O in the last window entry: the rival's prefix holds its credits and the slice's fill
+  // takes entries 0 to 24, so O lands in entry 25, and the rival's hits Z keep its Y in its window
+  // O is 24 old and Y 25, so the rival's Z go ahead of the slice's head H1 until H1 is overdue
+  task automatic last_entry_round(int slice, int rival);
+    int base;
+    int start;
+    int order[$];
+
+    base = u_scoreboard.burst_count();
+    for (int i = 0; ((base + 35 + i) & 4) == 0; i++) u_motion.push(window_item(slice, 62, i));
+    drain(4000);
+
+    base = u_scoreboard.burst_count();
+    start = u_scoreboard.request_order.size();
+    u_memory.hold_ready_low = 1;
+    for (int i = 0; i < 5; i++) u_motion.push(window_item(rival, 63, i));
+    wait_accepted(1000);
+    wait_core_cycles(40);
+    for (int i = 0; i < 29; i++) u_motion.push(window_item(slice, 63, i % 12));
+    wait_accepted(1000);
+    wait_core_cycles(40);
+
+    u_motion.push(window_item(rival, 41, 6));
+    u_motion.push(window_item(slice, 40, 5));
+    for (int i = 0; i < 20; i++) u_motion.push(window_item(rival, 63, i % 12));
+    wait_accepted(1000);
+    wait_core_cycles(40);
+
+    // the hits follow once the fill drains, since the full window would hold them in dispatch
+    u_memory.hold_ready_low = 0;
+    wait_requested(base + 12, 2000);
+    for (int i = 0; i < 4; i++) u_motion.push(window_item(slice, 63, 7 + i));
+    drain(8000);
+
+    for (int i = 5; i < 34; i++) order.push_back(base + i);
+    for (int i = 0; i < 4; i++) order.push_back(base + 56 + i);
+    order.push_back(base + 35);
+    expect_order(slice, base, order, $sformatf("slice %0d with O in its last entry at sequence %0d", slice,
+                                               (base + 35) % 1024));
+    if (request_position(base + 56) < 1 ||
+        u_scoreboard.expected[u_scoreboard.request_order[request_position(base + 56) - 1]].bank[2:1] != 2'(rival)) begin
+      int granted[$];
+      for (int k = start; k < u_scoreboard.request_order.size(); k++) granted.push_back(u_scoreboard.request_order[k] - base);
+      fail($sformatf("slice %0d holds O (24 old, sequence %0d) in its last entry and slice %0d Y (25 old), so a grant to slice %0d goes before H1; port order%s",
+                     slice, (base + 35) % 1024, rival, rival, list_text(granted)));
+    end
+  endtask
+
   // P and Q on the open row while the slice has no request credit
   // the port takes one request offset cycles before P and Q are offered (after, when negative),
   // and the sweep returns that credit to the slice in the cycle Q enters the window
@@ -1169,6 +1264,10 @@ module rfs_tb;
 
     // a young head before an older rival, by the age of its window
     for (int slice = 0; slice < SLICES; slice++) window_work_round(slice, (slice + 1) % SLICES);
+
+    // an older rival before a head whose window is younger
+    for (int slice = 0; slice < SLICES; slice++) window_younger_round(slice, (slice + 1) % SLICES);
+    last_entry_round(0, 1);
 
     set_busy_partners();
     write_register_checked(AGE_CAP, 32'd0);
