@@ -71,6 +71,8 @@ The oldest-work arbiter (commit 5e7c52c) moved the draw once more. The top's sig
 
 S18's slice-level run (``signoff run signoff/rfs_slice.toml`` on the clean build of d562025) passed with 29 of 30 and 19 of 20, and survivors 98 (explained below) and 12, bit 2 of window entry 25's sequence number in the oldest-entry select of ``rfs_window.sv``, which makes that entry look 4 bursts older. Two rounds were added. In ``+test=agecap`` each slice's head is 3 and its window's oldest burst 4 bursts old, with a sequence number that has bit 2 set, and the next slice's only request is 5 old, so the next slice must be granted first. A second round fills slice 0's window so that its oldest burst (sequence number 596, 24 old) lands in entry 25 while slice 1's request is 25 old. It runs in ``+test=agecap`` and again in ``+test=rowhit``, since the slice's own bench runs no agecap. A scratch copy with entry 25's bit cleared in ``u_slice0`` fails both benches (``slice 0 holds O (24 old, sequence 348) in its last entry and slice 1 Y (25 old), so a grant to slice 1 goes before H1`` in the slice's rowhit), and one with the bit cleared in every entry fails rowhit's order check as well. On the real RTL the top's bench passes 16 of 16 and the slice's 6 of 6, both at 1000.
 
+The closing run's slice-level mutant run, with these rounds in its bench (commit ae510dc), still lists survivor 12, so the tool's mutation is not at the entry and bit that the rounds assumed (entry 25, from the description's last ``$or``). Which entry it takes was not traced, and survivor 12 stands as a listed miss. The slice's bars passed with it (29 of 30 and 19 of 20).
+
 Slice level
 -----------
 
