@@ -326,5 +326,14 @@ One row for each run that decided something. Timing is at the slow corner (1.08 
      - not run
      - not counted
      - not counted
-
-Records: placement.rst (the floorplan and window-depth decisions), slice_outline.rst, slice_route.rst, top_route.rst, signoff_rfs_slice.rst, signoff_rfs_top.rst, flat_timing.rst, scan_and_fourstate.rst, coverage.rst, bench_throughput.rst, mutants.rst, kit_withdrawal.rst, views.rst, antenna.rst. Report excerpts are in excerpts/. The layout pictures of the placed levels are rfs_slice_place.png and rfs_top_place.png, and of the final levels rfs_slice_final.png (S14) and rfs_top_final.png (T21). Sign-off's figures of record are in signoff.csv.
+   * - S18
+     - slice, drivers sized between the repair stage's design and timing repairs, SRAM antenna share 85%, clean checkout (d562025, signed off at ae510dc)
+     - GDS, SIGNOFF PASS; strict antenna clean
+     - +0.389 (sign-off)
+     - 0
+     - +0.048 (sign-off)
+     - 0
+     - 0, kit's deck clean
+     - 18,835
+     - 55.0% (356,644 um2)
+Records: placement.rst (the floorplan and window-depth decisions), slice_outline.rst, slice_route.rst, top_route.rst, signoff_rfs_slice.rst, signoff_rfs_top.rst, flat_timing.rst, scan_and_fourstate.rst, coverage.rst, bench_throughput.rst, mutants.rst, kit_withdrawal.rst, views.rst, antenna.rst. Report excerpts are in excerpts/. The layout pictures of the placed levels are rfs_slice_place.png and rfs_top_place.png, and of the final levels rfs_slice_final.png (S18) and rfs_top_final.png (T25). Sign-off's figures of record are in signoff.csv.
