@@ -4,7 +4,7 @@ The reference-fetch scheduler is the DRAM-bank-aware reorder block of a 1080p60 
 
 ![rfs_top after routing (T25): four slices around the central channel, front end in the west column, retire queue in the east column](runs/rfs_top_final.png)
 
-**Status: the closing run is in progress.** `SIGNOFF_RECORD=1 make signoff` runs in a fresh clone with an empty build folder. It built S18 and T25 from the sources at commit d562025, and the clone was then moved to commit ae510dc, which changes only the testbench, the record of sign-off figures (runs/signoff.csv) and documents, before its sign-off step; every flow stage's inputs are the same at both commits. On the same builds, S18's full sign-off passed every check but the record's comparison with the figures of the old RTL, and T25 passed every check run (slack, clocks, power, bench, goals and the rest of the record's set). The sustained workload gives 1000 beats per 1,000 cycles at every one of the nine seeds with the oldest-work arbiter (runs/bench_throughput.rst), and the strict antenna check finds no violation in S18.
+**Status: the slice is signed off, the top's sign-off is running.** `SIGNOFF_RECORD=1 make signoff` runs in a fresh clone with an empty build folder. It built S18 and T25 from the sources at commit d562025, and the clone was then moved to commit ae510dc, which changes only the testbench, the record of sign-off figures (runs/signoff.csv) and documents, before its sign-off step; every flow stage's inputs are the same at both commits. Its sign-off of S18 ended with SIGNOFF PASS (28 checks passed). On the same build, T25 passed every check run so far (slack, clocks, power, bench, goals, electrical, routing and the rest). The sustained workload gives 1000 beats per 1,000 cycles at every one of the nine seeds with the oldest-work arbiter (runs/bench_throughput.rst), and the strict antenna check finds no violation in S18.
 
 ## Targets and results
 
@@ -90,7 +90,7 @@ Closed:
 
 Open (with their figures in `signoff/pending` where a check judges them):
 
-- the closing run's sign-off of both levels, the project's checks after it, and the release;
+- the closing run's sign-off of the top, the project's checks after it, and the release;
 - the Liberty views of both levels differ from flat timing at their ports by more than the 0.02 ns that `make check-views` allows (0.34 ns slice and 1.67 ns top at the reset input in the run of 377958b); about half is the OCV spread, the rest is not traced (runs/views.rst);
 - the known-risk table, the integration notes and the hand-off table give the figures of S14, T20 and T21, not yet those of the closing run;
 - the top's own logic is 23,840 final cells against an estimate of 13,000 (specification, Top size);
