@@ -96,4 +96,4 @@ Open (with their figures in `signoff/pending` where a check judges them):
 - the top's own logic is 23,840 final cells against an estimate of 13,000 (specification, Top size);
 - the arbiter's order is judged by the bench only where every burst was dispatched before the memory ran, and the workload reached 998 at one of 27 further seeds.
 
-`.ci/run` in a fresh clone (empty HOME) at commit ca9b930: `ci: 10 passed, 0 failed` in about 16 minutes; it has not been run at the present commit.
+`.ci/run` in a fresh clone (empty HOME) at commit 3b9e6dd: `ci: 10 passed, 0 failed` in about 19 minutes.
