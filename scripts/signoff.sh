@@ -22,17 +22,17 @@ step() {
 step "rfs_slice to GDS" make --no-print-directory rfs_slice-final
 step "rfs_top to GDS" make --no-print-directory rfs_top-final
 step "hand-off views" make --no-print-directory views
-# both levels' sign-off runs side by side, each with half the jobs, since each is mostly one long deck
+# The slice first, since the top's LVS and levels checks read the slice's report. The top's extra DRC
+# decks take up to 14 GB each, so its job count stays low: side by side with the slice's mutant runs at
+# four jobs each, one deck was killed for memory.
 mkdir -p build/signoff
-pids=()
 for level in rfs_slice rfs_top; do
+  level_jobs=$jobs
+  if [ $level = rfs_top ]; then
+    level_jobs=${SIGNOFF_TOP_JOBS:-3}
+  fi
   echo "signoff: signoff $level (build/signoff/$level.log)"
-  signoff run signoff/$level.toml -j $(( (jobs + 1) / 2 )) "${record[@]}" > build/signoff/$level.log 2>&1 &
-  pids+=($!)
-done
-for index in 0 1; do
-  level=$([ $index = 0 ] && echo rfs_slice || echo rfs_top)
-  if ! wait "${pids[$index]}"; then
+  if ! signoff run signoff/$level.toml -j $level_jobs "${record[@]}" > build/signoff/$level.log 2>&1; then
     failed+=("signoff $level")
   fi
   tail -n 3 build/signoff/$level.log
