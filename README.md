@@ -4,7 +4,7 @@ The reference-fetch scheduler is the DRAM-bank-aware reorder block of a 1080p60 
 
 ![rfs_top after routing (T25): four slices around the central channel, front end in the west column, retire queue in the east column](runs/rfs_top_final.png)
 
-**Status: the slice is signed off, the top's sign-off is running.** `SIGNOFF_RECORD=1 make signoff` runs in a fresh clone with an empty build folder. It built S18 and T25 from the sources at commit d562025, and the clone was then moved to commit ae510dc, which changes only the testbench, the record of sign-off figures (runs/signoff.csv) and documents, before its sign-off step; every flow stage's inputs are the same at both commits. Its sign-off of S18 ended with SIGNOFF PASS (28 checks passed). On the same build, T25 passed every check run so far (slack, clocks, power, bench, goals, electrical, routing and the rest). The sustained workload gives 1000 beats per 1,000 cycles at every one of the nine seeds with the oldest-work arbiter (runs/bench_throughput.rst), and the strict antenna check finds no violation in S18.
+**Status: the slice is signed off, the top's sign-off is running.** `SIGNOFF_RECORD=1 make signoff` ran in a fresh clone with an empty build folder. It built S18 and T25 from the sources at commit d562025, and the clone was then moved to commit ae510dc, which changes only the testbench, the record of sign-off figures (runs/signoff.csv) and documents, before its sign-off step; every flow stage's inputs are the same at both commits. Its sign-off of S18 ended with SIGNOFF PASS (28 checks passed). The top's sign-off beside it was stopped: its LVS read the slice before the slice's report existed, and one of its DRC decks was killed for memory (runs/signoff_rfs_top.rst). The top's sign-off is being run again alone in that clone, and `make signoff` now runs the two levels one after the other (scripts/signoff.sh). The project's checks were run in the clone on these builds: the floorplan targets on both final databases, flat timing in both modes and corners (setup +0.369 ns, hold +0.014 ns), clock-pin slew, the scan flush (15 of 15 chains) and the four-state run passed, and the strict antenna check finds no violation in S18. The sustained workload gives 1000 beats per 1,000 cycles at every one of the nine seeds with the oldest-work arbiter (runs/bench_throughput.rst).
 
 ## Targets and results
 
@@ -19,8 +19,8 @@ All figures at the slow corner (1.08 V, 125 C) with 5% OCV and 0.26 ns setup unc
 | Slice utilization | 52% | 46.9% placed (S16), 55.0% final | S18, `make check-final` |
 | Placed density of any slice region | at most 65% at placement | band 54.3%, column gap 38.3% placed (S16); band 63.1% final | S16, S18 |
 | Core clock, setup, slice | 115 MHz (8.695 ns) | WNS +0.389 ns | S18 |
-| Core clock, setup, top | 115 MHz | WNS +0.139 ns | T25 |
-| Hold | no violation | +0.048 ns slice, +0.050 ns top | S18, T25 |
+| Core clock, setup, top | 115 MHz | WNS +0.139 ns; flat +0.369 ns | T25, `make flat-timing` |
+| Hold | no violation | +0.048 ns slice, +0.050 ns top; flat +0.014 ns (fast) and +0.087 ns (slow) | S18, T25, `make flat-timing` |
 | Clock at the top's port registers | as short as the tree allows | 3.561 ns slow, 1.603 ns fast; port skew 0.365 ns; clock slew 69.2 ps | T25 |
 | Clock slew, slice | at most 150 ps | 143.4 ps | S18 |
 | Top size (own logic) | about 13,000 cells | 16,334 at synthesis, 19,572 placed, 23,840 final | T23 (specification, Top size) |
