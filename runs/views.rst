@@ -137,3 +137,18 @@ Clean run of 377958b
 --------------------
 
 ``make views`` and ``make check-views`` ran as steps of ``make signoff`` from a clean checkout at 377958b (S15 and T22). The LEF and GDS checks passed on both levels (the slice 1,612 x 811 um, the top 4,040 x 2,020 um). The port timing of the Liberty views failed on both levels: the slice's view differs from flat timing by up to 0.34 ns at ``req_data[7]`` (setup, slow), and the top's by up to 1.67 ns at ``core_rst_n`` and 0.82 ns at ``apb_presetn`` (setup), about 0.3 ns elsewhere, against 0.02 ns allowed. The top's data ports at the fast corner (``mv``, ``mret``, ``mreq``, ``pix``, ``apb`` hold) agreed within 0.001 ns. The cause of the remaining differences was not traced.
+
+Closing run (S18, T25)
+----------------------
+
+``make views`` ran as a step of the closing run in a fresh clone (builds of d562025), and ``make check-views`` was run there after it on the same builds. The abstracts and GDS of both levels pass (``check-views rfs_slice: PASS``, ``check-gds rfs_top: PASS``). The Liberty views fail the port comparison as before, with these largest differences:
+
+.. code-block:: text
+
+   ports rfs_slice func slow req setup    56 checks  difference  0.041 (req_credit) to 0.277 (req_data[25]) FAIL
+   ports rfs_slice func slow req hold     56 checks  difference -0.228 (req_data[25]) to 0.177 (req_credit) FAIL
+   ports rfs_top func slow mv setup              difference  0.072 to 0.308 FAIL
+   ports rfs_top func slow core setup            difference  3.372 (core_rst_n) FAIL
+   ports rfs_top func fast scan setup    18 checks  difference -0.000 to 0.000 PASS
+
+The causes named above were not traced further.
