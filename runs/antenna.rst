@@ -156,3 +156,13 @@ The slice's global routing hook now sources flow/common/sram_antenna.tcl, the sa
    rfs_slice: 16 report items, 2 violations, 1 over 220 or on another rule, 1 standing between 200 and 220
 
 Nine violations fell to two, both at bank 1's pins, where the shapes inside the macro carry more of the net than the LEF's Metal2 figure. The model now leaves the outside wire 85% of the ratio (commit d562025), and the result is in the clean run's record.
+
+Closing run (S18, T25)
+----------------------
+
+``make antenna-rfs_slice`` and ``make antenna-rfs_top`` on the closing run's GDS, with the SRAM pins' outside wire held to 85% of the ratio, find no violation at either level:
+
+.. code-block:: text
+
+   rfs_slice: 0 report items, 0 violations, 0 over 220 or on another rule, 0 standing between 200 and 220
+   rfs_top: 0 report items, 0 violations, 0 over 220 or on another rule, 0 standing between 200 and 220

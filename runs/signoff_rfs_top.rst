@@ -6,7 +6,18 @@ T25 from a clean checkout
 
 T25 is the top of ``SIGNOFF_RECORD=1 make signoff`` in a fresh clone of commit d562025 with an empty build folder, on S18's views. Before the clone's sign-off step it was moved to commit ae510dc (testbench, record and documents only). In that step both levels' sign-off ran side by side with ``-j 4`` each. The slice's ended with SIGNOFF PASS. The top's could not end: its LVS ran before the slice's report existed and reported ``error inside/rfs_slice: nothing shows that this macro is clean``, and the machine's memory killer stopped the first of the top's extra DRC decks at 14 GB while the slice's mutant runs shared the machine (``Out of memory: Killed process 9818 (klayout.bin)``). The other four decks ran for 50 to 57 minutes against 5 to 22 at T23 and were stopped, with the run, after 70 minutes. The top's sign-off was then run alone in the clone as ``signoff run signoff/rfs_top.toml -j 3 --record``, and the project's checks after it were run one by one, since ``make signoff`` had been stopped with the run.
 
-Figures of T25 from ``signoff run --only design,size,placement,routing,slack,exceptions,constrained,clocks,power,bench,goals --record`` on the same build: setup +0.139 ns, hold +0.050 ns (fast), port skew 0.365 ns, clock slew 69.2 ps, ``core_clk`` at the port registers 3.561 ns slow and 1.603 ns fast, ``apb_pclk`` 1.281 and 0.559 ns, power 79.81 mW, 24,008 placed cells and 546,162 um2 of cell area, goals 5 of 5 with ``bench_beats_per_kcycle`` 1000.
+The run alone passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS rfs_top: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+   PASS  levels   rfs_slice signed off (S18)
+   PASS  lvs, drc (0 violations), antenna, ir (0.142%), gatesim, coverage, electrical, slack, clocks, goals (5 of 5)
+   PASS  mutants  28 of 30 and 17 of 20, survivors 8, 14, 92, 101 and 102 (runs/mutants.rst)
+
+It rewrote runs/signoff.csv with the same figures as the earlier ``--record`` run on this build. ``make antenna-rfs_top`` on T25's GDS finds no violation (0 report items).
+
+Figures of T25 from its sign-off: setup +0.139 ns, hold +0.050 ns (fast), port skew 0.365 ns, clock slew 69.2 ps, ``core_clk`` at the port registers 3.561 ns slow and 1.603 ns fast, ``apb_pclk`` 1.281 and 0.559 ns, power 79.81 mW, 24,008 placed cells and 546,162 um2 of cell area, goals 5 of 5 with ``bench_beats_per_kcycle`` 1000.
 
 T23 with the oldest-work arbiter
 --------------------------------
