@@ -4,11 +4,11 @@ The reference-fetch scheduler is the DRAM-bank-aware reorder block of a 1080p60 
 
 ![rfs_top after routing (T25): four slices around the central channel, front end in the west column, retire queue in the east column](runs/rfs_top_final.png)
 
-**Status: the slice is signed off, the top's sign-off is running.** `SIGNOFF_RECORD=1 make signoff` ran in a fresh clone with an empty build folder. It built S18 and T25 from the sources at commit d562025, and the clone was then moved to commit ae510dc, which changes only the testbench, the record of sign-off figures (runs/signoff.csv) and documents, before its sign-off step; every flow stage's inputs are the same at both commits. Its sign-off of S18 ended with SIGNOFF PASS (28 checks passed). The top's sign-off beside it was stopped: its LVS read the slice before the slice's report existed, and one of its DRC decks was killed for memory (runs/signoff_rfs_top.rst). The top's sign-off is being run again alone in that clone, and `make signoff` now runs the two levels one after the other (scripts/signoff.sh). The project's checks were run in the clone on these builds: the floorplan targets on both final databases, flat timing in both modes and corners (setup +0.369 ns, hold +0.014 ns), clock-pin slew, the scan flush (15 of 15 chains) and the four-state run passed, and the strict antenna check finds no violation in S18. The sustained workload gives 1000 beats per 1,000 cycles at every one of the nine seeds with the oldest-work arbiter (runs/bench_throughput.rst).
+**Status: both levels signed off (SIGNOFF PASS) in the closing run; release 1.0 not yet declared.** `SIGNOFF_RECORD=1 make signoff` ran in a fresh clone with an empty build folder. It built S18 and T25 from the sources at commit d562025, and the clone was then moved to commit ae510dc, which changes only the testbench, the record of sign-off figures (runs/signoff.csv) and documents, before its sign-off step; every flow stage's inputs are the same at both commits. S18's sign-off ended with SIGNOFF PASS (28 checks). The top's sign-off beside it was stopped, because its LVS read the slice before the slice's report existed and one of its DRC decks was killed for memory; run again alone in the clone on the same build, it ended with SIGNOFF PASS (29 checks) (runs/signoff_rfs_top.rst). The project's checks were then run in the clone on these builds: the floorplan targets, flat timing in both modes and corners (setup +0.369 ns, hold +0.014 ns), clock-pin slew, the scan flush (15 of 15 chains), the four-state run and the strict antenna check of both levels passed; the views read-back passes its abstract and GDS checks and fails at the Liberty views' port timing (pending). `make signoff` now runs the two levels one after the other (commit 37ade87), which the closing run did not. The sustained workload gives 1000 beats per 1,000 cycles at every one of the nine seeds with the oldest-work arbiter (runs/bench_throughput.rst).
 
 ## Targets and results
 
-All figures at the slow corner (1.08 V, 125 C) with 5% OCV and 0.26 ns setup uncertainty unless stated, from the runs named (runs/index.rst). S18 and T25 are the levels of the closing run (builds from an empty folder at d562025). S18's figures come from a full `signoff run` on that build, T25's from `signoff run --only design,size,placement,routing,slack,exceptions,constrained,clocks,power,bench,goals --record` on it. T23 is the top at e8b07a3 on S16, with a full sign-off.
+All figures at the slow corner (1.08 V, 125 C) with 5% OCV and 0.26 ns setup uncertainty unless stated, from the runs named (runs/index.rst). S18 and T25 are the levels of the closing run (builds from an empty folder at d562025, sign-off at ae510dc), both SIGNOFF PASS. T23 is the top at e8b07a3 on S16, with a full sign-off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -24,13 +24,13 @@ All figures at the slow corner (1.08 V, 125 C) with 5% OCV and 0.26 ns setup unc
 | Clock at the top's port registers | as short as the tree allows | 3.561 ns slow, 1.603 ns fast; port skew 0.365 ns; clock slew 69.2 ps | T25 |
 | Clock slew, slice | at most 150 ps | 143.4 ps | S18 |
 | Top size (own logic) | about 13,000 cells | 16,334 at synthesis, 19,572 placed, 23,840 final | T23 (specification, Top size) |
-| Static IR drop | 3% per rail (2% slice, 1% top) | slice 0.174%, top 0.142% (T23) | sign-off |
+| Static IR drop | 3% per rail (2% slice, 1% top) | slice 0.174%, top 0.142% | S18, T25 |
 | Capacitance and slew, slice | Liberty and SRAM limits | all pins within them (worst SRAM input slew 0.572 ns against 0.595) | S18 |
 | Power on the workload, typical | none | slice 15.54 mW, top 79.81 mW | S18, T25 |
-| DRC, LVS | clean | clean at S18 (density not checked) | sign-off |
-| Strict antenna check | ratio at most 220 | slice: no violation | `make antenna-rfs_slice` on S18 |
+| DRC, LVS | clean | clean at S18 and T25 (density not checked) | sign-off |
+| Strict antenna check | ratio at most 220 | no violation at either level | `make antenna` on S18 and T25 |
 | Coverage | 90% of lines and branches | 100% and 100% | S18 |
-| Mutants | 85% and 70% | slice 29 of 30 and 19 of 20 (S18), top 28 of 30 and 17 of 20 (at 687937e); survivors answered or explained in runs/mutants.rst | sign-off |
+| Mutants | 85% and 70% | slice 29 of 30 and 19 of 20 (S18), top 28 of 30 and 17 of 20 (T25); survivors answered or explained in runs/mutants.rst | sign-off |
 | Scan | every flop scanned, 4 chains a slice, 9 at the top | 2,806 flops in 701 or 702 per slice chain | S16 |
 | SRAMs | 18, none of the withdrawn 1024x32 | 16 x 512x32, 2 x 512x16 | RTL, `tests/kit/check_withdrawn.sh` |
 
@@ -83,17 +83,22 @@ Closed:
 - throughput: the request arbiter serves overdue queue heads and then the slice with the oldest work, from each request's sequence number and each slice's oldest window entry (commit 5e7c52c, design review R24 to R32); the workload gives 1000 at every seed, and `+test=agecap` checks the rule and its bound of ten grants from the request order at `mreq` (runs/bench_throughput.rst);
 - the slice on the specification's die area: bank 0 on the south edge and bank 1 on the north edge with one band between them; the arbiter's 21 new outputs on the west side, and the column gap held sparse during global placement (runs/slice_outline.rst); 55.0% utilization on the final database;
 - the slice's sign-off misses of S15 (capacitance at a port register and a repair buffer), S16 (slew at an SRAM input) and S17 (hold at two SRAM inputs), by sizing long-net drivers between the repair stage's design and timing repairs (runs/signoff_rfs_slice.rst);
-- the strict antenna check of the slice: the slice's repair counts the SRAM pins' internal metal and leaves the outside wire 85% of the ratio, and S18 has no violation (runs/antenna.rst);
+- the strict antenna check: the slice's repair counts the SRAM pins' internal metal and leaves the outside wire 85% of the ratio, and neither S18 nor T25 has a violation (runs/antenna.rst);
+- both levels signed off on the locked outline and aspect (S18, T25), flat timing passes in every mode and corner;
 - the top at the specification's aspect on the new slice, and its clock tree (runs/top_route.rst); hand-off views of both levels (`make views`, runs/views.rst); integration notes (doc/integration.rst); the known-risk table in the specification, and `make known-risks`, which measures its rows from a run's sign-off outputs;
 - `WINDOW_DEPTH` stays 26: 24 entries give the placed count nearest 16,000 (15,848) but lose throughput at two seeds (runs/placement.rst);
 - the project's own checks, each seen failing on a bad input: flat timing, clock-pin slew, scan flush, four-state run, floorplan targets, views read-back, strict antennas, known risks.
 
 Open (with their figures in `signoff/pending` where a check judges them):
 
-- the closing run's sign-off of the top, the project's checks after it, and the release;
+- release 1.0: the closing run's sign-off passed at ae510dc, but `make signoff` itself changed after it (the levels' order), so the release needs one more clean run at the release commit;
 - the Liberty views of both levels differ from flat timing at their ports by more than the 0.02 ns that `make check-views` allows (0.34 ns slice and 1.67 ns top at the reset input in the run of 377958b); about half is the OCV spread, the rest is not traced (runs/views.rst);
-- the known-risk table, the integration notes and the hand-off table give the figures of S14, T20 and T21, not yet those of the closing run;
+- the known-risk table, the integration notes and the hand-off table give the figures of S14, T20 and T21, not yet those of the closing run (`make known-risks` measures the table's rows);
 - the top's own logic is 23,840 final cells against an estimate of 13,000 (specification, Top size);
 - the arbiter's order is judged by the bench only where every burst was dispatched before the memory ran, and the workload reached 998 at one of 27 further seeds.
 
 `.ci/run` in a fresh clone (empty HOME) at commit 3b9e6dd: `ci: 10 passed, 0 failed` in about 19 minutes.
+
+## Release
+
+Release 1.0 is not declared. The closing run's builds and sign-off (S18 and T25, SIGNOFF PASS at ae510dc) and its project checks are the release candidate's results; the views read-back's Liberty port timing stands open in signoff/pending, and `make signoff` changed after the run, so one more clean run at the release commit is needed before the release commit is named here.
