@@ -6,7 +6,7 @@ Integration notes
 Hand-off
 --------
 
-Integration receives the files below. ``make views`` writes each level's set into ``build/views/rfs_slice/`` and ``build/views/rfs_top/`` from its final database (``6_final``), and does nothing while that level's final stage and the scripts are unchanged. ``make check-views`` reads every view back in a fresh session (runs/views.rst). The runs named are the present ones: S13 is ``make rfs_slice-final`` at commit 010e047, and T20 is ``make rfs_top-final`` at commit 0bfdef4 on S13's views. ``LEVEL`` stands for ``rfs_slice`` or ``rfs_top``.
+Integration receives the files below. ``make views`` writes each level's set into ``build/views/rfs_slice/`` and ``build/views/rfs_top/`` from its final database (``6_final``), and does nothing while that level's final stage and the scripts are unchanged. ``make check-views`` reads every view back in a fresh session (runs/views.rst). The runs named are those of the closing run. S18 and T25 are ``make rfs_slice-final`` and ``make rfs_top-final`` (the top on S18's views) in a fresh clone with an empty build folder, from the sources of commit d562025, and ``make views`` in that run wrote both levels' files. ``LEVEL`` stands for ``rfs_slice`` or ``rfs_top``.
 
 .. list-table::
    :header-rows: 1
@@ -18,31 +18,31 @@ Integration receives the files below. ``make views`` writes each level's set int
    * - ``LEVEL.gds``
      - layout, with the SRAMs and, in the top, the slices
      - ``make views``
-     - S13, T20
+     - S18, T25
    * - ``LEVEL.lef``
      - abstract with signal and supply pins and obstructions
      - ``make views``
-     - S13, T20
+     - S18, T25
    * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
      - timing model at each corner, each written in a session of its own
      - ``make views``
-     - S13, T20
+     - S18, T25
    * - ``LEVEL.v``
      - netlist of the final database, antenna diodes included, fill and tap cells left out
      - ``make views``
-     - S13, T20
+     - S18, T25
    * - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
      - parasitics of the final database at each corner
      - ``make views``
-     - S13, T20
+     - S18, T25
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - constraints of each mode as the timer reads them on the final layout
      - ``make views``
-     - S13, T20
+     - S18, T25
    * - ``LEVEL_macros.txt``
      - macro instances with master, origin and orientation (the SRAM list)
      - ``make views``
-     - S13, T20
+     - S18, T25
    * - ``constraints/rfs_slice.sdc``, ``constraints/rfs_top_func.sdc``, ``constraints/rfs_top_shift.sdc``
      - constraints of each mode as kept in the repository
      - none
@@ -292,7 +292,7 @@ Port budgets
 
 An input budget is the latest time, after a clock edge has reached the block's port registers, at which the input may change. An output budget is the time that the receiver needs before the next such edge. The earliest change (``-min``) is 0 on all ports, and an input may change as soon as the edge has reached the port registers. Every input is timed from an ``sg13g2_buf_4`` driver and every output into 10 fF.
 
-The sign-off command counts the budgets from the mean clock arrival at the top's own port registers, with the slices timed by their Liberty views (``signoff help timing``). The SDC names one register near that mean as ``-reference_pin`` of each budget. The means of T21 are:
+The sign-off command counts the budgets from the mean clock arrival at the top's own port registers, with the slices timed by their Liberty views (``signoff help timing``). The SDC names one register near that mean as ``-reference_pin`` of each budget. The means of T25 are:
 
 .. list-table::
    :header-rows: 1
@@ -302,20 +302,20 @@ The sign-off command counts the budgets from the mean clock arrival at the top's
      - Typical (ns)
      - Fast (ns)
    * - ``core_clk``
-     - 3.494
-     - 2.263
-     - 1.582
+     - 3.561
+     - 2.302
+     - 1.603
    * - ``apb_pclk``
      - 1.281
-     - 0.828
-     - 0.570
+     - 0.822
+     - 0.559
 
-A chip-level budget must therefore count from these arrivals and not from the clock ports. Sign-off of T21 missed setup by 0.028 ns at three motion inputs (``mv_data[74]`` into ``u_footprint/capture_base[1]``). The flat run of T21 with S14 reads the same path at +0.220 ns, because it counts from a mean over all registers, the slices' included, which lies earlier. For the same reason the flat run misses hold by 0.013 ns at the fast corner from ``mret_tag[8]`` into ``u_ret_route/ret_valid[1]``, where sign-off passes by +0.078 ns. A chip-level budget taken from the flat mean needs that much more hold at the return inputs.
+A chip-level budget must therefore count from these arrivals and not from the clock ports. The worst setup slack in T25's sign-off is +0.139 ns at the slow corner, from ``mreq_ready`` into ``u_req_arb/count[1]``. The flat run of T25 with S18 (``make flat-timing``) reads the same path at +0.369 ns, because it counts from a mean over all registers, the slices' included, which lies earlier. For the same reason the flat run has less hold at the inputs. Its worst hold slack at the fast corner is +0.014 ns, from ``mv_valid`` into ``u_footprint/capture_valid``, where sign-off reads +0.087 ns. A chip-level budget taken from the flat mean therefore keeps only 0.014 ns of hold margin at that input. The flat run of T21 with S14 missed hold by 0.013 ns at the return inputs, which the top's repair stage now treats with a hold budget 0.1 ns tighter.
 
 Clocks
 ------
 
-``core_clk`` (115 MHz) and ``apb_pclk`` (50 MHz) are asynchronous, and each has a separate tree inside the block. The chip's tree sees each clock port as one sink with the insertion delay below. The figures are T21's sign-off at the top's own registers (3,820 on ``core_clk``, 786 on ``apb_pclk``). Port skew is the largest distance of a port register's clock arrival from the mean, and sign-off allows 0.5 ns on ``core_clk`` and 0.6 ns on ``apb_pclk``.
+``core_clk`` (115 MHz) and ``apb_pclk`` (50 MHz) are asynchronous, and each has a separate tree inside the block. The chip's tree sees each clock port as one sink with the insertion delay below. The figures are T25's sign-off at the top's own registers (4,022 on ``core_clk``, 786 on ``apb_pclk``). Port skew is the largest distance of a port register's clock arrival from the mean, and sign-off allows 0.5 ns on ``core_clk`` and 0.6 ns on ``apb_pclk``.
 
 .. list-table::
    :header-rows: 1
@@ -327,38 +327,38 @@ Clocks
      - Port skew (ns)
    * - ``core_clk``
      - slow
-     - 3.494
-     - 3.172 to 3.778 (0.606)
-     - 0.202
+     - 3.561
+     - 3.196 to 3.922 (0.726)
+     - 0.365
    * - ``core_clk``
      - typical
-     - 2.263
-     - 2.064 to 2.443 (0.379)
-     - 0.176
+     - 2.302
+     - 2.061 to 2.558 (0.497)
+     - 0.241
    * - ``core_clk``
      - fast
-     - 1.582
-     - 1.441 to 1.776 (0.334)
-     - 0.194
+     - 1.603
+     - 1.419 to 1.795 (0.376)
+     - 0.184
    * - ``apb_pclk``
      - slow
      - 1.281
-     - 1.227 to 1.360 (0.132)
-     - 0.079
+     - 1.245 to 1.418 (0.173)
+     - 0.137
    * - ``apb_pclk``
      - typical
-     - 0.828
-     - 0.789 to 0.915 (0.126)
-     - 0.088
+     - 0.822
+     - 0.799 to 0.901 (0.102)
+     - 0.079
    * - ``apb_pclk``
      - fast
-     - 0.570
-     - 0.547 to 0.671 (0.124)
-     - 0.101
+     - 0.559
+     - 0.535 to 0.614 (0.079)
+     - 0.055
 
-The slices' registers lie under the top's tree and are seen only in flat timing. In the flat run of T21 with S14, without the 5% OCV derate, they receive ``core_clk`` at 2.899 to 3.344 ns (mean 3.176 ns) at the slow corner and 1.351 to 1.540 ns (mean 1.453 ns) at the fast one. Over all ``core_clk`` registers of the block the spread is therefore 0.88 ns at slow and 0.42 ns at fast. Paths between registers of the block are timed with the arrival at each register, so the spread concerns the chip only at the ports. There each path is timed with its port register's arrival, which lies within the port skew of the mean that the budgets count from, so a chip-level budget that counts from the mean needs no further margin for the spread.
+The slices' registers lie under the top's tree and are seen only in flat timing. In the flat run of T21 with S14, without the 5% OCV derate, they received ``core_clk`` at 2.899 to 3.344 ns (mean 3.176 ns) at the slow corner and 1.351 to 1.540 ns (mean 1.453 ns) at the fast one. Over all ``core_clk`` registers of T21 with S14 the spread was therefore 0.88 ns at slow and 0.42 ns at fast. The closing run's flat timing reports slack only, so these arrivals were not measured on T25 with S18. Paths between registers of the block are timed with the arrival at each register, so the spread concerns the chip only at the ports. There each path is timed with its port register's arrival, which lies within the port skew of the mean that the budgets count from, so a chip-level budget that counts from the mean needs no further margin for the spread.
 
-Scan shift runs both clocks at 25 MHz (40 ns in constraints/rfs_top_shift.sdc). Sign-off of T21 in the shift mode gives +3.146 ns of setup at slow and +0.078 ns of hold at fast.
+Scan shift runs both clocks at 25 MHz (40 ns in constraints/rfs_top_shift.sdc). Sign-off of T25 in the shift mode gives +3.226 ns of setup and recovery slack at slow and +0.050 ns of hold at fast.
 
 Resets and configuration
 ------------------------
@@ -370,14 +370,14 @@ After reset, software programs the block and sets ``CTRL.CFG_VALID`` last, in th
 Retire latency, credits and tile order
 --------------------------------------
 
-The retire latency is fixed, and the rule that starts a burst's retirement is given in interface.rst (Retire timing). The T20 sign-off bench measured that latency for every burst of the workload, with the RTL that T21 uses. The block grants the memory controller its return credits itself (interface.rst, Memory return). The interpolator grants the output credits, and the least count that sustains one beat per cycle and the most that the block holds are given in interface.rst (Interpolator output) and derived in specification.rst (Credit loops). Beats leave in block order and in the tile order of interface.rst (Footprint and tile order).
+The retire latency is fixed, and the rule that starts a burst's retirement is given in interface.rst (Retire timing). The T25 sign-off bench measured that latency, with no spread, for every burst of the workload. The block grants the memory controller its return credits itself (interface.rst, Memory return). The interpolator grants the output credits, and the least count that sustains one beat per cycle and the most that the block holds are given in interface.rst (Interpolator output) and derived in specification.rst (Credit loops). Beats leave in block order and in the tile order of interface.rst (Footprint and tile order).
 
 Scan
 ----
 
 ``scan_mode`` and ``scan_en`` are 0 in functional use. For shift both are 1 and both clocks run at 25 MHz, with the resets inactive. ``scan_mode`` bypasses both reset synchronizers, and the reset ports then reach the flip-flops directly. ``scan_en`` drives the test enable of each clock gate (``sg13g2_slgcp_1``) and holds all gates open. Only shift is a timed mode. Capture, with ``scan_en`` at 0 and ``scan_mode`` at 1, is not constrained.
 
-The top has nine chains. Each of chains 0 to 7 runs from its ``scan_in`` port through two chains of one slice, as the RTL joins them, and then through a share of the top's ``core_clk`` flip-flops to its ``scan_out`` port. Chain 8 holds the APB flip-flops. No chain changes clock, so none needs a lockup latch. The lengths below are those of T21 on S14. Outside the slices T21 holds 3,820 ``core_clk`` and 786 ``apb_pclk`` flip-flops (sign-off), and S14 holds 2,775 in chains of 693, 694, 694 and 694.
+The top has nine chains. Each of chains 0 to 7 runs from its ``scan_in`` port through two chains of one slice, as the RTL joins them, and then through a share of the top's ``core_clk`` flip-flops to its ``scan_out`` port. Chain 8 holds the APB flip-flops. No chain changes clock, so none needs a lockup latch. The lengths below are those of T25 on S18, as the closing run's floorplan-target check (``make check-final``) counts them on the final databases. Outside the slices T25 holds 4,022 ``core_clk`` and 786 ``apb_pclk`` flip-flops (4,808 in its sign-off), and S18 holds 2,806 in chains of 701, 702, 701 and 702.
 
 .. list-table::
    :header-rows: 1
@@ -390,20 +390,20 @@ The top has nine chains. Each of chains 0 to 7 runs from its ``scan_in`` port th
    * - 0, 2, 4, 6
      - ``scan_in[n]``, ``scan_out[n]``
      - ``core_clk``
-     - slice chains 0 and 1 of ``u_slice0``, ``u_slice1``, ``u_slice2`` and ``u_slice3`` in turn, then 477 top flip-flops
-     - 1,864
+     - slice chains 0 and 1 of ``u_slice0``, ``u_slice1``, ``u_slice2`` and ``u_slice3`` in turn, then 502 (chains 0 and 4) or 503 (chains 2 and 6) top flip-flops
+     - 1,905 (chains 0 and 4), 1,906 (chains 2 and 6)
    * - 1, 3, 5, 7
      - ``scan_in[n]``, ``scan_out[n]``
      - ``core_clk``
-     - slice chains 2 and 3 of ``u_slice0``, ``u_slice1``, ``u_slice2`` and ``u_slice3`` in turn, then 478 top flip-flops
-     - 1,866
+     - slice chains 2 and 3 of ``u_slice0``, ``u_slice1``, ``u_slice2`` and ``u_slice3`` in turn, then 503 top flip-flops
+     - 1,906
    * - 8
      - ``scan_in[8]``, ``scan_out[8]``
      - ``apb_pclk``
      - APB flip-flops
      - 786
 
-The longest chain takes 1,866 shift cycles, 74.6 us at 25 MHz. The scan flush shifted patterns through all 15 chains of the placed netlists (runs/scan_and_fourstate.rst). It was not run on T21 or S14. The chains and the clock gates are specified in specification.rst (Scan and clock gating).
+The longest chain takes 1,906 shift cycles, 76.2 us at 25 MHz. The scan flush (``make scan-flush``, runs/scan_and_fourstate.rst) was run in the closing run on S18's and T25's final netlists, and it shifted patterns through every chain and measured these lengths. The chains and the clock gates are specified in specification.rst (Scan and clock gating).
 
 SRAMs and kit
 -------------
@@ -462,20 +462,20 @@ The static IR drop limit of 3% per rail is shared between the levels as given in
      - ``VDD``
      - ``VSS``
    * - ``rfs_slice``
-     - S14
+     - S18
      - 2.0%
-     - 0.110% (1.31 mV)
-     - 0.113% (1.36 mV)
+     - 0.089% (1.07 mV)
+     - 0.174% (2.08 mV)
    * - ``rfs_top``
-     - T20
+     - T25
      - 1.0%
-     - 0.160%
-     - 0.186%
+     - 0.142% (1.71 mV)
+     - 0.110% (1.32 mV)
    * - block, sum of the two
-     - S14, T20
+     - S18, T25
      - 3.0%
-     - 0.270%
-     - 0.299%
+     - 0.232%
+     - 0.284%
 
 .. list-table::
    :header-rows: 1
@@ -484,10 +484,10 @@ The static IR drop limit of 3% per rail is shared between the levels as given in
      - Run
      - Power on the workload, typical corner
    * - ``rfs_top`` with its four slices
-     - T20, on S13
-     - 80.8 mW
+     - T25, on S18
+     - 79.8 mW
    * - ``rfs_slice``
-     - S14
-     - 15.3 mW, of which 8.67 mW in the clock network and 0.76 mW in the SRAMs
+     - S18
+     - 15.5 mW, of which 8.75 mW in the clock network and 0.77 mW in the SRAMs
 
-The activity comes from the workload run without cell delays, so glitch power is not counted. The top's figure counts each slice with its own run's power. IR drop and power were not measured on T21.
+The activity comes from the workload run without cell delays, so glitch power is not counted. The top's figure counts each slice with its own run's power.

@@ -575,7 +575,7 @@ The longest hop into a slice takes about a third of the slice's 5.0 ns input bud
 Known risks
 -----------
 
-The requirements name the risks below. Each is measured on the preview runs S14 (slice, commit fbbceec) and T21 (top, commit e5ca952, on S14), the runs at hand when this table was written. "Flat" means the top's netlist and parasitics from T21's sign-off with the four slice instances read from S14's, in mode ``func``, timed by scripts/flat_timing.tcl in ``sta`` and queried at the slice pins in the same session. "Slice" means S14's netlist and parasitics timed alone with constraints/rfs_slice.sdc. Setup is read at the slow corner and hold at the fast one.
+The requirements name the risks below. Each is measured on the closing run's levels, S18 (slice) and T25 (top, on S18). They were built in a fresh clone from the sources of commit d562025 and signed off at commit ae510dc, which changes only the testbench, the record of sign-off figures and documents. ``make known-risks`` times both levels from their sign-off netlists and parasitics with scripts/known_risks.tcl, in mode ``func``, in one ``sta`` session for each level and corner. "Flat" means T25's netlist and parasitics with the four slice instances read from S18's. "Slice" means S18's netlist and parasitics timed alone with constraints/rfs_slice.sdc. Setup is read at the slow corner and hold at the fast one. Where a row ends at registers, its paths are read at their data pins (D) and not at their scan inputs, which time the chains. The table's earlier figures, from S14 and T21, did not make that distinction.
 
 .. list-table::
    :header-rows: 1
@@ -584,23 +584,23 @@ The requirements name the risks below. Each is measured on the preview runs S14 
      - Measured
      - Action
    * - The return bus fans out from the west edge to four slices.
-     - Flat, T21 with S14. Worst setup slack at the ``ret_*`` pins is +5.238, +5.115, +4.274 and +4.344 ns for ``u_slice0`` to ``u_slice3``, and worst hold slack +0.480, +0.536, +0.766 and +0.705 ns. The slew at the first cell behind a return pin is at most 0.99 ns on ``ret_data`` and 1.28 ns on ``ret_valid`` of ``u_slice2`` at the slow corner, against the cells' limit of 2.51 ns. The largest load on a return-bus driver is 0.738 pF, on an ``sg13g2_buf_16`` repeater (limit 4.8 pF). At the west edge the flat run misses hold by 0.013 ns from ``mret_tag[8]`` into ``u_ret_route/ret_valid[1]``, where sign-off, with the slices timed by their Liberty views, passes by +0.078 ns.
-     - The return router drives the western slices from its registers and the eastern slices through ``sg13g2_buf_16`` repeaters. 72 of the 75 return pins of the slice enter through a hold delay cell (``sg13g2_dlygate4sd3_1``) placed by the slice's hold repair. The top's repair stage now repairs the return inputs against a hold budget 0.1 ns tighter (commit 802036f).
+     - Flat, T25 with S18. Worst setup slack at the ``ret_*`` pins is +5.283, +5.125, +4.189 and +5.015 ns for ``u_slice0`` to ``u_slice3``, each from the router's ``ret_valid`` register into the slice's return clock gate, and worst hold slack is +0.611, +0.519, +0.694 and +0.623 ns. The slew at the first cell behind a return pin is at most 1.06 ns on ``ret_data`` and 1.37 ns on ``ret_valid`` of ``u_slice2`` at the slow corner, against the cells' limit of 2.51 ns. The largest load on any of the 155 return-bus drivers is 0.724 pF, on an ``sg13g2_buf_16`` repeater (limit 4.8 pF). At the west edge the worst slack from the ``mret_*`` ports is +1.736 ns of setup (``mret_valid``) and +0.229 ns of hold (``mret_data[56]``).
+     - The return router drives 13 of the 75 return pins of each western slice from its registers, and all other return pins through repeaters, nearly all ``sg13g2_buf_16``. In S18, 74 of the 75 return pins of the slice enter through a hold delay cell (``sg13g2_dlygate4sd3_1``) placed by the slice's hold repair (72 in S14). The flat run of T21 with S14 missed hold by 0.013 ns from ``mret_tag[8]``, so the top's repair stage repairs the return inputs against a hold budget 0.1 ns tighter (commit 802036f).
    * - The gathered data must reach the east edge within the fixed latency.
-     - Flat, T21 with S14, hop by hop. Setup slack is at least +5.528 ns on ``rob_read`` into the slices, +4.724 ns on ``rob_data`` into the channel registers (``u_slice1``), +6.226 ns from the channel registers to the gather register, +7.125 ns from the gather register to the output register and +3.036 ns from the output register to ``pix_data`` against the interpolator output budget. Worst hold slack on these hops is +0.058 ns (``u_slice2`` ``rob_data[53]`` into its channel register). The bench measures a retire latency of 8 cycles for every burst (``bench_retire_latency_cycles`` in T20's sign-off, with the RTL that T21 uses).
+     - Flat, T25 with S18, hop by hop. Setup slack is at least +5.652 ns on ``rob_read`` into the slices, +5.672 ns on ``rob_data`` into the channel registers (``u_slice1``), +5.282 ns from the channel registers to the gather register, +7.359 ns from the gather register to the output register and +2.867 ns from the output register to ``pix_data`` against the interpolator output budget. Worst hold slack on these hops is +0.078 ns (``u_slice2`` ``rob_data[21]`` into its channel register). The bench measures a retire latency of 8 cycles for every burst, with no spread (``bench_retire_latency_cycles`` and the goal ``retire_latency_spread_cycles`` in T25's sign-off).
      - The channel registers split the slice-to-gather hop, so no hop needs more than one cycle (Retire path and latency). No change was needed.
    * - One slice design has to meet its ports in all four placements.
-     - Flat, T21 with S14. Worst slack over the slice ports, clock, reset and scan aside, is +4.369, +4.133, +3.888 and +3.934 ns of setup for ``u_slice0`` to ``u_slice3``, each from the dispatcher into ``disp_burst_q[29]``, and +0.120, +0.109, +0.058 and +0.103 ns of hold, on the request outputs into the arbiter's queue and the retire outputs into the gather's channel registers. Counting the paths inside each instance as well, the flat script reads +0.769 to +0.782 ns of setup and +0.002 ns of hold in every instance.
-     - S14's sign-off failed at two port registers that global placement had drawn 640 and 787 um from their pins. The input buffer of ``disp_data[29]`` drove 345.7 fF against 300 fF, and one register gave its clock branch 220 ps of slew against 150 ps at the typical corner. The slice's repair stage now limits wires to 500 um and buffers clock sinks more than 600 um from their driver on the routed design (commit 190b8df).
+     - Flat, T25 with S18. Worst slack over the slice ports, clock, reset and scan aside, is +4.904, +5.125, +4.189 and +4.555 ns of setup for ``u_slice0`` to ``u_slice3``. It lies on the return clock gate's enable in ``u_slice1`` and ``u_slice2`` and on dispatcher inputs in the others (``disp_burst_q[5]`` and ``disp_newest_q[9]``). Worst hold slack is +0.095, +0.076, +0.078 and +0.118 ns, on outputs into the arbiter (``oldest_valid`` and ``req_data``), the gather's channel registers and the retire queue's head count. Counting the paths inside each instance as well, ``make flat-timing`` on the same data reads +0.395 to +0.402 ns of setup and +0.048 ns of hold in every instance.
+     - S14's sign-off failed at two port registers that global placement had drawn 640 and 787 um from their pins. The input buffer of ``disp_data[29]`` drove 345.7 fF against 300 fF, and one register gave its clock branch 220 ps of slew against 150 ps at the typical corner. A 500 um wire limit in the slice's repair stage (commit 190b8df) made global routing overflow, so the repair stage now sizes cells on long nets instead. It resizes port input buffers and port output registers on nets longer than 400 um (commits 377958b and 0efa0a3), sizes up the drivers of nets longer than 500 um (150 um to an SRAM pin) after the design repair and before the timing repair (commits e8b07a3 and d562025), and buffers clock sinks more than 600 um from their driver. In S18 it resized 33 input buffers, 21 output registers and 101 drivers and buffered no clock sink, and sign-off found no pin over its capacitance or slew limit.
    * - Four SRAM strips in each slice block Metal1 to Metal4 and have their pins on one edge.
-     - S14. Global routing had no overflow (35.2% of 518,078 resources used). Detailed routing ended with 0 violations after the repair stage's reroute, and sign-off found 0 opens, shorts and router rule violations, a clean DRC run of 862 rules and no antenna violation. Pin access found an access point for each of the 59,774 standard-cell pins and for every macro pin.
-     - With stacked banks, global routing overflowed over bank 1 in all variants tried (2,889 to 7,400, or not converged). The banks now stand on the south and north edges with their pins facing one 343 um band, so only the slice's port nets pass bank 1, through the sides and the column gap (Floorplan, runs/slice_outline.rst).
+     - S18. Global routing converged with no overflow after 13 extra iterations (40.9% of 518,078 resources used). Detailed routing ended with 0 violations after the repair stage's reroute, and sign-off found 0 opens, shorts and router rule violations, a clean DRC run of 862 rules, a clean LVS and no antenna violation. The strict antenna check (``make antenna-rfs_slice``) found no violation in S18's GDS. Pin access found an access point for each of the 65,040 standard-cell pins and for every macro pin.
+     - With stacked banks, global routing overflowed over bank 1 in all variants tried (2,889 to 7,400, or not converged). The banks now stand on the south and north edges with their pins facing one 343 um band, so only the slice's port nets pass bank 1, through the sides and the column gap (Floorplan, runs/slice_outline.rst). The arbiter's ``oldest_*`` outputs brought the overflow back at the column gap (167 with those pins on the west side), where global placement had filled the gap beside bank 0 with window cells. Partial blockages (20% beside bank 0 and 50% beside bank 1) now hold the gap sparse during global placement and are deleted before legalization (commit e8b07a3). The strict antenna deck found ratios above 220 at bank 1's pins in S15 and S17, so the slice's antenna repair counts the SRAM pins' internal Metal2 and holds their outside wire to 85% of the ratio (commit d562025).
    * - The rebank adds a bank decode and a select after the read register without adding a cycle.
-     - Slice, S14. Setup slack is +0.793 ns from the macro's read clock through ``B_DOUT`` into the read register (``u_bank0_hi``), +4.920 ns from a read register through the bank select into ``rob_data`` and +2.949 ns from ``captured_bank`` into ``rob_data`` (fanout 8, four buffers). Hold slack is +0.157 and +0.366 ns on the last two.
+     - Slice, S18. Setup slack is +0.808 ns from the macro's read clock through ``B_DOUT`` into the read register (``u_bank0_lo``), +5.204 ns from a read register through the bank select into ``rob_data`` and +3.573 ns from ``captured_bank`` into ``rob_data`` (fanout 8, five buffers taking 2.83 ns of 4.06 ns). Hold slack is +0.238 and +0.497 ns on the last two.
      - The bank select follows the read register in the next stage, so the macro's access keeps its cycle to itself (SRAM read path, 1.12 ns left in the estimate). No change was needed.
    * - The one-cycle pick drives a wide descriptor mux at high fanout.
-     - Slice, S14. Setup slack into the winner registers is +0.766 ns, from ``entry_valid[14]`` to ``winner_row_mates[13]`` through 30 cells, 9 of them buffers that take 2.49 ns of the 6.94 ns data delay. Into the descriptor it is +0.875 ns (``winner_row[6]``, 26 cells, 9 buffers, 2.59 ns), and into the hit registers of the next cycle +0.903 ns. No net on these paths drives more than 8 loads. Hold slack into the winner registers is +0.100 ns.
-     - The grant is split into a select copy and an update copy (Pending window), and repair buffers the rest to the kit's fanout of 8. The pick loop was estimated with 1.64 ns left for the wires across the band, and 0.77 ns of slack remains.
+     - Slice, S18. Setup slack into the winner registers is +0.389 ns, from ``entry_urgent[22]`` to ``winner_row[5]`` through 27 cells, 9 of them buffers that take 2.76 ns of the 7.67 ns data delay. The same path is the worst into the descriptor and the worst in the slice's sign-off. Into the hit registers of the next cycle the slack is +0.585 ns (27 cells, 5 buffers, 1.69 ns). No net on these paths drives more than 8 loads. Hold slack into the winner registers is +0.157 ns. The pick of the top's request arbiter, from registers into its credit and ``mreq_*`` registers, has +0.606 ns of setup (flat, T25 with S18), from ``read_index[2]`` to ``mreq_data[43]`` through 45 cells, 12 of them buffers that take 2.12 ns of the 7.01 ns data delay, with no net over 8 loads.
+     - The grant is split into a select copy and an update copy (Pending window), and repair buffers the rest to the kit's fanout of 8. The pick loop was estimated with 1.64 ns left for the wires across the band. Its slack was 0.77 ns in S14 and is 0.39 ns in S18, where the worst path starts at the urgency bits. No change was needed.
 
 Power grid
 ----------
