@@ -85,7 +85,7 @@ Closed:
 - the slice's sign-off misses of S15 (capacitance at a port register and a repair buffer), S16 (slew at an SRAM input) and S17 (hold at two SRAM inputs), by sizing long-net drivers between the repair stage's design and timing repairs (runs/signoff_rfs_slice.rst);
 - the strict antenna check: the slice's repair counts the SRAM pins' internal metal and leaves the outside wire 85% of the ratio, and neither S18 nor T25 has a violation (runs/antenna.rst);
 - both levels signed off on the locked outline and aspect (S18, T25), flat timing passes in every mode and corner;
-- the top at the specification's aspect on the new slice, and its clock tree (runs/top_route.rst); hand-off views of both levels (`make views`, runs/views.rst); integration notes (doc/integration.rst); the known-risk table in the specification, and `make known-risks`, which measures its rows from a run's sign-off outputs;
+- the top at the specification's aspect on the new slice, and its clock tree (runs/top_route.rst); hand-off views of both levels (`make views`, runs/views.rst); integration notes (doc/integration.rst); the known-risk table in the specification, measured on S18 and T25 by `make known-risks`, which times its rows from a run's sign-off outputs;
 - `WINDOW_DEPTH` stays 26: 24 entries give the placed count nearest 16,000 (15,848) but lose throughput at two seeds (runs/placement.rst);
 - the project's own checks, each seen failing on a bad input: flat timing, clock-pin slew, scan flush, four-state run, floorplan targets, views read-back, strict antennas, known risks.
 
@@ -93,7 +93,7 @@ Open (with their figures in `signoff/pending` where a check judges them):
 
 - release 1.0: the closing run's sign-off passed at ae510dc, but `make signoff` itself changed after it (the levels' order), so the release needs one more clean run at the release commit;
 - the Liberty views of both levels differ from flat timing at their ports by more than the 0.02 ns that `make check-views` allows (0.34 ns slice and 1.67 ns top at the reset input in the run of 377958b); about half is the OCV spread, the rest is not traced (runs/views.rst);
-- the known-risk table, the integration notes and the hand-off table give the figures of S14, T20 and T21, not yet those of the closing run (`make known-risks` measures the table's rows);
+- the integration notes' pin table is read from T21's layout (the pins did not move), and the flat clock arrivals of the slices' registers are still those of T21 with S14;
 - the top's own logic is 23,840 final cells against an estimate of 13,000 (specification, Top size);
 - the arbiter's order is judged by the bench only where every burst was dispatched before the memory ran, and the workload reached 998 at one of 27 further seeds.
 
