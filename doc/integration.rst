@@ -63,7 +63,7 @@ The mode constraints are written by the timer from the files in ``constraints/``
 Pins
 ----
 
-The pins of ``rfs_top`` are placed by flow/rfs_top/pins.tcl and read here from T21's layout (die 4,040 x 2,020 um). A position is the pin's centre in um from the die's south-west corner, measured along its edge (y on the west and east edges, x on the north and south edges). Bit 0 of a bus lies at the south or west end, and the bits alternate between the two layers given. Every signal pin is 1.0 by 0.26 um. The budgets are those of constraints/rfs_top_func.sdc and count from the mean clock arrival described under Port budgets.
+The pins of ``rfs_top`` are placed by flow/rfs_top/pins.tcl and read here from T25's final database (die 4,040 x 2,020 um). A position is the pin's centre in um from the die's south-west corner, measured along its edge (y on the west and east edges, x on the north and south edges). Bit 0 of a bus lies at the south or west end on the first of the two layers given, and the bits alternate between the two. Every signal pin is 1.0 by 0.26 um. The budgets are those of constraints/rfs_top_func.sdc and count from the mean clock arrival described under Port budgets.
 
 .. list-table::
    :header-rows: 1
@@ -128,7 +128,7 @@ The pins of ``rfs_top`` are placed by flow/rfs_top/pins.tcl and read here from T
      - in
      - 10
      - west
-     - Metal3, Metal5
+     - Metal5, Metal3
      - 50.82 to 115.92
      - 3.9
      - ``core_clk``
@@ -136,7 +136,7 @@ The pins of ``rfs_top`` are placed by flow/rfs_top/pins.tcl and read here from T
      - in
      - 64
      - west
-     - Metal3, Metal5
+     - Metal5, Metal3
      - 123.06 to 577.92
      - 3.9
      - ``core_clk``
@@ -224,7 +224,7 @@ The pins of ``rfs_top`` are placed by flow/rfs_top/pins.tcl and read here from T
      - in
      - 12
      - north
-     - Metal2, Metal4
+     - Metal4, Metal2
      - 41.76 to 85.44
      - 8.0
      - ``apb_pclk``
@@ -232,7 +232,7 @@ The pins of ``rfs_top`` are placed by flow/rfs_top/pins.tcl and read here from T
      - in
      - 32
      - north
-     - Metal2, Metal4
+     - Metal4, Metal2
      - 89.76 to 212.64
      - 8.0
      - ``apb_pclk``
@@ -240,7 +240,7 @@ The pins of ``rfs_top`` are placed by flow/rfs_top/pins.tcl and read here from T
      - out
      - 32
      - north
-     - Metal2, Metal4
+     - Metal4, Metal2
      - 216.96 to 339.84
      - 8.0
      - ``apb_pclk``
@@ -272,7 +272,7 @@ The pins of ``rfs_top`` are placed by flow/rfs_top/pins.tcl and read here from T
      - out
      - 9
      - south
-     - Metal2, Metal4
+     - Metal4, Metal2
      - 206.88 to 322.56
      - 4.35 (bits 0 to 7), 10.0 (bit 8)
      - ``core_clk`` (bits 0 to 7), ``apb_pclk`` (bit 8)
@@ -356,7 +356,7 @@ Clocks
      - 0.535 to 0.614 (0.079)
      - 0.055
 
-The slices' registers lie under the top's tree and are seen only in flat timing. In the flat run of T21 with S14, without the 5% OCV derate, they received ``core_clk`` at 2.899 to 3.344 ns (mean 3.176 ns) at the slow corner and 1.351 to 1.540 ns (mean 1.453 ns) at the fast one. Over all ``core_clk`` registers of T21 with S14 the spread was therefore 0.88 ns at slow and 0.42 ns at fast. The closing run's flat timing reports slack only, so these arrivals were not measured on T25 with S18. Paths between registers of the block are timed with the arrival at each register, so the spread concerns the chip only at the ports. There each path is timed with its port register's arrival, which lies within the port skew of the mean that the budgets count from, so a chip-level budget that counts from the mean needs no further margin for the spread.
+The slices' registers lie under the top's tree and are seen only in flat timing. In a flat session of T25 with four S18 slices without the 5% OCV derate (runs/flat_timing.rst), the 11,224 slice registers receive ``core_clk`` at 2.977 to 3.575 ns (mean 3.264 ns) at the slow corner and at 1.368 to 1.639 ns (mean 1.499 ns) at the fast one. The same session reads the top's own registers within 3 ps of the table above. Over all 15,246 ``core_clk`` registers the spread is therefore 0.945 ns at slow (2.977 to 3.922 ns) and 0.428 ns at fast (1.368 to 1.795 ns). Paths between registers of the block are timed with the arrival at each register, so the spread concerns the chip only at the ports. There each path is timed with its port register's arrival. The top's port registers lie within the port skew of the mean that the budgets count from, which the flat session reads 3 ps larger than sign-off. The registers behind ``scan_in[0]`` to ``scan_in[7]`` are the first flip-flops of the slices' chains and lie up to 0.468 ns (slow) and 0.185 ns (fast) before that mean. Sign-off sees them through the slice's timing model and the flat run directly. Both time these inputs with the register's own arrival and pass, so a chip-level budget that counts from the mean needs no further margin for the spread.
 
 Scan shift runs both clocks at 25 MHz (40 ns in constraints/rfs_top_shift.sdc). Sign-off of T25 in the shift mode gives +3.226 ns of setup and recovery slack at slow and +0.050 ns of hold at fast.
 

@@ -13,7 +13,7 @@ The RTL is frozen at commit 12a4d6a, whose ``rtl/`` is the one routed and signed
 Measured figures
 ----------------
 
-The first placement (runs/placement.rst, commit 4c6d517), the first full pass to GDS (runs/slice_outline.rst, runs/slice_route.rst, runs/top_route.rst and the sign-off records) and the slice built on the locked die area (S14, commit fbbceec) replace these estimates. Where a section below still gives an estimate, the measured figure here holds.
+The first placement (runs/placement.rst, commit 4c6d517), the first full pass to GDS (runs/slice_outline.rst, runs/slice_route.rst, runs/top_route.rst and the sign-off records) and the slice built on the locked die area (S14, commit fbbceec) replaced these estimates. The measured figures below are those of the closing run, S18 (slice) and T25 (top, on S18), built in a fresh clone from commit d562025. Where a section below still gives an estimate, the measured figure here holds.
 
 .. list-table::
    :header-rows: 1
@@ -28,34 +28,34 @@ The first placement (runs/placement.rst, commit 4c6d517), the first full pass to
      -
    * - Slice cells
      - 16,000
-     - 15,753 (S14)
-     - 17,381, cell area 340,733 um2 (S14)
+     - 17,203 (S18)
+     - 18,835, cell area 356,644 um2 (S18)
    * - Slice outline
      - 1,620 x 870 um
-     - 1,612 x 811 um, core 1,591.68 x 786.24 um (208 rows) (S14)
+     - 1,612 x 811 um, core 1,591.68 x 786.24 um (208 rows) (S18)
      -
    * - Slice utilization (cells over the core less the SRAMs)
      - 52%
-     - 44.6% (S14)
-     - 52.5% (S14)
+     - 46.9% (S18)
+     - 55.0% (S18)
    * - Slice region densities
      - band 69%
-     - band 48.8%, column gap 55.3%, west side 12.9%, east side 14.1% (S14)
-     - band 57.3%, column gap 63.3%, west side 20.3%, east side 17.3% (S14)
+     - band 54.3%, column gap 38.3%, west side 32.1%, east side 24.0% (S18)
+     - band 63.1%, column gap 47.8%, west side 40.1%, east side 27.9% (S18)
    * - Top cells of its own
      - 13,800
-     - 17,718 (T14)
-     - 23,212, cell area 562,811 um2 (T20)
+     - 19,503 (T25)
+     - 24,008, cell area 546,162 um2 (T25)
    * - Top outline
      - 4,100 x 2,050 um
-     - 4,080 x 2,022 um, channel 260 um, west column 350 um, east column 469 um (T20)
+     - 4,040 x 2,020 um, channel 373.8 um, west column 350.4 um, east column 444.8 um (T25)
      -
    * - Worst setup slack, slow corner
      -
-     - slice +0.13 ns, top -0.24 ns (ideal clocks)
-     - slice +0.233 ns and top met by sign-off, +0.239 ns flat (S13, T20)
+     - slice -0.29 ns, top -0.50 ns (ideal clocks, S18, T25)
+     - slice +0.389 ns and top +0.139 ns by sign-off, +0.369 ns flat (S18, T25)
 
-The slice's outline has changed twice since the plan. At the first placement a core sized for 52% utilization (752 um tall) left the northern band too small for the window, and global routing overflowed by 3,381, so the slice returned to the plan's 1,620 x 870 um. The cells proved smaller than the estimate assumed, so that outline gave 46.2% utilization at S13 and missed the die area limit of 1,321,000 um2 when it was locked. The present outline of 1,612 x 811 um places the two SRAM rows on the south and north edges with one band between them (Floorplan), and the final slice reaches 52.5% (S14, runs/slice_outline.rst). The top's figures are those of T20, which was built on S13, and the top's present outline is given under Floorplan. The top's own size is given under Top size.
+The slice's outline has changed twice since the plan. At the first placement a core sized for 52% utilization (752 um tall) left the northern band too small for the window, and global routing overflowed by 3,381, so the slice returned to the plan's 1,620 x 870 um. The cells proved smaller than the estimate assumed, so that outline gave 46.2% utilization at S13 and missed the die area limit of 1,321,000 um2 when it was locked. The present outline of 1,612 x 811 um places the two SRAM rows on the south and north edges with one band between them (Floorplan), and the final slice reached 52.5% on it at S14 (runs/slice_outline.rst). The oldest-work arbiter added the window's oldest-entry select and 21 slice outputs from S16 on, and the final slice of S18 stands at 55.0%. The top's figures are those of T25, built on S18 in the outline of 4,040 x 2,020 um that the top has had since T21 (Floorplan). T20, the top on S13, had 4,080 x 2,022 um. The top's own size is given under Top size.
 
 Data flow
 ---------
@@ -333,15 +333,15 @@ The width of the slice is set by the SRAM columns and the gaps, and its height b
      - 1,251,442 - 4 x 150,650.1
      - 648,841 um2
    * - utilization, placed
-     - 289,620 / 648,841 (15,753 cells, S14)
-     - 44.6%
+     - 304,554 / 648,841 (17,203 cells, S18)
+     - 46.9%
    * - utilization, final
-     - 340,733 / 648,841 (17,381 cells, S14)
-     - 52.5%
+     - 356,644 / 648,841 (18,835 cells, S18)
+     - 55.0%
 
-The outline was sized on the final cell area of S13 (348,263 um2 by sign-off's count), which would give 53.7%. Utilization is standard-cell area over the core area left after the SRAMs. Standard cells include tie cells and antenna diodes and exclude fill. The floorplan check left the antenna diodes out until S14 (99 cells at S13), so its earlier counts differ from sign-off's. The 52% target is held on the final database (``make check-final``), because the clock tree, the hold buffers and the repairs add to the placed cell area, by 18% at S14. The floorplan check accepts 52% to 56% on the final database and at most 60% on the placed design.
+The outline was sized on the final cell area of S13 (348,263 um2 by sign-off's count), which would give 53.7%. Utilization is standard-cell area over the core area left after the SRAMs. Standard cells include tie cells and antenna diodes and exclude fill. The floorplan check left the antenna diodes out until S14 (99 cells at S13), so its earlier counts differ from sign-off's. The 52% target is held on the final database (``make check-final``), because the clock tree, the hold buffers and the repairs add to the placed cell area, by 17% at S18. The floorplan check accepts 52% to 56% on the final database and at most 60% on the placed design.
 
-The 65% bound on the density of every region is the plan's guard for routability at placement, so the floorplan check holds the placed design to it. After the tree and the repairs, routability is judged by the router and timing by sign-off, so the final densities are reported and not held to the bound. Global routing of S14 had no overflow. The regions are measured by ``scripts/check_floorplan.tcl`` on the free rows of each region. The sides and the gap span the full core height, so they include their share of the band.
+The 65% bound on the density of every region is the plan's guard for routability at placement, so the floorplan check holds the placed design to it. After the tree and the repairs, routability is judged by the router and timing by sign-off, so the final densities are reported and not held to the bound. Global routing of S18 had no overflow. The regions are measured by ``scripts/check_floorplan.tcl`` on the free rows of each region. The sides and the gap span the full core height, so they include their share of the band.
 
 .. list-table::
    :header-rows: 1
@@ -350,32 +350,32 @@ The 65% bound on the density of every region is the plan's guard for routability
      - Extent (um)
      - Free area
      - Contents
-     - Placed (S14)
-     - Final (S14)
+     - Placed (S18)
+     - Final (S18)
    * - band
      - x 10 to 1,602, y 231 to 575
      - 526,409 um2
      - window, bank state, ROB datapath, ``rfs_rob_track``, return write path, request output
-     - 48.8%
-     - 57.3%
+     - 54.3%
+     - 63.1%
    * - west side
      - x 10 to 70
      - 45,225 um2
      - return port buffers and registers
-     - 12.9%
-     - 20.3%
+     - 32.1%
+     - 40.1%
    * - column gap
      - x 756 to 856
      - 74,907 um2
      - buffers and registers of the dispatch, request, configuration, status and scan ports
-     - 55.3%
-     - 63.3%
+     - 38.3%
+     - 47.8%
    * - east side
      - x 1,541 to 1,602
      - 45,533 um2
      - retire port buffers and registers
-     - 14.1%
-     - 17.3%
+     - 24.0%
+     - 27.9%
 
 Slice pins
 ~~~~~~~~~~
@@ -450,7 +450,7 @@ The top's ports sit as follows: the motion input in the north half of the west e
 Top size
 ~~~~~~~~
 
-The plan estimated about 13,000 cells for the top's own logic. The measured counts of T23 (the top on S16, with the oldest-work arbiter) are below, by unit at synthesis (``1_synth.odb``), placement (``3_place.odb``) and the final database (``6_final.odb``). Fill is not counted. Cells at the top of the hierarchy are the port buffers, the tree, hold and antenna cells that the flow adds outside any unit.
+The plan estimated about 13,000 cells for the top's own logic. The measured counts of T25 (the top on S18) are below, by unit at synthesis (``1_synth.odb``), placement (``3_place.odb``) and the final database (``6_final.odb``). Fill is not counted. Cells at the top of the hierarchy are the port buffers, the tree, hold and antenna cells that the flow adds outside any unit.
 
 .. list-table::
    :header-rows: 1
@@ -461,46 +461,46 @@ The plan estimated about 13,000 cells for the top's own logic. The measured coun
      - Final
    * - ``u_footprint``
      - 4,004
-     - 4,137
-     - 4,253
+     - 4,134
+     - 4,233
    * - ``u_req_arb``
      - 3,833
-     - 4,627
-     - 4,837
+     - 4,595
+     - 4,824
    * - ``u_apb_regs``
      - 3,809
-     - 4,493
-     - 4,751
+     - 4,464
+     - 4,801
    * - ``u_dispatch``
      - 2,790
-     - 3,127
-     - 3,299
+     - 3,115
+     - 3,403
    * - ``u_gather``
      - 1,004
-     - 1,255
-     - 1,346
+     - 1,248
+     - 1,338
    * - ``u_addr_map``
      - 453
-     - 475
-     - 488
+     - 478
+     - 489
    * - ``u_retire``
      - 289
-     - 416
-     - 505
+     - 418
+     - 506
    * - ``u_ret_route``
      - 138
-     - 156
-     - 167
+     - 158
+     - 168
    * - top of the hierarchy
      - 14
-     - 886
-     - 4,194
+     - 893
+     - 4,246
    * - total
      - 16,334
-     - 19,572
-     - 23,840
+     - 19,503
+     - 24,008
 
-Synthesis gives 16,334 cells, 26% above the estimate. The APB registers hold both copies of the configuration and of the status snapshot, and the arbiter's four queues of four 54-bit requests and its age order take 3,833 cells against 2,355 under round robin. Placement removes the synthesis buffers and adds 3,821 port and repair buffers and 229 ties. After placement the top grows by 4,268 cells: 1,408 clock-tree cells (the tree, the split of over-fanout clock nets and the port registers' branch buffers), 1,016 hold buffers, 1,527 antenna diodes (most of them beside the slices' pins), 114 repair buffers, and 203 cells from gate cloning and splitting in repair. No function was padded or cut to reach the estimate.
+Synthesis gives 16,334 cells, 26% above the estimate. The APB registers hold both copies of the configuration and of the status snapshot, and the arbiter's four queues of four 54-bit requests and its age order take 3,833 cells against 2,355 under round robin. Placement removes 814 synthesis buffers, adds 3,754 port and repair buffers and raises the tie cells from 12 to 241. After placement the top grows by 4,505 cells: 1,614 clock-tree cells (the tree with its 197 delay buffers, the split of over-fanout clock nets, the buffers of far clock sinks and the two delay buffers of the gather's select branch), 1,204 hold buffers, 1,547 antenna diodes (1,477 of them beside the slices' pins) and 140 repair buffers. No function was padded or cut to reach the estimate.
 
 Timing budgets
 --------------
@@ -632,19 +632,19 @@ Every flip-flop is a scan flip-flop of the ``sg13g2_sdfrbpq`` family, and every 
      - Flip-flops per chain (est.)
      - Flip-flops per chain, placed
    * - slice, 0 to 3
-     - 4,280 slice flip-flops in four chains (est.), 2,775 placed
+     - 4,280 slice flip-flops in four chains (est.), 2,806 placed (S18)
      - 1,070
-     - 693 or 694
+     - 701 or 702
    * - top, 0 to 7
-     - two slice chains and one eighth of 2,900 top core flip-flops (est.), 3,808 placed
+     - two slice chains and one eighth of 2,900 top core flip-flops (est.), 4,022 placed (T25)
      - 2,140 + 360 = 2,500
-     - 1,387 or 1,388 + 477 or 478 = 1,864 or 1,866 (T20)
+     - 1,403 + 502 or 503 = 1,905 or 1,906 (T25)
    * - top, 8
      - APB flip-flops
      - 800
      - 786
 
-Chains 0 to 7 are balanced within 10%. Their slice parts are equal, so only the split of the top's own flip-flops varies, by at most 250 flip-flops per chain. The largest groups of top flip-flops are the four request queues (704), the core's copy of the configuration (about 550), the dispatcher's skid queues (about 420) and the gather's channel, select and output registers (390). At 25 MHz the longest chain takes 1,866 shift cycles, which is 75 us per load. No chain changes clock, since chains 0 to 7 hold only ``core_clk`` flip-flops (the slices' included) and chain 8 only ``apb_pclk`` flip-flops, so no chain needs a lockup latch. The scan ports that the RTL leaves unread (``scan_in``) or ties low (``scan_out``) get a port buffer when the chains are stitched.
+Chains 0 to 7 are balanced within 10%. Their slice parts are equal, so only the split of the top's own flip-flops varies, by at most 250 flip-flops per chain. The largest groups of top flip-flops are the four request queues (864 in T25), the core's copy of the configuration (about 550), the dispatcher's skid queues (about 420) and the gather's channel, select and output registers (390). At 25 MHz the longest chain takes 1,906 shift cycles, which is 76 us per load. No chain changes clock, since chains 0 to 7 hold only ``core_clk`` flip-flops (the slices' included) and chain 8 only ``apb_pclk`` flip-flops, so no chain needs a lockup latch. The scan ports that the RTL leaves unread (``scan_in``) or ties low (``scan_out``) get a port buffer when the chains are stitched.
 
 Sign-off levels
 ---------------

@@ -3,6 +3,88 @@ Flat timing and clock-pin slew
 
 Sign-off times each level alone, and the top sees each slice only through its Liberty view. Paths between the top and a slice's own registers, and the slice's registers under the top's clock tree, are therefore timed by the project's own flat run. ``make flat-timing`` links ``rfs_top`` with all four slice instances read from the slice's netlist, reads the top's parasitics and the slice's parasitics once for each instance (``read_spef -path u_sliceN``), applies the top's SDC of each mode with propagated clocks, and reports setup and hold at the slow and fast corners. ``make clock-slew`` reports the slew at every pin of the clock network of the slice alone and of the flat top, at the slow, typical and fast corners in both modes. Both run in ``sta`` (OpenSTA 3.1.0), one session for each mode and corner, and write to ``build/timing/``.
 
+T25 with four S18 slices: clock arrivals
+----------------------------------------
+
+``make flat-timing`` reports slack only, so the clock arrivals of the closing run (top T25 with four instances of S18, built from d562025 and signed off at ae510dc) were read in two further ``sta`` sessions, one for each corner. They read the inputs of that run's ``make flat-timing`` with the scripts and constraints of ae510dc: sign-off's ``layout/final.v`` and ``parasitics/CORNER.spef`` of both levels, and constraints/rfs_top_func.sdc in the func mode with propagated clocks. After the flat check's own loading the derate is removed and every register's clock pin is read:
+
+.. code-block:: tcl
+
+   source scripts/timing_session.tcl
+   unset_timing_derate
+   set arrivals [::clock_arrival::latencies {}]
+
+The arrival at a pin is taken as sign-off takes it for ``at_mean_arrival``, midway between the earliest and latest latency of the clock there. Without the derate the two are equal, and the derate leaves the midway value unchanged. The SRAMs' clock pins are counted apart.
+
+.. list-table:: ``core_clk`` arrival at the clock pins, func, no derate (ns)
+   :header-rows: 1
+
+   * - Pins
+     - Count
+     - Slow
+     - Fast
+   * - top's own registers
+     - 4,022
+     - 3.193 to 3.922 (mean 3.561)
+     - 1.416 to 1.795 (mean 1.603)
+   * - ``u_slice0`` registers
+     - 2,806
+     - 3.023 to 3.388 (mean 3.203)
+     - 1.368 to 1.526 (mean 1.446)
+   * - ``u_slice1`` registers
+     - 2,806
+     - 3.126 to 3.492 (mean 3.307)
+     - 1.428 to 1.587 (mean 1.506)
+   * - ``u_slice2`` registers
+     - 2,806
+     - 2.977 to 3.342 (mean 3.158)
+     - 1.406 to 1.565 (mean 1.484)
+   * - ``u_slice3`` registers
+     - 2,806
+     - 3.209 to 3.575 (mean 3.390)
+     - 1.480 to 1.639 (mean 1.559)
+   * - all slice registers
+     - 11,224
+     - 2.977 to 3.575 (mean 3.264)
+     - 1.368 to 1.639 (mean 1.499)
+   * - all registers
+     - 15,246
+     - 2.977 to 3.922 (mean 3.343), spread 0.945
+     - 1.368 to 1.795 (mean 1.526), spread 0.428
+   * - SRAM clock pins, top
+     - 4
+     - 3.376 to 3.390
+     - 1.554 to 1.563
+   * - SRAM clock pins, slices
+     - 32
+     - 3.137 to 3.521
+     - 1.438 to 1.622
+
+Every slice instance spreads its registers over 0.366 ns at slow and 0.159 ns at fast, and the instances differ only in when the top's tree reaches them, by up to 0.232 ns at slow (``u_slice2`` first, ``u_slice3`` last) and 0.112 ns at fast (``u_slice0`` first, ``u_slice3`` last). The top's own registers read within 3 ps of T25's sign-off (3.196 to 3.922 ns at slow and 1.419 to 1.795 ns at fast, means equal), and ``apb_pclk`` reads sign-off's figures exactly. The SRAM clock pins lie inside the range of the registers. The mean over all registers, from which the flat run counts its budgets, lies 0.218 ns (slow) and 0.077 ns (fast) before the top's own mean.
+
+A second pair of sessions on the same inputs listed the registers on timed paths from each input (``find_timing_paths -from``) and to each output (``-to``, at most 2,000 paths per port). The top holds 361 ``core_clk`` port registers, which lie within 0.368 ns (slow) and 0.187 ns (fast) of the top's mean. Sign-off counts 359 and gives a port skew of 0.365 and 0.184 ns. ``scan_in[0]`` to ``scan_in[7]`` enter the slices, and their first flip-flops receive the clock at 3.093 to 3.335 ns (slow) and 1.418 to 1.535 ns (fast), up to 0.468 ns before the top's mean. The paths from these inputs pass in sign-off and in the flat run.
+
+.. list-table:: Slice registers and spread, flat and without derate (ns)
+   :header-rows: 1
+
+   * - Figure
+     - T21 with S14
+     - T25 with S18
+   * - slice registers, slow
+     - 2.899 to 3.344 (mean 3.176)
+     - 2.977 to 3.575 (mean 3.264)
+   * - slice registers, fast
+     - 1.351 to 1.540 (mean 1.453)
+     - 1.368 to 1.639 (mean 1.499)
+   * - spread over all registers, slow
+     - 0.88
+     - 0.945
+   * - spread over all registers, fast
+     - 0.42
+     - 0.428
+
+How the T21 figures were read is not recorded. The typical corner, the shift mode, and the early and late latencies under the derate were not read, and the slice's Liberty view was not compared with the flat arrivals at its ports.
+
 T22 with four S15 slices
 ------------------------
 
