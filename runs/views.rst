@@ -152,3 +152,102 @@ Closing run (S18, T25)
    ports rfs_top func fast scan setup    18 checks  difference -0.000 to 0.000 PASS
 
 The causes named above were not traced further.
+
+Cause of the Liberty port differences
+-------------------------------------
+
+The differences of the closing run were traced at three ports: ``req_data[25]`` of the slice, ``mv_data[76]`` and ``core_rst_n`` of the top, all at the slow corner. Each path was reported with ``report_checks -format full_clock_expanded`` in the flat session and in the view session of the closing run (checkout ae510dc). Each cause was then taken out in turn. A changed copy of ``flow/common/abstract.tcl`` wrote the views again from the closing run's final databases and hand-off parasitics through the flow's ``run`` target, and ``scripts/port_timing.tcl`` compared them with the closing run's flat references, as ``make check-views`` does. Everything ran at one thread, outside the checkout.
+
+The known traps do not apply. The views are written from ``6_final_views.sdc``, which holds no ``set_driving_cell`` (236 in the top's ``6_final.sdc``), each corner is written in its own session, and the script run again on the closing database writes ``rfs_slice_slow.lib`` byte for byte. The comparison is sound for clocked ports. The flat run counts an output's budget from the reference register's late arrival for setup and its early arrival for hold, and the view's slacks are moved by exactly these.
+
+Six causes remain:
+
+* The slice's views read the flow's nominal extraction at every corner, and the slice's hand-off Liberty is a copy of them. At the slow corner ``output173`` of ``req_data[25]`` drives 0.2007 pF in the view and 0.2248 pF in the flat run. This is a fault of the views.
+* ``set_drive 0`` gives every input an ideal edge while the views are written. ``clkbuf_0_core_clk`` of the slice then switches from a 0.023 ns slew instead of 0.166 ns and is 0.072 ns faster than behind the driving cell, and every arc through the tree is short by as much. This is a fault of the views.
+* ``write_timing_model`` sets the derates aside while it characterizes. The chip's derates still reach the clock-to-output arcs, which are cell arcs (3.142 ns at ``req_data[25]``, 3.299 ns after the late derate), but not the setup and hold values, which fold the block's data delay and clock latency into one number. At ``mv_data[76]`` the data path is 3.33 ns and the capture register ``u_footprint/capture_base[2]`` sits 3.07 ns down the tree, so 5% of both is missing. This is a limit of the model writer, not of Liberty, since a setup value can hold the late data and early clock delays.
+* A Liberty pin is one lumped capacitance, and the view's arcs start from a ramp at the pin, while the flat run drives the port's RC net through the driving cell. At the top's clock port (0.136 pF) the view's clock reaches ``wire9295`` 0.03 ns late, at the slice's 0.012 ns. This is a real limit, and it shows as about 0.03 ns at every data port of the top.
+* ``core_rst_n`` and ``apb_presetn`` are bounded by ``set_max_delay -ignore_clock_latency``. The view's setup value of ``core_rst_n`` (-2.748 ns) holds the clock latency to ``u_core_reset_sync.stage2``, which no chip constraint can take out again. This is a real limit, and the comparison should not judge these two ports.
+* The top's views are characterized on the slice's views, whose setup values hold the slice's own input slew of 0.036 ns. The top drives the scan input of ``u_slice0`` with a 1.06 ns slew, and the slice's ``scan_in[2]`` characterized at 1.05 ns has a setup value 0.28 ns larger. This is a limit of characterizing the top on scalar slice views, and it leaves 0.11 to 0.37 ns at ``scan_in[0]`` to ``scan_in[7]``.
+
+.. list-table:: Parts of the difference, view minus flat, slow corner (ns)
+   :header-rows: 1
+
+   * - Part
+     - Kind
+     - ``req_data[25]`` setup, hold
+     - ``mv_data[76]`` setup, hold
+     - ``core_rst_n`` setup
+   * - Closing run
+     -
+     - +0.277, -0.228
+     - +0.308, +0.211
+     - +3.372
+   * - Nominal parasitics in the slice's views
+     - views
+     - +0.201, -0.159
+     - -0.002, +0.002
+     - 0.000
+   * - Ideal edge at the inputs
+     - views
+     - +0.088, -0.079
+     - -0.024, +0.025
+     - -0.076
+   * - Derates missing from setup and hold values
+     - model writer
+     - 0.000, 0.000
+     - +0.321, +0.222
+     - +0.190
+   * - Lumped pin against the port's RC net
+     - Liberty
+     - -0.013, +0.012
+     - +0.019, -0.023
+     - 0.000
+   * - Clock latency held in the arc of a bound reset
+     - Liberty
+     -
+     -
+     - +3.259
+   * - Remainder
+     -
+     - +0.001, -0.001
+     - -0.006, -0.015
+     -
+
+The fix changes three files. ``abstract.tcl`` measures each input's slew under the level's own driving cells, clears the constraints with ``sta::clear_sta``, and characterizes from those slews. A second session a corner reads every library twice, with its cell delays scaled by the constraints' early and late derates, and the parasitics with their resistance scaled alike, and its setup, hold, recovery and removal values replace those of the nominal model. The hand-off rules in ``flow/flow.mk`` write both levels' Liberty from their own corner parasitics, and the top's from the slice's hand-off views. ``port_timing.tcl`` lists a port bounded without a clock with both slacks and does not judge it. The slice's flow views change with the script, so the top is rebuilt from synthesis at the next run.
+
+.. list-table:: Largest optimism of the trial views (ns)
+   :header-rows: 1
+
+   * - Ports
+     - Corner
+     - Closing run
+     - Trial
+     - Trial, ports driven by their slews
+   * - ``rfs_slice``, all 570 checks
+     - slow, typ, fast
+     - 0.277, 0.108, 0.070
+     - 0.017, 0.011, 0.011
+     - 0.003, 0.003, 0.002
+   * - ``rfs_top`` data ports, 740 checks
+     - slow, typ, fast
+     - 0.308, 0.208, 0.149
+     - 0.034, 0.027, 0.022
+     - 0.007, 0.008, 0.008
+   * - ``rfs_top`` ``scan_in``
+     - slow, typ, fast
+     - 0.492, 0.286, 0.190
+     - 0.373, 0.218, 0.127
+     - 0.346, 0.197, 0.110
+   * - ``rfs_top`` resets
+     - slow, typ, fast
+     - 3.372, 2.196, 1.561
+     - 3.259, 2.111, 1.492
+     - 3.259, 2.111, 1.492
+
+With the fix the slice's views meet the 0.02 ns tolerance at every corner. The top's do not, because the lumped pin leaves 0.022 to 0.034 ns at its data ports (283 of 740 checks at the slow corner), and the scan inputs keep the slice views' slew limit. With the ports driven by the same slews on both sides, without the driving cell, the top's data ports agree within 0.008 ns. The changed ``port_timing.tcl`` reports the resets as follows:
+
+.. code-block:: text
+
+   ports rfs_top func slow core setup core_rst_n bounded without a clock, 11.319 here, 8.060 in the reference, not judged
+
+Not run: the changed ``flow.mk`` was not run through ``make views``, the shift mode was not compared, and the top's views were not characterized from the slice netlists, which should remove the scan input limit. ``make check-views`` fails until the fix lands. The chip should bound ``core_rst_n`` and ``apb_presetn`` at the block's pins from the flat figures, not from the views.
