@@ -71,7 +71,49 @@ The oldest-work arbiter (commit 5e7c52c) moved the draw once more. The top's sig
 
 S18's slice-level run (``signoff run signoff/rfs_slice.toml`` on the clean build of d562025) passed with 29 of 30 and 19 of 20, and survivors 98 (explained below) and 12, bit 2 of window entry 25's sequence number in the oldest-entry select of ``rfs_window.sv``, which makes that entry look 4 bursts older. Two rounds were added. In ``+test=agecap`` each slice's head is 3 and its window's oldest burst 4 bursts old, with a sequence number that has bit 2 set, and the next slice's only request is 5 old, so the next slice must be granted first. A second round fills slice 0's window so that its oldest burst (sequence number 596, 24 old) lands in entry 25 while slice 1's request is 25 old. It runs in ``+test=agecap`` and again in ``+test=rowhit``, since the slice's own bench runs no agecap. A scratch copy with entry 25's bit cleared in ``u_slice0`` fails both benches (``slice 0 holds O (24 old, sequence 348) in its last entry and slice 1 Y (25 old), so a grant to slice 1 goes before H1`` in the slice's rowhit), and one with the bit cleared in every entry fails rowhit's order check as well. On the real RTL the top's bench passes 16 of 16 and the slice's 6 of 6, both at 1000.
 
-The closing run's slice-level mutant run, with these rounds in its bench (commit ae510dc), still lists survivor 12, so the tool's mutation is not at the entry and bit that the rounds assumed (entry 25, from the description's last ``$or``). Which entry it takes was not traced, and survivor 12 stands as a listed miss. The slice's bars passed with it (29 of 30 and 19 of 20).
+The closing run's slice-level mutant run, with these rounds in its bench (commit ae510dc), still lists survivor 12, so the tool's mutation is not at the entry and bit that the rounds assumed (entry 25, from the description's last ``$or``). The slice's bars passed with it (29 of 30 and 19 of 20).
+
+The run's ``mutants/mutated.v`` shows where the mutation lies. Yosys drops the loop's first OR with the constant 0, so line 330 leaves 25 ``$or`` cells, and the first of them adds entry 1 to entry 0. Mutant 12 sits on pin B of the twenty-first, which adds entry 21 to the OR of entries 0 to 20. In the lines below ``_0701_`` is the sequence number of ``g_entry[21]`` and ``_0301_`` is ``oldest_entry[21]``, and bit 12 of ``_3287_`` is the mutant's select. The select is read inside ``rfs_slice``, so the mutant is on in all four slices of the bench.
+
+.. code-block:: text
+
+   assign _0301_ = _0593_[21] & _0300_;
+   assign _0368_ = _0701_ & { _0301_, _0301_, _0301_, _0301_, _0301_, _0301_, _0301_, _0301_, _0301_, _0301_ };
+   assign _3134_ = _0368_[2] & ~(_3287_[12]);
+   assign _0369_ = _0367_ | { _0368_[9:3], _3134_, _0368_[1:0] };
+
+While entry 21 holds a slice's oldest pending burst and that burst's sequence number has bit 2 set, ``oldest_seq`` shows a number 4 lower, so the arbiter takes the slice's window as 4 bursts older than it is. A queue head of that slice is then granted before another slice whose oldest work is up to 4 bursts older, against the arbitration rule. Data, the retire order and each window's own issue order do not change. The rounds before placed O in a low entry and in entry 25 only.
+
+The round for entry 25 is now ``oldest_entry_round``, which takes O's entry n as an argument. The slice's first four bursts leave on its request credits before the rest of its fill is dispatched, so the fill takes entries 0 to n - 1 and O lands in entry n. The hits H1 to H4 are dispatched before the memory runs, which keeps O in the window until H1 is the slice's queue head. O is then slice 0's oldest burst at 24 bursts old, and slice 1's oldest work is its Y at 25, so a grant to slice 1 must come before H1. ``+test=rowhit``, which both benches run, repeats the round for each of the 26 entries of slice 0. ``+test=agecap`` keeps it for entry 25. A scratch copy of the bench that read the window found O in the chosen entry, with bit 2 of its sequence number set, and as the only oldest entry when H1 was requested, in all 26 rounds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - ``+test=rowhit``
+     - ``+test=agecap``
+   * - RTL
+     - pass
+     - pass
+   * - scratch RTL, bit 2 of entry 21 cleared in every slice
+     - fail
+     - pass
+   * - scratch RTL, the same in ``u_slice0`` only
+     - fail
+     - pass
+   * - the closing run's ``mutated.v`` with ``+signoff_mutant=12``
+     - fail
+     - pass
+   * - the same with no mutant
+     - pass
+     - pass
+
+.. code-block:: text
+
+   ERROR 257745000: slice 0 holds O (24 old, sequence 300) in entry 21 and slice 1 Y (25 old), so a grant to
+   slice 1 goes before H1; port order 0 1 2 3 4 5 6 7 8 32 33 ... 42 43 29 52 53 54 44 45 55 46 47 31 48 49 50 51 30
+
+``signoff run signoff/rfs_slice.toml --only mutants -j 2`` on a clone with the new bench drew the same 50 mutants and passed with 30 of 30 and 19 of 20. Mutant 12 is caught by ``+test=rowhit``, and survivor 98 is the only one left. ``--only design,bench`` passed on both levels (slice 6 of 6, top 16 of 16, 1000 beats per 1,000 cycles, retire latency 8). The sweep adds 131 us of simulated time to ``+test=rowhit`` (232 to 363 us), which is 0.2 to 0.6 s on the RTL and about 0.7 s in the mutant build, depending on the machine's load. The top's mutant run on the same clone passed as before, 28 of 30 (two proved equivalent) and 17 of 20, with survivors 8, 14, 92, 101 and 102. The lock check and coverage were not run on the clone.
 
 Slice level
 -----------

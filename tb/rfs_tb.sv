@@ -868,8 +868,8 @@ module rfs_tb;
     // allocation in the cycle of an issue to its row, and in the cycle after
     for (int offset = -14; offset <= 2; offset++) issue_meets_alloc_round((offset + 16) % SLICES, offset);
 
-    // the oldest entry in the window's last slot, repeated here since the slice's own bench runs no agecap
-    last_entry_round(0, 1);
+    // the oldest burst in each window entry, here since the slice's own bench runs no agecap
+    for (int entry = 0; entry < WINDOW_DEPTH; entry++) oldest_entry_round(0, 1, entry);
 
     // same-row bits of a refilled entry
     for (int slice = 0; slice < SLICES; slice++) refilled_entry_round(slice);
@@ -1154,16 +1154,22 @@ module rfs_tb;
     check_arbiter_order(start, $sformatf("slice %0d younger window against slice %0d", slice, rival), judged);
   endtask
 
-  // the same order with O in the last window entry: the rival's prefix holds its credits and the slice's fill
-  // takes entries 0 to 24, so O lands in entry 25, and the rival's hits Z keep its Y in its window
+  // the same order with O in a chosen window entry: the rival's prefix holds its credits, the slice's first four
+  // bursts leave on its request credits and the next ones take entries 0 to entry - 1, so O lands in that entry
+  // the rival's hits Z keep its Y in its window, and the slice's hits H1 to H4 keep O there until H1 is its head
   // O is 24 old and Y 25, so the rival's Z go ahead of the slice's head H1 until H1 is overdue
-  task automatic last_entry_round(int slice, int rival);
+  task automatic oldest_entry_round(int slice, int rival, int entry);
     int base;
     int start;
+    int fill;
+    int older;
     int order[$];
+    fill = entry + REQUEST_CREDITS;
+    older = fill + 6;
 
+    // padding bursts to place O's sequence number
     base = u_scoreboard.burst_count();
-    for (int i = 0; ((base + 35 + i) & 4) == 0; i++) u_motion.push(window_item(slice, 62, i));
+    for (int i = 0; ((base + older + i) & 4) == 0; i++) u_motion.push(window_item(slice, 62, i));
     drain(4000);
 
     base = u_scoreboard.burst_count();
@@ -1172,7 +1178,10 @@ module rfs_tb;
     for (int i = 0; i < 5; i++) u_motion.push(window_item(rival, 63, i));
     wait_accepted(1000);
     wait_core_cycles(40);
-    for (int i = 0; i < 29; i++) u_motion.push(window_item(slice, 63, i % 12));
+    for (int i = 0; i < REQUEST_CREDITS; i++) u_motion.push(window_item(slice, 63, i));
+    wait_accepted(1000);
+    wait_core_cycles(40);
+    for (int i = REQUEST_CREDITS; i < fill; i++) u_motion.push(window_item(slice, 63, i % 12));
     wait_accepted(1000);
     wait_core_cycles(40);
 
@@ -1182,23 +1191,23 @@ module rfs_tb;
     wait_accepted(1000);
     wait_core_cycles(40);
 
-    // the hits follow once the fill drains, since the full window would hold them in dispatch
-    u_memory.hold_ready_low = 0;
-    wait_requested(base + 12, 2000);
+    // no wait for the hits, which stay in dispatch while the window is full
     for (int i = 0; i < 4; i++) u_motion.push(window_item(slice, 63, 7 + i));
+    wait_core_cycles(40);
+    u_memory.hold_ready_low = 0;
     drain(8000);
 
-    for (int i = 5; i < 34; i++) order.push_back(base + i);
-    for (int i = 0; i < 4; i++) order.push_back(base + 56 + i);
-    order.push_back(base + 35);
-    expect_order(slice, base, order, $sformatf("slice %0d with O in its last entry at sequence %0d", slice,
-                                               (base + 35) % 1024));
-    if (request_position(base + 56) < 1 ||
-        u_scoreboard.expected[u_scoreboard.request_order[request_position(base + 56) - 1]].bank[2:1] != 2'(rival)) begin
+    for (int i = 5; i < 5 + fill; i++) order.push_back(base + i);
+    for (int i = 0; i < 4; i++) order.push_back(base + older + 21 + i);
+    order.push_back(base + older);
+    expect_order(slice, base, order, $sformatf("slice %0d with O in entry %0d at sequence %0d", slice, entry,
+                                               (base + older) % 1024));
+    if (request_position(base + older + 21) < 1 ||
+        u_scoreboard.expected[u_scoreboard.request_order[request_position(base + older + 21) - 1]].bank[2:1] != 2'(rival)) begin
       int granted[$];
       for (int k = start; k < u_scoreboard.request_order.size(); k++) granted.push_back(u_scoreboard.request_order[k] - base);
-      fail($sformatf("slice %0d holds O (24 old, sequence %0d) in its last entry and slice %0d Y (25 old), so a grant to slice %0d goes before H1; port order%s",
-                     slice, (base + 35) % 1024, rival, rival, list_text(granted)));
+      fail($sformatf("slice %0d holds O (24 old, sequence %0d) in entry %0d and slice %0d Y (25 old), so a grant to slice %0d goes before H1; port order%s",
+                     slice, (base + older) % 1024, entry, rival, rival, list_text(granted)));
     end
   endtask
 
@@ -1267,7 +1276,7 @@ module rfs_tb;
 
     // an older rival before a head whose window is younger
     for (int slice = 0; slice < SLICES; slice++) window_younger_round(slice, (slice + 1) % SLICES);
-    last_entry_round(0, 1);
+    oldest_entry_round(0, 1, WINDOW_DEPTH - 1);
 
     set_busy_partners();
     write_register_checked(AGE_CAP, 32'd0);
