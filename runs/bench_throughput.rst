@@ -195,3 +195,12 @@ The rule was then made in the RTL, with one change from the design review (doc/d
      - not run
 
 The seeds 1 to 9 come from ``signoff run signoff/rfs_top.toml --only lock,design,bench`` (``FIGURE beats_per_kcycle 1000``, retire latency 8), the seeds 10 to 36 from the same bench binary with ``+test=workload +seed=N +seeds=9``. Seed 27 shows that the margin stays thin, and it is listed as a known weakness. The round-robin check of ``+test=agecap`` was replaced by a check of the new rule, written from interface.rst.
+
+The order under random traffic
+------------------------------
+
+The bench judges the arbitration rule only in directed rounds in which every burst was dispatched before the memory ran (``check_arbiter_order``). A check of the rule under the random and workload traffic was tried on a scratch copy of the bench and not landed. To fault a grant to one slice, the bench must show from its ports that another slice held an older queue head at the moment of the pick. The request credits bound from above how many of a slice's requests have left its window, but nothing in the specification bounds from below when a request reaches the arbiter's queue, neither the delay from a grant to the returned ``req_credit`` nor that from ``req_valid`` into the queue, nor where the pick falls against the ``mreq`` transfers. With those delays unbounded the rival's queue may always have been empty, so no grant can be faulted, and the bound of ten grants cannot be checked either.
+
+The scratch check assumed two bounds that the RTL meets and the specification does not state: a pick falls after the previous ``mreq`` transfer and before its own, and a credit freed by a pick in cycle q returns as a new request by cycle q + 6 when a window entry waits (the RTL takes 4). Under these it judged 58 to 567 grant comparisons in each of the nine workload streams (of 5,020 to 6,945 grants) and up to 136 in the other tests, passed on the RTL, and failed on two scratch copies of ``rfs_req_arb.sv``. With the age comparison inverted the workload gave 411 errors. With the window's age ignored eight tests failed, where the landed checks catch that copy only in ``+test=agecap``. The highest count of grants that passed over a waiting head was 7.
+
+The landed ``check_arbiter_order`` rests on an assumption of the same kind, since its refill allowance (``REFILL_GRANTS`` 6, ``EARLY_GRANTS`` 2) is not a range that the specification gives. Both stand as known weaknesses of the bench until the specification states the arbiter's latencies.
