@@ -6,7 +6,7 @@ Integration notes
 Hand-off
 --------
 
-Integration receives the files below. ``make views`` writes each level's set into ``build/views/rfs_slice/`` and ``build/views/rfs_top/`` from its final database (``6_final``), and does nothing while that level's final stage and the scripts are unchanged. ``make check-views`` reads every view back in a fresh session (runs/views.rst). The runs named are those of the closing run. S18 and T25 are ``make rfs_slice-final`` and ``make rfs_top-final`` (the top on S18's views) in a fresh clone with an empty build folder, from the sources of commit d562025, and ``make views`` in that run wrote both levels' files. ``LEVEL`` stands for ``rfs_slice`` or ``rfs_top``.
+Integration receives the files below. ``make views`` writes each level's set into ``build/views/rfs_slice/`` and ``build/views/rfs_top/`` from its final database (``6_final``), and does nothing while that level's final stage and the scripts are unchanged. ``make check-views`` reads every view back in a fresh session (runs/views.rst). The runs named are those of release 1.0. S18 and T25 are ``make rfs_slice-final`` and ``make rfs_top-final`` (the top on S18's views) in a fresh clone with an empty build folder, from the sources of commit c042338, and ``make views`` in that run wrote both levels' files (runs/release.rst). The closing run built the same databases from commit d562025. ``LEVEL`` stands for ``rfs_slice`` or ``rfs_top``.
 
 .. list-table::
    :header-rows: 1

@@ -327,7 +327,7 @@ One row for each run that decided something. Timing is at the slow corner (1.08 
      - not counted
      - not counted
    * - S18
-     - slice, drivers sized between the repair stage's design and timing repairs, SRAM antenna share 85%, clean checkout (d562025, signed off at ae510dc)
+     - slice, drivers sized between the repair stage's design and timing repairs, SRAM antenna share 85%, clean checkout (d562025, signed off at ae510dc), built again identically and signed off in the release run (c042338)
      - GDS, SIGNOFF PASS; strict antenna clean
      - +0.389 (sign-off)
      - 0
@@ -337,7 +337,7 @@ One row for each run that decided something. Timing is at the slow corner (1.08 
      - 18,835
      - 55.0% (356,644 um2)
    * - T25
-     - top on S18, clean checkout (d562025, signed off at ae510dc, sign-off run alone at three jobs)
+     - top on S18, clean checkout (d562025, signed off at ae510dc, sign-off run alone at three jobs), built again identically in the release run (c042338), signed off there when run again alone
      - GDS, SIGNOFF PASS; strict antenna clean; flat timing PASS (setup +0.369, hold +0.014 ns)
      - +0.139 (sign-off)
      - 0
@@ -346,4 +346,5 @@ One row for each run that decided something. Timing is at the slow corner (1.08 
      - 0, kit's deck clean
      - 24,008
      - 546,162 um2
-Records: placement.rst (the floorplan and window-depth decisions), slice_outline.rst, slice_route.rst, top_route.rst, signoff_rfs_slice.rst, signoff_rfs_top.rst, flat_timing.rst, scan_and_fourstate.rst, coverage.rst, bench_throughput.rst, mutants.rst, kit_withdrawal.rst, views.rst, antenna.rst. Report excerpts are in excerpts/. The layout pictures of the placed levels are rfs_slice_place.png and rfs_top_place.png, and of the final levels rfs_slice_final.png (S18) and rfs_top_final.png (T25). Sign-off's figures of record are in signoff.csv.
+
+Records: placement.rst (the floorplan and window-depth decisions), slice_outline.rst, slice_route.rst, top_route.rst, signoff_rfs_slice.rst, signoff_rfs_top.rst, flat_timing.rst, scan_and_fourstate.rst, coverage.rst, bench_throughput.rst, mutants.rst, kit_withdrawal.rst, views.rst, antenna.rst, release.rst. Report excerpts are in excerpts/. The layout pictures of the placed levels are rfs_slice_place.png and rfs_top_place.png, and of the final levels rfs_slice_final.png (S18) and rfs_top_final.png (T25). Sign-off's figures of record are in signoff.csv.

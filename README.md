@@ -4,11 +4,11 @@ The reference-fetch scheduler is the DRAM-bank-aware reorder block of a 1080p60 
 
 ![rfs_top after routing (T25): four slices around the central channel, front end in the west column, retire queue in the east column](runs/rfs_top_final.png)
 
-**Status: both levels signed off (SIGNOFF PASS) in the closing run; release 1.0 not yet declared.** `SIGNOFF_RECORD=1 make signoff` ran in a fresh clone with an empty build folder. It built S18 and T25 from the sources at commit d562025, and the clone was then moved to commit ae510dc, which changes only the testbench, the record of sign-off figures (runs/signoff.csv) and documents, before its sign-off step; every flow stage's inputs are the same at both commits. S18's sign-off ended with SIGNOFF PASS (28 checks). The top's sign-off beside it was stopped, because its LVS read the slice before the slice's report existed and one of its DRC decks was killed for memory; run again alone in the clone on the same build, it ended with SIGNOFF PASS (29 checks) (runs/signoff_rfs_top.rst). The project's checks were then run in the clone on these builds: the floorplan targets, flat timing in both modes and corners (setup +0.369 ns, hold +0.014 ns), clock-pin slew, the scan flush (15 of 15 chains), the four-state run and the strict antenna check of both levels passed; the views read-back passes its abstract and GDS checks and fails at the Liberty views' port timing (pending). `make signoff` now runs the two levels one after the other (commit 37ade87), which the closing run did not. The sustained workload gives 1000 beats per 1,000 cycles at every one of the nine seeds with the oldest-work arbiter (runs/bench_throughput.rst).
+**Status: release 1.0 at commit c042338. Both levels pass sign-off (SIGNOFF PASS) on the release run's builds; the Liberty views' port timing stands open.** `SIGNOFF_RECORD=1 make signoff` ran at c042338 in a fresh clone with an empty build folder (runs/release.rst). It rebuilt S18 and T25 from the sources, byte for byte the databases of the closing run, and the slice's sign-off gave SIGNOFF PASS (28 checks). The top's sign-off passed 28 checks and failed one, the gate-level simulation, whose compile was ended by a signal from outside the run. Run again alone in the same clone on the same build, the top's sign-off gave SIGNOFF PASS (29 checks). The project's checks in that run passed: the floorplan targets, flat timing in both modes and corners (setup +0.369 ns, hold +0.014 ns), clock-pin slew, the scan flush (15 of 15 chains), the four-state run and the strict antenna check of both levels. The views read-back passes its abstract and GDS checks and fails at the Liberty views' port timing, whose causes are traced (signoff/pending, runs/views.rst). The sustained workload gives 1000 beats per 1,000 cycles at every one of the nine seeds with the oldest-work arbiter (runs/bench_throughput.rst).
 
 ## Targets and results
 
-All figures at the slow corner (1.08 V, 125 C) with 5% OCV and 0.26 ns setup uncertainty unless stated, from the runs named (runs/index.rst). S18 and T25 are the levels of the closing run (builds from an empty folder at d562025, sign-off at ae510dc), both SIGNOFF PASS. T23 is the top at e8b07a3 on S16, with a full sign-off.
+All figures at the slow corner (1.08 V, 125 C) with 5% OCV and 0.26 ns setup uncertainty unless stated, from the runs named (runs/index.rst). S18 and T25 are the slice and the top of the release run at c042338, built from an empty folder, and equal to the closing run's (built at d562025 and signed off at ae510dc).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -23,15 +23,15 @@ All figures at the slow corner (1.08 V, 125 C) with 5% OCV and 0.26 ns setup unc
 | Hold | no violation | +0.048 ns slice, +0.050 ns top; flat +0.014 ns (fast) and +0.087 ns (slow) | S18, T25, `make flat-timing` |
 | Clock at the top's port registers | as short as the tree allows | 3.561 ns slow, 1.603 ns fast; port skew 0.365 ns; clock slew 69.2 ps | T25 |
 | Clock slew, slice | at most 150 ps | 143.4 ps | S18 |
-| Top size (own logic) | about 13,000 cells | 16,334 at synthesis, 19,572 placed, 23,840 final | T23 (specification, Top size) |
+| Top size (own logic) | about 13,000 cells | 16,334 at synthesis, 19,503 placed, 24,008 final | T25 (specification, Top size) |
 | Static IR drop | 3% per rail (2% slice, 1% top) | slice 0.174%, top 0.142% | S18, T25 |
 | Capacitance and slew, slice | Liberty and SRAM limits | all pins within them (worst SRAM input slew 0.572 ns against 0.595) | S18 |
 | Power on the workload, typical | none | slice 15.54 mW, top 79.81 mW | S18, T25 |
 | DRC, LVS | clean | clean at S18 and T25 (density not checked) | sign-off |
 | Strict antenna check | ratio at most 220 | no violation at either level | `make antenna` on S18 and T25 |
 | Coverage | 90% of lines and branches | 100% and 100% | S18 |
-| Mutants | 85% and 70% | slice 29 of 30 and 19 of 20 (S18), top 28 of 30 and 17 of 20 (T25); survivors answered or explained in runs/mutants.rst | sign-off |
-| Scan | every flop scanned, 4 chains a slice, 9 at the top | 2,806 flops in 701 or 702 per slice chain | S16 |
+| Mutants | 85% and 70% | slice 29 of 30 and 19 of 20 (S18), top 28 of 30 and 17 of 20 (T25); survivors answered or explained in runs/mutants.rst; with the bench of commit b4aa880 the slice's mutant check alone gives 30 of 30 | sign-off |
+| Scan | every flop scanned, 4 chains a slice, 9 at the top | 2,806 flops in 701 or 702 per slice chain, top chains of 1,905 or 1,906 and 786, all 15 flushed | S18, T25, `make scan-flush` |
 | SRAMs | 18, none of the withdrawn 1024x32 | 16 x 512x32, 2 x 512x16 | RTL, `tests/kit/check_withdrawn.sh` |
 
 ## Layout
@@ -84,21 +84,21 @@ Closed:
 - the slice on the specification's die area: bank 0 on the south edge and bank 1 on the north edge with one band between them; the arbiter's 21 new outputs on the west side, and the column gap held sparse during global placement (runs/slice_outline.rst); 55.0% utilization on the final database;
 - the slice's sign-off misses of S15 (capacitance at a port register and a repair buffer), S16 (slew at an SRAM input) and S17 (hold at two SRAM inputs), by sizing long-net drivers between the repair stage's design and timing repairs (runs/signoff_rfs_slice.rst);
 - the strict antenna check: the slice's repair counts the SRAM pins' internal metal and leaves the outside wire 85% of the ratio, and neither S18 nor T25 has a violation (runs/antenna.rst);
-- both levels signed off on the locked outline and aspect (S18, T25), flat timing passes in every mode and corner;
+- both levels signed off on the locked outline and aspect (S18, T25) in the release run, flat timing passes in every mode and corner;
 - the top at the specification's aspect on the new slice, and its clock tree (runs/top_route.rst); hand-off views of both levels (`make views`, runs/views.rst); integration notes (doc/integration.rst); the known-risk table in the specification, measured on S18 and T25 by `make known-risks`, which times its rows from a run's sign-off outputs;
 - `WINDOW_DEPTH` stays 26: 24 entries give the placed count nearest 16,000 (15,848) but lose throughput at two seeds (runs/placement.rst);
 - the project's own checks, each seen failing on a bad input: flat timing, clock-pin slew, scan flush, four-state run, floorplan targets, views read-back, strict antennas, known risks.
+- slice mutant 12, which survived the release run's sign-off (bit 2 of window entry 21's sequence number in the oldest-entry select): the bench places the oldest burst in each window entry in turn (commit b4aa880, after the release), and the slice's mutant check on that bench catches 30 of 30 (runs/mutants.rst);
 
 Open (with their figures in `signoff/pending` where a check judges them):
 
-- release 1.0: the closing run's sign-off passed at ae510dc, but `make signoff` itself changed after it (the levels' order), so the release needs one more clean run at the release commit;
-- the Liberty views of both levels differ from flat timing at their ports by more than the 0.02 ns that `make check-views` allows (0.34 ns slice and 1.67 ns top at the reset input in the run of 377958b); about half is the OCV spread, the rest is not traced (runs/views.rst);
-- the integration notes' pin table is read from T21's layout (the pins did not move), and the flat clock arrivals of the slices' registers are still those of T21 with S14;
-- the top's own logic is 23,840 final cells against an estimate of 13,000 (specification, Top size);
-- the arbiter's order is judged by the bench only where every burst was dispatched before the memory ran, and the workload reached 998 at one of 27 further seeds.
+- the Liberty views of both levels differ from flat timing at their ports by more than the 0.02 ns that `make check-views` allows (slice 0.28 ns at `req_data[25]`, top 0.31 ns at its data ports and 3.37 ns at `core_rst_n`, release run). The causes are traced (runs/views.rst). A scratch fix of the view script brings the slice within 0.02 ns, but it rebuilds the top and has not been run through `make signoff`, and the top keeps a lumped-pin error of up to 0.034 ns, the scan inputs' slew and its resets' clock latency;
+- the top's sign-off in the release run failed at its gate-level simulation only, because the compile was ended from outside the run; the pass comes from running it again alone on the same build (runs/release.rst);
+- the top's own logic is 24,008 final cells against an estimate of 13,000 (specification, Top size);
+- the arbiter's order is judged by the bench only where every burst was dispatched before the memory ran, since the specification gives no lower bound on the arbiter's request latency that a check under random traffic needs, and the stalled rounds' refill allowance is an assumption of the same kind (runs/bench_throughput.rst). The workload reached 998 at one of 27 further seeds.
 
-`.ci/run` in a fresh clone (empty HOME) at commit 3b9e6dd: `ci: 10 passed, 0 failed` in about 19 minutes.
+`.ci/run` in a fresh clone (empty HOME) at commit f8d001d: `ci: 10 passed, 0 failed` in 16 minutes.
 
 ## Release
 
-Release 1.0 is not declared. The closing run's builds and sign-off (S18 and T25, SIGNOFF PASS at ae510dc) and its project checks are the release candidate's results; the views read-back's Liberty port timing stands open in signoff/pending, and `make signoff` changed after the run, so one more clean run at the release commit is needed before the release commit is named here.
+Release 1.0 is commit c042338. Its `SIGNOFF_RECORD=1 make signoff` from a fresh clone with an empty build folder is described in runs/release.rst, and its figures are those of the table above (runs/signoff.csv). The run ended with two steps listed, the top's sign-off (its gate-level simulation's compile ended by an outside signal, SIGNOFF PASS when run again alone on the same build) and the views read-back (the Liberty views' port timing, in signoff/pending). Later commits change documents and records, and add one bench round (b4aa880) that catches slice mutant 12. The hand-off files are listed in doc/integration.rst with the run that made them.
