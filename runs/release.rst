@@ -95,6 +95,15 @@ The kernel log shows no process killed for memory at that time. Scratch bench bu
    SIGNOFF PASS rfs_top: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
    figures: ... setup_slack_ns=0.13883 hold_slack_ns=0.050281 ... power_mw=79.807 ... outline_aspect=2
 
+A second ``SIGNOFF_RECORD=1 make signoff`` then ran in the same clone, at the same commit and on the same build, from 17:55. Every flow stage and both levels' views were up to date by their inputs' content, so the run went straight to sign-off. The slice's sign-off gave SIGNOFF PASS (28 checks) and the top's SIGNOFF PASS (29 checks, 18:04 to 18:48), with the figures above, and the project's checks gave the same results as the first run:
+
+.. code-block:: text
+
+   SIGNOFF PASS rfs_slice: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS rfs_top: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+   signoff: 1 steps did not pass:
+     hand-off views read back
+
 The lock comparison is not applicable in a clone outside the project's working folder, since the lock is not beside it. ``signoff run --only lock`` in the working checkout passes on both levels, and the limits files are unchanged since they were copied.
 
 ``--record`` wrote runs/signoff.csv in the clone, and the file equals the committed one.

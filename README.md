@@ -4,7 +4,7 @@ The reference-fetch scheduler is the DRAM-bank-aware reorder block of a 1080p60 
 
 ![rfs_top after routing (T25): four slices around the central channel, front end in the west column, retire queue in the east column](runs/rfs_top_final.png)
 
-**Status: release 1.0 at commit c042338. Both levels pass sign-off (SIGNOFF PASS) on the release run's builds; the Liberty views' port timing stands open.** `SIGNOFF_RECORD=1 make signoff` ran at c042338 in a fresh clone with an empty build folder (runs/release.rst). It rebuilt S18 and T25 from the sources, byte for byte the databases of the closing run, and the slice's sign-off gave SIGNOFF PASS (28 checks). The top's sign-off passed 28 checks and failed one, the gate-level simulation, whose compile was ended by a signal from outside the run. Run again alone in the same clone on the same build, the top's sign-off gave SIGNOFF PASS (29 checks). The project's checks in that run passed: the floorplan targets, flat timing in both modes and corners (setup +0.369 ns, hold +0.014 ns), clock-pin slew, the scan flush (15 of 15 chains), the four-state run and the strict antenna check of both levels. The views read-back passes its abstract and GDS checks and fails at the Liberty views' port timing, whose causes are traced (signoff/pending, runs/views.rst). The sustained workload gives 1000 beats per 1,000 cycles at every one of the nine seeds with the oldest-work arbiter (runs/bench_throughput.rst).
+**Status: release 1.0 at commit c042338. Both levels pass sign-off (SIGNOFF PASS) on the release run's builds; the Liberty views' port timing stands open.** `SIGNOFF_RECORD=1 make signoff` ran at c042338 in a fresh clone with an empty build folder (runs/release.rst). It rebuilt S18 and T25 from the sources, byte for byte the databases of the closing run, and the slice's sign-off gave SIGNOFF PASS (28 checks). The top's sign-off passed 28 checks and failed one, the gate-level simulation, whose compile was ended by a signal from outside the run. Run again alone in the same clone on the same build, the top's sign-off gave SIGNOFF PASS (29 checks), and a second `make signoff` in that clone on the same build gave SIGNOFF PASS at both levels. The project's checks in that run passed: the floorplan targets, flat timing in both modes and corners (setup +0.369 ns, hold +0.014 ns), clock-pin slew, the scan flush (15 of 15 chains), the four-state run and the strict antenna check of both levels. The views read-back passes its abstract and GDS checks and fails at the Liberty views' port timing, whose causes are traced (signoff/pending, runs/views.rst). The sustained workload gives 1000 beats per 1,000 cycles at every one of the nine seeds with the oldest-work arbiter (runs/bench_throughput.rst).
 
 ## Targets and results
 
@@ -93,7 +93,7 @@ Closed:
 Open (with their figures in `signoff/pending` where a check judges them):
 
 - the Liberty views of both levels differ from flat timing at their ports by more than the 0.02 ns that `make check-views` allows (slice 0.28 ns at `req_data[25]`, top 0.31 ns at its data ports and 3.37 ns at `core_rst_n`, release run). The causes are traced (runs/views.rst). A scratch fix of the view script brings the slice within 0.02 ns, but it rebuilds the top and has not been run through `make signoff`, and the top keeps a lumped-pin error of up to 0.034 ns, the scan inputs' slew and its resets' clock latency;
-- the top's sign-off in the release run failed at its gate-level simulation only, because the compile was ended from outside the run; the pass comes from running it again alone on the same build (runs/release.rst);
+- the top's sign-off in the release run failed at its gate-level simulation only, because the compile was ended from outside the run; the pass comes from running it again on the same build, alone and in a second `make signoff` in the same clone (runs/release.rst);
 - the top's own logic is 24,008 final cells against an estimate of 13,000 (specification, Top size);
 - the arbiter's order is judged by the bench only where every burst was dispatched before the memory ran, since the specification gives no lower bound on the arbiter's request latency that a check under random traffic needs, and the stalled rounds' refill allowance is an assumption of the same kind (runs/bench_throughput.rst). The workload reached 998 at one of 27 further seeds.
 
@@ -101,4 +101,4 @@ Open (with their figures in `signoff/pending` where a check judges them):
 
 ## Release
 
-Release 1.0 is commit c042338. Its `SIGNOFF_RECORD=1 make signoff` from a fresh clone with an empty build folder is described in runs/release.rst, and its figures are those of the table above (runs/signoff.csv). The run ended with two steps listed, the top's sign-off (its gate-level simulation's compile ended by an outside signal, SIGNOFF PASS when run again alone on the same build) and the views read-back (the Liberty views' port timing, in signoff/pending). Later commits change documents and records, and add one bench round (b4aa880) that catches slice mutant 12. The hand-off files are listed in doc/integration.rst with the run that made them.
+Release 1.0 is commit c042338. Its `SIGNOFF_RECORD=1 make signoff` from a fresh clone with an empty build folder is described in runs/release.rst, and its figures are those of the table above (runs/signoff.csv). The run ended with two steps listed, the top's sign-off (its gate-level simulation's compile ended by an outside signal, SIGNOFF PASS when run again on the same build, alone and in a second `make signoff` in the same clone, which listed only the views read-back) and the views read-back (the Liberty views' port timing, in signoff/pending). Later commits change documents and records, and add one bench round (b4aa880) that catches slice mutant 12. The hand-off files are listed in doc/integration.rst with the run that made them.
