@@ -457,6 +457,46 @@ if {$misplaced > 0} {
   fail "$misplaced pins off their edge, stretch or layers"
 }
 
+# first cell of each input net at its pin
+set port_reach 75.0
+set port_far 0
+set port_worst 0.0
+set port_inputs 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  incr port_inputs
+  lassign [pin_place $bterm] layer pin_x pin_y
+  set port_cells 0
+  foreach load $loads {
+    set load_master [[[$load getInst] getMaster] getName]
+    lassign [$load getAvgXY] found load_x load_y
+    set reach [expr {abs([microns $load_x] - $pin_x) + abs([microns $load_y] - $pin_y)}]
+    set port_worst [expr {max($port_worst, $reach)}]
+    if {$load_master ne "sg13g2_antennanp"} {
+      incr port_cells
+    }
+    if {$reach > $port_reach} {
+      puts [format "  port %-16s %s at %.1f um" [$bterm getName] $load_master $reach]
+      incr port_far
+    }
+  }
+  if {$port_cells != 1} {
+    puts "  port [$bterm getName] drives $port_cells cells"
+    incr port_far
+  }
+}
+puts [format "%d loaded inputs, first cells up to %.1f um from their pins, %.0f allowed" $port_inputs $port_worst $port_reach]
+if {$port_far > 0} {
+  fail "$port_far input nets with a cell beyond $port_reach um of the pin or more than one cell"
+}
+
 # scan flip-flops and chains
 set plain {}
 foreach inst $cells {

@@ -17,7 +17,8 @@ proc buffer_far_clock_sinks {distance} {
         set driver $term
       }
     }
-    if {$driver eq ""} {
+    # a clock port's own buffer drives the whole clock ahead of the tree
+    if {$driver eq "" || [string match port_buffer_* [[$driver getInst] getName]]} {
       continue
     }
     lassign [$driver getAvgXY] found driver_x driver_y

@@ -14,6 +14,8 @@ for {set chain 0} {$chain < 4} {incr chain} {
 }
 close $report
 
+source $::env(RFS_FLOW)/common/port_cells.tcl
+
 # supplies of the port, repair and tie cells added since the grid
 global_connect
 

@@ -1,5 +1,8 @@
 source $::env(RFS_FLOW)/common/clock_sinks.tcl
-buffer_far_clock_sinks 600
+
+# A leaf of the slice's tree spans about 100 um. In S19 legalization left one gated leaf's buffer 200 to
+# 390 um from its six registers, whose clock slew reached 275.68 ps at the typical corner against 150.
+buffer_far_clock_sinks 250
 
 # port input buffers whose net reaches more than 400 um
 set resized 0

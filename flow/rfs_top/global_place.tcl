@@ -43,5 +43,7 @@ stitch_chain $members [port_input_net "scan_in\[8\]"] [port_output_load "scan_ou
 puts $report "chain 8 apb flops [llength $members]"
 close $report
 
+source $::env(RFS_FLOW)/common/port_cells.tcl
+
 # supplies of the port, repair and tie cells added since the grid
 global_connect
