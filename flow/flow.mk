@@ -16,7 +16,7 @@ SLICE_VIEWS := $(addprefix $(call flow_results,rfs_slice)/, rfs_slice.lef rfs_sl
 
 # Placement, the tree and the router give the same result again only at the same thread count,
 # so each level's count is fixed.
-flow_threads_rfs_slice := 4
+flow_threads_rfs_slice := 8
 flow_threads_rfs_top := 8
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(flow_threads_$(1)) \
@@ -27,9 +27,9 @@ stage_synth_rfs_slice = $(SLICE_RTL) flow/rfs_slice/config.mk constraints/rfs_sl
 stage_synth_rfs_top = $(TOP_RTL) flow/rfs_top/config.mk constraints/rfs_top_func.sdc
 stage_floorplan = flow/$(1)/config.mk flow/common/layer_rc.tcl flow/common/tracks.tcl flow/common/fastroute.tcl flow/common/floorplan.tcl \
   flow/common/keepout.tcl flow/$(1)/pins.tcl flow/$(1)/macros.tcl $(wildcard flow/$(1)/regions.tcl) flow/$(1)/pdn.tcl
-stage_place = flow/$(1)/config.mk flow/common/scan_chains.tcl flow/common/ties.tcl flow/common/place_repair.tcl flow/$(1)/global_place.tcl
+stage_place = flow/$(1)/config.mk flow/common/port_cells.tcl flow/common/scan_chains.tcl flow/common/ties.tcl flow/common/place_repair.tcl flow/$(1)/global_place.tcl
 stage_cts = flow/$(1)/config.mk flow/common/post_cts.tcl flow/common/clock_sinks.tcl $(wildcard flow/$(1)/post_cts.tcl flow/$(1)/pre_cts.tcl)
-stage_route = flow/$(1)/config.mk flow/common/eco.tcl flow/common/global_route.tcl flow/common/sram_antenna.tcl flow/common/clock_sinks.tcl $(wildcard flow/$(1)/global_route.tcl flow/$(1)/eco.tcl flow/$(1)/port_clock.tcl)
+stage_route = flow/$(1)/config.mk flow/common/eco.tcl flow/common/global_route.tcl flow/common/sram_antenna.tcl flow/common/pin_antenna.tcl flow/common/clock_sinks.tcl $(wildcard flow/$(1)/global_route.tcl flow/$(1)/eco.tcl flow/$(1)/port_clock.tcl)
 stage_final = flow/$(1)/config.mk
 
 # ORFS targets and results of each stage
@@ -82,52 +82,75 @@ $(eval $(call flow_stage,rfs_top,cts,$(FLOW_STAMPS)/rfs_top.place,$(call stage_c
 $(eval $(call flow_stage,rfs_top,route,$(FLOW_STAMPS)/rfs_top.cts,$(call stage_route,rfs_top),$(TOP_RTL)))
 $(eval $(call flow_stage,rfs_top,final,$(FLOW_STAMPS)/rfs_top.route,$(call stage_final,rfs_top) $(call flow_results,rfs_slice)/6_final.gds,$(TOP_RTL)))
 
-# Slice views for the top, one session a corner, since a session with both corners loaded
-# writes the slow clock-to-output into the fast view. Views come from the routed slice with its extracted
-# parasitics; SLICE_ABSTRACT_SOURCE=4_cts lets the top start from the built tree before the slice is routed.
+# Liberty views, two sessions a corner and one corner a session, since a session with both corners
+# loaded writes the slow clock-to-output into the fast view. The second session puts the OCV derates
+# into the setup and hold values and joins the models. Every view is a table over these slews (ns),
+# which doc/integration.rst states as the ports' ranges. Reset ports keep no arc.
+VIEW_DATA_SLEWS := 0.005 0.05 0.15 0.4 0.8 1.5
+VIEW_CLOCK_SLEWS := 0.02 0.15 0.4
+view_resets_rfs_slice :=
+view_resets_rfs_top := core_rst_n apb_presetn
+view_model = $(call orfs,$(1),$(view_rtl_$(1))) NUM_CORES=$(VIEWS_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl \
+  RUN_LOG_NAME_STEM=abstract_$(2)_$(3) CORNERS=$(2) RFS_ABSTRACT_PASS=$(3) RFS_ABSTRACT_DATA_SLEWS="$(VIEW_DATA_SLEWS)" \
+  RFS_ABSTRACT_CLOCK_SLEWS="$(VIEW_CLOCK_SLEWS)" RFS_ABSTRACT_RESETS="$(view_resets_$(1))"
+view_settings = $(VIEW_DATA_SLEWS) / $(VIEW_CLOCK_SLEWS) / $(view_resets_$(1))
+
+# Slice views for the top. They are the slice's hand-off views, written from the routed slice with each
+# corner's parasitics, and are copied where the top's flow and sign-off read them. The top follows
+# their content. SLICE_ABSTRACT_SOURCE=4_cts lets the top start from the built tree before the slice
+# is routed, with parasitics estimated from placement.
 SLICE_ABSTRACT_SOURCE ?= 6_final
-SLICE_ABSTRACT_STAGE := $(if $(filter 6_final,$(SLICE_ABSTRACT_SOURCE)),final,cts)
-slice_view = $(call orfs,rfs_slice,$(SLICE_RTL)) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl \
-  RUN_LOG_NAME_STEM=abstract_$(1) RFS_ABSTRACT_SOURCE=$(SLICE_ABSTRACT_SOURCE) CORNERS=$(1)
+SLICE_ABSTRACT_STAGE := $(if $(filter 6_final,$(SLICE_ABSTRACT_SOURCE)),handoff,cts)
+slice_views_handoff = $(addprefix $(VIEWS_DIR)/rfs_slice/, rfs_slice.lef rfs_slice_slow.lib rfs_slice_typ.lib rfs_slice_fast.lib)
 $(FLOW_STAMPS)/rfs_slice.views: $(FLOW_STAMPS)/rfs_slice.$(SLICE_ABSTRACT_STAGE) flow/common/abstract.tcl FORCE
-	@hash=$$( { echo $(SLICE_ABSTRACT_SOURCE); sha256sum flow/common/abstract.tcl; cat $<; } | sha256sum | cut -c1-64 ); \
+ifeq ($(SLICE_ABSTRACT_SOURCE),6_final)
+	@for view in $(slice_views_handoff); do \
+	  cmp -s $$view $(call flow_results,rfs_slice)/$$(basename $$view) || cp $$view $(call flow_results,rfs_slice)/ || exit 1; \
+	done
+	@{ for view in $(SLICE_VIEWS); do sha256sum < $$view; done; } | sha256sum | cut -c1-64 > $@
+	@echo "flow: rfs_slice views from its hand-off views"
+else
+	@hash=$$( { echo $(SLICE_ABSTRACT_SOURCE) $(call view_settings,rfs_slice); sha256sum flow/common/abstract.tcl flow/common/lef_antenna.tcl flow/common/pin_antenna.tcl; cat $<; } | sha256sum | cut -c1-64 ); \
 	if [ -f $@ ] && [ "$$(cat $@)" = "$$hash" ] && ls $(SLICE_VIEWS) >/dev/null 2>&1; then \
 	  echo "flow: rfs_slice views are up to date"; \
 	else \
 	  rm -f $@; \
 	  echo "flow: rfs_slice views from $(SLICE_ABSTRACT_SOURCE)"; \
-	  $(call slice_view,slow) && $(call slice_view,typ) && $(call slice_view,fast) && echo $$hash > $@; \
+	  $(foreach corner,$(view_corners),$(foreach pass,plain ocv,$(call view_model,rfs_slice,$(corner),$(pass)) \
+	    RFS_ABSTRACT_SOURCE=$(SLICE_ABSTRACT_SOURCE) && )) echo $$hash > $@; \
 	fi
+endif
 	@test -f $@
 
 .PHONY: rfs_slice-views
 rfs_slice-views: $(FLOW_STAMPS)/rfs_slice.views
 
-# Hand-off views of each level from its final database. The slice's LEF and Liberty are copies of the
-# views above, which the top was built on. The top's Liberty reads each corner's own parasitics, and its
-# typical corner needs the slice's typical view, which the top's flow does not load. The top's abstract
-# leaves TopMetal2, where it has only its supply straps, to the chip's grid.
+# Hand-off views of each level from its final database, the Liberty from each corner's own parasitics.
+# The top's are characterized on the slice's views. The top's abstract leaves TopMetal2, where it has
+# only its supply straps, to the chip's grid.
 VIEWS_DIR := build/views
 VIEWS_THREADS ?= 2
 view_corners := slow typ fast
 view_modes := func shift
-view_scripts := flow/common/handoff.tcl flow/common/mode_sdc.tcl flow/common/abstract.tcl
+view_scripts := flow/common/handoff.tcl flow/common/mode_sdc.tcl flow/common/abstract.tcl flow/common/lef_antenna.tcl flow/common/pin_antenna.tcl
 view_sdc_rfs_slice = constraints/rfs_slice.sdc
 view_sdc_rfs_top = constraints/rfs_top_$(1).sdc
 view_rtl_rfs_slice := $(SLICE_RTL)
 view_rtl_rfs_top := $(TOP_RTL)
 view_libs_rfs_top := ADDITIONAL_TYP_LIBS="$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_typ_1p20V_25C.lib \
   $(call flow_results,rfs_slice)/rfs_slice_typ.lib"
+view_free_rfs_top := RFS_ABSTRACT_FREE_LAYERS=TopMetal2
+view_after_rfs_top := $(FLOW_STAMPS)/rfs_slice.views
 view_run = $(call orfs,$(1),$(view_rtl_$(1))) NUM_CORES=$(VIEWS_THREADS) run RFS_VIEWS=$(abspath $(VIEWS_DIR)/$(1)) \
   RUN_SCRIPT=$(CURDIR)/flow/common/$(2).tcl RUN_LOG_NAME_STEM=$(2)$(if $(3),_$(3))
 
 # $(1) level; netlist, parasitics and macro list, one constraint file a mode, then LEF and Liberty
 define level_views
-$(FLOW_STAMPS)/$(1).handoff: $(FLOW_STAMPS)/$(1).final $(FLOW_STAMPS)/rfs_slice.views \
+$(FLOW_STAMPS)/$(1).handoff: $(FLOW_STAMPS)/$(1).final $(view_after_$(1)) \
   $(view_scripts) $(foreach mode,$(view_modes),$(call view_sdc_$(1),$(mode))) FORCE
 	@test "$(SLICE_ABSTRACT_SOURCE)" = 6_final || { echo "views: the hand-off views come from 6_final"; exit 1; }
 	@hash=$$$$( { for input in $(view_scripts) $(foreach mode,$(view_modes),$(call view_sdc_$(1),$(mode))); do sha256sum < $$$$input; done; \
-	  cat $(FLOW_STAMPS)/$(1).final $(FLOW_STAMPS)/rfs_slice.views; } | sha256sum | cut -c1-64 ); \
+	  echo $(call view_settings,$(1)); cat $(FLOW_STAMPS)/$(1).final $(view_after_$(1)); } | sha256sum | cut -c1-64 ); \
 	if [ -f $$@ ] && [ "$$$$(cat $$@)" = "$$$$hash" ] && [ -d $(VIEWS_DIR)/$(1) ]; then \
 	  echo "views: $(1) is up to date"; \
 	else \
@@ -135,10 +158,9 @@ $(FLOW_STAMPS)/$(1).handoff: $(FLOW_STAMPS)/$(1).final $(FLOW_STAMPS)/rfs_slice.
 	  echo "views: $(1)" && \
 	  $(call view_run,$(1),handoff) && \
 	  $(foreach mode,$(view_modes),$(call view_run,$(1),mode_sdc,$(mode)) RFS_MODE=$(mode) RFS_MODE_SDC=$(abspath $(call view_sdc_$(1),$(mode))) && ) \
-	  $(if $(filter rfs_top,$(1)),$(foreach corner,$(view_corners),$(call view_run,$(1),abstract,$(corner)) $(view_libs_$(1)) \
-	    RFS_ABSTRACT_SOURCE=6_final CORNERS=$(corner) RFS_ABSTRACT_SPEF=$(abspath $(VIEWS_DIR)/$(1)/$(1)_$(corner).spef) \
-	    RFS_ABSTRACT_FREE_LAYERS=TopMetal2 && )) \
-	  cp $(addprefix $(call flow_results,$(1))/,$(1).lef $(foreach corner,$(view_corners),$(1)_$(corner).lib)) $(VIEWS_DIR)/$(1)/ && \
+	  $(foreach corner,$(view_corners),$(foreach pass,plain ocv,$(call view_model,$(1),$(corner),$(pass)) $(view_libs_$(1)) \
+	    RFS_ABSTRACT_SOURCE=6_final RFS_ABSTRACT_OUT=$(abspath $(VIEWS_DIR)/$(1)) \
+	    RFS_ABSTRACT_SPEF=$(abspath $(VIEWS_DIR)/$(1)/$(1)_$(corner).spef) $(view_free_$(1)) && )) \
 	  cp $(call flow_results,$(1))/6_final.gds $(VIEWS_DIR)/$(1)/$(1).gds && \
 	  echo $$$$hash > $$@; \
 	fi
@@ -163,27 +185,40 @@ views: views-rfs_slice views-rfs_top
 VIEWS_OUT := build/timing/views
 VIEWS_TOLERANCE ?= 0.02
 view_check_corners := slow typ fast
-view_port_env = RFS_PORT_REFERENCE=$(VIEWS_OUT)/flat-$(1)-$(2)/ports.txt RFS_PORT_TOLERANCE=$(VIEWS_TOLERANCE)
+
+# Delay bounds of the reset ports (ns) from the pin to every pin that they reach, as doc/integration.rst
+# gives them to the chip. The views carry no arc on these ports.
+view_reset_bounds_rfs_slice_func :=
+view_reset_bounds_rfs_slice_shift :=
+view_reset_bounds_rfs_top_func := core_rst_n=0.5 apb_presetn=0.5
+view_reset_bounds_rfs_top_shift := core_rst_n=6.0 apb_presetn=4.0
+
+# run folders are named kind-level-mode-corner
 view_level = $(word 1,$(subst -, ,$(1)))
-view_corner = $(word 2,$(subst -, ,$(1)))
-VIEW_RUNS := $(foreach kind,flat view handoff,$(foreach level,rfs_slice rfs_top,$(foreach corner,$(view_check_corners),$(VIEWS_OUT)/$(kind)-$(level)-$(corner))))
+view_mode = $(word 2,$(subst -, ,$(1)))
+view_corner = $(word 3,$(subst -, ,$(1)))
+view_port_env = RFS_PORT_TOLERANCE=$(VIEWS_TOLERANCE) RFS_PORT_RESETS="$(view_reset_bounds_$(call view_level,$(1))_$(call view_mode,$(1)))"
+view_reference = RFS_PORT_REFERENCE=$(VIEWS_OUT)/flat-$(1)/ports.txt
+view_sdc = $(call view_sdc_$(call view_level,$(1)),$(call view_mode,$(1)))
+view_check = $(call timing_run,port_timing,$(call view_level,$(1)),$(call view_mode,$(1)),$(call view_corner,$(1)),$(call view_sdc,$(1)),$(2),$(call view_port_env,$(1)) $(3))
+VIEW_RUNS := $(foreach level,rfs_slice rfs_top,$(foreach corner,$(view_check_corners), \
+  $(foreach kind,flat view,$(foreach mode,$(view_modes),$(VIEWS_OUT)/$(kind)-$(level)-$(mode)-$(corner))) \
+  $(VIEWS_OUT)/handoff-$(level)-func-$(corner)))
 
 $(VIEWS_OUT)/flat-%/status: FORCE
 	@echo "port timing flat $*"
-	@$(call timing_run,port_timing,$(call view_level,$*),func,$(call view_corner,$*),$(call view_sdc_$(call view_level,$*),func),$(@D))
+	@$(call view_check,$*,$(@D))
 
 $(VIEWS_OUT)/view-%/status: $(VIEWS_OUT)/flat-%/status FORCE
 	@echo "port timing view $*"
-	@$(call timing_run,port_timing,$(call view_level,$*),func,$(call view_corner,$*),$(call view_sdc_$(call view_level,$*),func),$(@D), \
-	  RFS_PORT_VIEW=$(VIEWS_DIR)/$(call view_level,$*)/$(call view_level,$*)_$(call view_corner,$*).lib \
-	  RFS_PORT_NETLIST=$(VIEWS_DIR)/$(call view_level,$*)/$(call view_level,$*).v $(call view_port_env,$(call view_level,$*),$(call view_corner,$*)))
+	@$(call view_check,$*,$(@D),RFS_PORT_VIEW=$(VIEWS_DIR)/$(call view_level,$*)/$(call view_level,$*)_$(call view_corner,$*).lib \
+	  RFS_PORT_NETLIST=$(VIEWS_DIR)/$(call view_level,$*)/$(call view_level,$*).v $(call view_reference,$*))
 
 $(VIEWS_OUT)/handoff-%/status: $(VIEWS_OUT)/flat-%/status FORCE
 	@echo "port timing handoff $*"
-	@$(call timing_run,port_timing,$(call view_level,$*),func,$(call view_corner,$*),$(call view_sdc_$(call view_level,$*),func),$(@D), \
-	  RFS_TOP_NETLIST=$(VIEWS_DIR)/rfs_top/rfs_top.v RFS_SLICE_NETLIST=$(VIEWS_DIR)/rfs_slice/rfs_slice.v \
+	@$(call view_check,$*,$(@D),RFS_TOP_NETLIST=$(VIEWS_DIR)/rfs_top/rfs_top.v RFS_SLICE_NETLIST=$(VIEWS_DIR)/rfs_slice/rfs_slice.v \
 	  RFS_TOP_SPEF=$(VIEWS_DIR)/rfs_top/rfs_top_$(call view_corner,$*).spef RFS_SLICE_SPEF=$(VIEWS_DIR)/rfs_slice/rfs_slice_$(call view_corner,$*).spef \
-	  $(call view_port_env,$(call view_level,$*),$(call view_corner,$*)))
+	  $(call view_reference,$*))
 
 .PHONY: check-views check-views-rfs_slice check-views-rfs_top
 check-views-rfs_slice check-views-rfs_top: check-views-%: $(FLOW_STAMPS)/%.handoff

@@ -166,3 +166,76 @@ Closing run (S18, T25)
 
    rfs_slice: 0 report items, 0 violations, 0 over 220 or on another rule, 0 standing between 200 and 220
    rfs_top: 0 report items, 0 violations, 0 over 220 or on another rule, 0 standing between 200 and 220
+
+Antenna figures in the abstracts
+--------------------------------
+
+Each level's LEF gives every signal pin the antenna figures that a router needs at the level's edge. flow/common/lef_antenna.tcl runs in the abstract session after ``write_abstract_lef`` and adds them to the pin from the loaded database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Statement
+     - Content
+   * - ``ANTENNAPARTIALMETALAREA``, by layer
+     - area of the net's routed wires and via pads inside the level on that layer, overlaps counted once, plus the partial areas that an SRAM pin on the net gives in its own LEF
+   * - ``ANTENNAPARTIALCUTAREA``, by layer
+     - cut area of the net's vias inside the level
+   * - ``ANTENNADIFFAREA``
+     - diffusion on the net: output drivers and diodes, each cell pin's figure from the kit's LEF
+   * - ``ANTENNAGATEAREA`` (``ANTENNAMODEL OXIDE1``)
+     - gate area on the net, each cell pin's figure from the kit's LEF
+
+The gate and diffusion areas are given on the pin's layer and are sums over the net's cell pins, each pin counted with the largest entry of its LEF. That is how OpenROAD's antenna checker (``check_antennas``, and ``repair_antennas`` through it) reads a pin, and it reads no partial area at all. The figures were written for S18 and T25 in scratch sessions on their final databases, and once in the flow's own abstract session on S18 (``make ... run`` with the script sourced), which wrote the same LEF and a Liberty view identical to S18's. The slice's LEF then has figures at 288 signal pins. Every input but ``scan_mode``, which drives nothing inside the slice, has a gate area: 0.1092 um2 at 98 inputs, 0.1807 to 0.3146 um2 at 46 and 2.9016 um2 at one. Twelve inputs also have a diode of the slice's own (2.0154 um2 of diffusion), and each of the 142 outputs has its driver's diffusion (0.7068 or 0.7086 um2). The top's LEF has figures at 395 signal pins.
+
+Read-back
+~~~~~~~~~
+
+``scripts/check_views.tcl`` computes the same figures again from the final database and the cells' LEFs (the kit's standard-cell and SRAM LEFs and, for the top, the slice's hand-off LEF) and fails on any figure of the abstract that differs by more than 0.0001 um2. The figures are written with four or five decimals, and on this kit's 5 nm grid every metal and cut area is a multiple of 0.0001 um2. Both scratch LEFs passed against S18's and T25's final databases with a largest difference of 0, and S18's hand-off LEF without figures failed at 2,098 figures.
+
+``make antenna-lef-fault`` doubles the first gate area of the slice's hand-off LEF in a copy of the views (``tests/cases/check_views/gate_area.tcl``) and requires the read-back to fail on that figure alone. Run on S18's views with the figures:
+
+.. code-block:: text
+
+   gate area of cfg_age_cap[0] doubled
+   FAIL pin cfg_age_cap[0] antenna gate 0.62920 in the abstract, 0.31460 in the database
+   antenna-lef-fault: PASS, the wrong gate area failed
+
+The top's global route on the slice's figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+flow/rfs_top/global_route.tcl no longer gives every slice input the default gate area of 0.1092 um2. The router's check reads the slice pins' gate and diffusion areas from the LEF as they stand. It does not read the slice's partial metal, so each input's gate area is reduced by that metal over the ratio limit of 200, summed over all layers, as is done for the SRAM pins. Where that would leave less than a tenth of the gate, the LEF's figure stands. On S18's LEF, 129 inputs get a reduced gate area. The three that do not (``ret_data[31]``, ``ret_data[6]`` and ``ret_slot[2]``) already carry 180, 207 and 191 times their gate area in the slice's metal.
+
+The diodes beside every gate that a slice output drives are gone. Each output's driver is in the abstract, so the router's check judges the top's gates on such a net as it judges any other. A diode stays beside each slice input pin that has no diode inside the slice (133 pins, 12 have one), since the repair could not protect those nets on its own. In a first trial with no diode at any slice net, the route stage ended with seven nets above the ratio after five rounds of repair in detailed routing, every one a return-bus input of a slice (``ret_data[4]``, ``ret_data[16]``, ``ret_data[19]``, ``ret_data[32]``, ``ret_data[62]``, ``ret_slot[0]``, ``ret_slot[7]``). On ``ret_data[32]`` the Metal4 wire at ``u_slice1``'s pin reached no diffusion below Metal5 (ratio 380 against 200). The repair's diodes for it were legalized outside the slice's keep-out, 17 to 21 um from the pins, and joined above the pin's wire, which is the case that the T20 diagnosis above describes.
+
+Both trials started from T25's tree (``4_cts.odb`` of the release 1.0 build, with the slice master given S18's figures as ``read_lef`` gives them) and ran the top's ORFS route stage in a scratch variant at three threads, with flow/rfs_top/config.mk and S18's LEF with figures. They are scratch runs. The figures of the release run will be recorded when the top has been rebuilt on the slice's new abstract.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Diodes beside slice pins
+     - Repair diodes, global route
+     - Router's check after detailed routing
+     - Repair diodes, after detailed routing
+     - Strict deck
+   * - T25 (release 1.0), as built
+     - 1,477
+     - 27
+     - 0 nets
+     - 52 (70 in ``6_final``)
+     - 0 violations
+   * - scratch, no slice diodes
+     - 12
+     - 151
+     - 7 nets after five rounds
+     - 356
+     - not run (stopped in the repair stage)
+   * - scratch, diodes at bare slice inputs
+     - 528
+     - @B_GRT@
+     - @B_DRT@
+     - @B_DRTDIODES@
+     - @B_STRICT@
+
+The first trial's repair stage before fill found 30 nets again after its new route and was stopped there.

@@ -251,3 +251,82 @@ With the fix the slice's views meet the 0.02 ns tolerance at every corner. The t
    ports rfs_top func slow core setup core_rst_n bounded without a clock, 11.319 here, 8.060 in the reference, not judged
 
 Not run: the changed ``flow.mk`` was not run through ``make views``, the shift mode was not compared, and the top's views were not characterized from the slice netlists, which should remove the scan input limit. ``make check-views`` fails until the fix lands. The chip should bound ``core_rst_n`` and ``apb_presetn`` at the block's pins from the flat figures, not from the views.
+
+Views at their causes (S18, T25)
+--------------------------------
+
+The fix was run on the S18 and T25 databases in a scratch build at commit a4b6ada plus this change. ``make views`` wrote both levels' views (the top's flow was held with ``make -o`` on ``rfs_top.final``, since the slice's new views would rebuild it), and the port comparisons ran as ``make check-views`` runs them, at one thread each. The flat references were run again in both modes.
+
+``flow/common/abstract.tcl`` now writes every Liberty view in two sessions a corner, from that corner's own parasitics. The slice's views that the top's flow and sign-off read are its hand-off views, copied into the slice's results by ``make rfs_slice-views``. Each session first checks that every input's slew behind the SDC's driving cell lies inside the stated range, clears the constraints and reads them again without the driving cells, and writes one model for every pair of clock slew (0.02, 0.15, 0.4 ns) and input slew (0.005, 0.05, 0.15, 0.4, 0.8, 1.5 ns). The second session reads the libraries and parasitics scaled by the derates, as the trial fix did, and joins the models into one view: setup and hold tables from the derated models, clock-to-output and clock latency tables over the clock's slew from the nominal ones, ``max_transition`` on every input, and no arc on the reset ports. The ranges cover the slews that the top drives into the slices (up to 1.372 ns at ``ret_valid`` of ``u_slice2``, slow), which is why the input axis ends at 1.5 ns.
+
+The model writer gives an output its own load axis inside the timing group where the pin's load differs from the template's. The first joined views dropped that axis and read such outputs on the template's, so their hold came out optimistic by up to 0.046 ns in the slice (``scan_out[3]``, slow) and 0.535 ns in the top (``scan_out[4]``, whose axis ends at 4.8 pF against the template's 0.6 pF). The joined view keeps each output's own axis as ``index_2``.
+
+``scripts/port_timing.tcl`` takes the reset ports and their bounds from ``make``, holds the flat run's largest delay from each reset pin to its bound, and fails on any clocked arc of a reset in the view. With ``RFS_PORT_SLEWS`` it drives every input on both sides by a ramp at the slew that the flat run's driving cell gave it, which leaves out the view's lumped pin.
+
+.. list-table:: Largest optimism of the views against flat timing, every port, func and shift alike (ns)
+   :header-rows: 1
+
+   * - Level
+     - Checks
+     - slow
+     - typical
+     - fast
+     - Ports over 0.02 ns (slow, typ, fast)
+   * - ``rfs_slice``, closing run (func)
+     - 570
+     - 0.277
+     - 0.108
+     - 0.070
+     -
+   * - ``rfs_slice``
+     - 568
+     - 0.014
+     - 0.013
+     - 0.008
+     - 0, 0, 0
+   * - ``rfs_slice``, ports driven by their slews
+     - 568
+     - 0.003
+     -
+     -
+     -
+   * - ``rfs_top``, closing run (func)
+     - 760
+     - 3.372
+     - 2.196
+     - 1.561
+     -
+   * - ``rfs_top``
+     - 758
+     - 0.030
+     - 0.027
+     - 0.021
+     - 264, 192, 5
+   * - ``rfs_top``, ports driven by their slews
+     - 758
+     - 0.012
+     -
+     -
+     -
+
+The resets are no longer compared at all. Their lines read as follows, and each view passes:
+
+.. code-block:: text
+
+   ports rfs_slice func slow reset      rst_n has no arc in the view, flat delay 1.704 bound 2.000 PASS
+   ports rfs_top func slow reset      core_rst_n has no arc in the view, flat delay 0.330 bound 0.500 PASS
+   ports rfs_top shift slow reset      core_rst_n has no arc in the view, flat delay 5.209 bound 6.000 PASS
+
+The slice's views pass at every port, corner and mode. The top's scan inputs now agree within 0.030 ns (0.492 ns before), because the slice's tables hold the 1.06 ns slew at which the top drives them. The top's views stay up to 0.030 ns optimistic at its data ports, scan ports and outputs alike. That is the lumped clock pin of 0.136 pF, which leaves the view's clock about 0.03 ns late (the closing run's trace), and it goes away when the ports are driven by ramps on both sides. It remains until the first cell of ``core_clk`` stands at its pin. doc/integration.rst (Timing models) gives the chip the 0.03 ns to add.
+
+.. list-table:: Bad inputs of the port comparison (slice, func, slow)
+   :header-rows: 1
+
+   * - Bad input
+     - Result
+   * - the closing run's view, with a setup and hold arc on ``rst_n``
+     - FAIL, ``rst_n has 1 clocked arc(s) in the view``, and 15 interface groups over 0.02 ns
+   * - the new view with every clock-to-output and clock latency value 0.05 ns earlier
+     - FAIL, 7 groups, up to 0.042 ns optimistic at the outputs
+
+Not run: ``make check-views`` was not run as one target, since its flat references had been run just before. Its abstract, GDS and hand-off netlist checks were therefore not run on these views, and the typical and fast corners were not run with ramps. The top was not rebuilt on the new slice views, and ``make signoff`` was not run.

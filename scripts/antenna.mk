@@ -7,7 +7,7 @@ ANTENNA_TOP_GDS ?= build/flow/results/ihp-sg13g2/rfs_top/base/6_final.gds
 ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA = $(PYTHON_EXE) scripts/antenna.py --threads $(ANTENNA_THREADS)
 
-.PHONY: antenna antenna-rfs_slice antenna-rfs_top antenna-fault
+.PHONY: antenna antenna-rfs_slice antenna-rfs_top antenna-fault antenna-lef-fault
 
 # the levels one after the other, to stay within the thread count
 antenna:
@@ -48,3 +48,22 @@ antenna-fault:
 	cat $(ANTENNA_FAULT)/top_cell.txt
 	grep -q ': FAIL klayout exited with 1' $(ANTENNA_FAULT)/top_cell.txt
 	@echo "antenna-fault: PASS, every bad input failed"
+
+# The views read-back must fail on a slice abstract whose first gate area is doubled, and on that
+# figure alone.
+ANTENNA_LEF_FAULT := $(ANTENNA_OUT)/lef_fault
+
+antenna-lef-fault:
+	rm -rf $(ANTENNA_LEF_FAULT)
+	RFS_VIEWS=$(VIEWS_DIR)/rfs_slice RFS_BAD_VIEWS=$(ANTENNA_LEF_FAULT)/rfs_slice \
+	  openroad -no_init -no_splash -exit tests/cases/check_views/gate_area.tcl
+	@if RFS_LEVEL=rfs_slice RFS_VIEWS=$(ANTENNA_LEF_FAULT)/rfs_slice RFS_ODB=$(call flow_results,rfs_slice)/6_final.odb \
+	    openroad -no_init -no_splash -threads 1 -exit scripts/check_views.tcl > $(ANTENNA_LEF_FAULT)/check_views.log 2>&1; then \
+	  echo "antenna-lef-fault: FAIL, the read-back passed a wrong gate area"; exit 1; \
+	fi
+	grep "^FAIL" $(ANTENNA_LEF_FAULT)/check_views.log
+	@if [ "$$(grep -c '^FAIL' $(ANTENNA_LEF_FAULT)/check_views.log)" != 1 ] || \
+	   ! grep -q '^FAIL pin .* antenna gate ' $(ANTENNA_LEF_FAULT)/check_views.log; then \
+	  echo "antenna-lef-fault: FAIL, the read-back did not fail on the gate area alone"; exit 1; \
+	fi
+	@echo "antenna-lef-fault: PASS, the wrong gate area failed"

@@ -158,6 +158,67 @@ if {"TopMetal2" in $blocked} {
   fail "the abstract blocks TopMetal2"
 }
 
+# antenna figures of the abstract against the database and the cells' own LEFs
+source [file join [file dirname [info script]] .. flow common pin_antenna.tcl]
+set cell_lefs [list [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref sg13g2_stdcell lef sg13g2_stdcell.lef]]
+foreach lib [[ord::get_db] getLibs] {
+  foreach cell [$lib getMasters] {
+    set name [$cell getName]
+    if {![$cell isBlock] || $name eq $level} {
+      continue
+    }
+    if {[string match RM_IHPSG13_* $name]} {
+      lappend cell_lefs [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref sg13g2_sram lef $name.lef]
+    } else {
+      lappend cell_lefs [file join [file dirname $views] $name $name.lef]
+    }
+  }
+}
+foreach lef $cell_lefs {
+  if {![file readable $lef]} {
+    fail "cell LEF $lef not readable"
+  }
+}
+if {$failures} {
+  puts "check-views $level: FAIL ($failures)"
+  exit 1
+}
+set cells [antenna_cell_figures $cell_lefs]
+set abstract [antenna_cell_figures [list [file join $views $level.lef]]]
+set tolerance 0.0001
+set compared 0
+set largest 0.0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {SIGNAL CLOCK}} {
+    continue
+  }
+  set name [$bterm getName]
+  if {![dict exists $abstract $level/$name]} {
+    continue
+  }
+  set expected [antenna_port_figures $bterm $cells]
+  set found [dict get $abstract $level/$name]
+  set checks [list gate [dict get $expected gate] [dict get $found gate] diff [dict get $expected diff] [dict get $found diff]]
+  foreach key {metal cut} {
+    foreach layer [lsort -unique [concat [dict keys [dict get $expected $key]] [dict keys [dict get $found $key]]]] {
+      set values {}
+      foreach side [list $expected $found] {
+        lappend values [expr {[dict exists $side $key $layer] ? [dict get $side $key $layer] : 0.0}]
+      }
+      lappend checks "$key $layer" {*}$values
+    }
+  }
+  foreach {figure database lef} $checks {
+    set difference [expr {abs($database - $lef)}]
+    set largest [expr {max($largest, $difference)}]
+    if {$difference > $tolerance} {
+      fail [format "pin %s antenna %s %.5f in the abstract, %.5f in the database" $name $figure $lef $database]
+    }
+  }
+  incr compared
+}
+puts [format "antenna figures of %d pins, largest difference %.6f um2" $compared $largest]
+
 if {$failures} {
   puts "check-views $level: FAIL ($failures)"
   exit 1

@@ -1,5 +1,12 @@
 set model [expr {[info exists ::env(RFS_PORT_VIEW)] && $::env(RFS_PORT_VIEW) ne ""}]
 
+# With RFS_PORT_SLEWS, the slews of a flat run's ports.txt, every input is driven by a ramp at that
+# slew instead of its driving cell, which leaves out the view's lumped pin.
+set ramp [expr {[info exists ::env(RFS_PORT_SLEWS)] && $::env(RFS_PORT_SLEWS) ne ""}]
+if {$ramp} {
+  proc set_driving_cell {args} {}
+}
+
 if {!$model} {
   source [file join [file dirname [info script]] timing_session.tcl]
 } else {
@@ -45,10 +52,21 @@ if {!$model} {
   set_propagated_clock [all_clocks]
 }
 
+# Reset ports are asynchronous inputs. Their view has no arc, and the flat run holds their delay to
+# every pin that they reach against the bound that the chip is given.
+set resets [dict create]
+if {[info exists ::env(RFS_PORT_RESETS)]} {
+  foreach entry $::env(RFS_PORT_RESETS) {
+    lassign [split $entry =] name bound
+    dict set resets $name $bound
+  }
+}
+
 # Port budgets count from a register's clock arrival, which the view does not have, so its port delays
 # count from the clock pin. The view's slacks are moved by the difference between the arrival that the
 # reference run recorded and the arrival at the view's clock pin, late for setup and early for hold.
 set reference [dict create]
+set reset_reference [dict create]
 set arrivals [dict create]
 if {[info exists ::env(RFS_PORT_REFERENCE)] && $::env(RFS_PORT_REFERENCE) ne ""} {
   set stream [open $::env(RFS_PORT_REFERENCE)]
@@ -57,6 +75,8 @@ if {[info exists ::env(RFS_PORT_REFERENCE)] && $::env(RFS_PORT_REFERENCE) ne ""}
     switch -- [lindex $words 0] {
       arrival { dict set arrivals [lindex $words 1] [lrange $words 2 3] }
       port { dict set reference [lindex $words 1],[lindex $words 3] [lindex $words 4] }
+      reset { dict set reset_reference [lindex $words 1] [lindex $words 2] }
+      slew {}
       "" {}
       default {
         puts "FAIL line not understood in $::env(RFS_PORT_REFERENCE): $line"
@@ -72,6 +92,25 @@ if {[info exists ::env(RFS_PORT_REFERENCE)] && $::env(RFS_PORT_REFERENCE) ne ""}
 }
 
 set lines {}
+
+# slews that the driving cells give the inputs in the flat run
+if {!$model} {
+  foreach port [all_inputs] {
+    lappend lines "slew [get_full_name $port] [get_property $port slew_max_rise] [get_property $port slew_max_fall]"
+  }
+}
+if {$ramp} {
+  set stream [open $::env(RFS_PORT_SLEWS)]
+  foreach line [split [read $stream] "\n"] {
+    if {[lindex $line 0] eq "slew"} {
+      lassign $line - name rise fall
+      set_input_transition -rise $rise [get_ports $name]
+      set_input_transition -fall $fall [get_ports $name]
+    }
+  }
+  close $stream
+}
+
 if {!$model} {
   foreach key [lsort [array names ::clock_arrival::chosen]] {
     lassign [split $key ,] clock label
@@ -83,13 +122,48 @@ if {!$model} {
   }
 }
 
+# Reset ports: the largest delay from the pin over its hundred worst paths in the flat run, and no
+# clocked arc in the view, since such an arc holds the clock latency to the register at its end.
+set reset_flat [dict create]
+set reset_view [dict create]
+dict for {name bound} $resets {
+  set port [get_ports -quiet $name]
+  if {$port eq ""} {
+    puts "FAIL reset $name is no port of $level"
+    exit 1
+  }
+  set ends [find_timing_paths -from $port -path_delay max -group_path_count 100 -endpoint_path_count 1 -unconstrained]
+  if {$model} {
+    set arcs 0
+    foreach end $ends {
+      set clock [get_property $end endpoint_clock]
+      if {$clock ne "NULL" && $clock ne ""} {
+        incr arcs
+      }
+    }
+    dict set reset_view $name $arcs
+    continue
+  }
+  if {![llength $ends]} {
+    puts "FAIL reset $name reaches no timed pin"
+    exit 1
+  }
+  set delay 0
+  foreach end $ends {
+    set points [get_property $end points]
+    set delay [expr {max($delay, [get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival])}]
+  }
+  dict set reset_flat $name $delay
+  lappend lines [format "reset %s %.4f" $name $delay]
+}
+
 # worst slack of the paths from each input and to each output
 set slacks [dict create]
 foreach direction {input output} {
   set ports [expr {$direction eq "input" ? [all_inputs] : [all_outputs]}]
   foreach port $ports {
     set name [get_full_name $port]
-    if {[llength [get_clocks -quiet $name]]} {
+    if {[llength [get_clocks -quiet $name]] || [dict exists $resets $name]} {
       continue
     }
     foreach check {setup hold} delay {max min} {
@@ -131,15 +205,33 @@ puts "[dict size $slacks] port checks written to [file join $out ports.txt]"
 
 set label "ports $level $mode $corner"
 set summary [open [file join $out summary.txt] w]
+set failures 0
+dict for {name bound} $resets {
+  if {!$model} {
+    set delay [dict get $reset_flat $name]
+    set verdict [expr {$delay > $bound ? "FAIL" : "PASS"}]
+    puts $summary [format "%s reset      %s delay %.3f bound %.3f %s" $label $name $delay $bound $verdict]
+  } elseif {![dict exists $reset_reference $name]} {
+    set verdict FAIL
+    puts $summary "$label reset      $name has no flat delay in the reference FAIL"
+  } else {
+    set arcs [dict get $reset_view $name]
+    set verdict [expr {$arcs ? "FAIL" : "PASS"}]
+    puts $summary [format "%s reset      %s %s, flat delay %.3f bound %.3f %s" $label $name \
+      [expr {$arcs ? "has $arcs clocked arc(s) in the view" : "has no arc in the view"}] [dict get $reset_reference $name] $bound $verdict]
+  }
+  if {$verdict eq "FAIL"} {
+    incr failures
+  }
+}
 if {![dict size $reference]} {
   puts $summary "$label [dict size $slacks] checks, reference"
   close $summary
-  exit 0
+  exit [expr {$failures ? 1 : 0}]
 }
 
 # differences from the reference, by interface
 set tolerance $::env(RFS_PORT_TOLERANCE)
-set failures 0
 set groups [dict create]
 dict for {key slack} $slacks {
   lassign [split $key ,] name check
@@ -151,7 +243,7 @@ dict for {key slack} $slacks {
   dict lappend groups $group [list $name [expr {$slack - [dict get $reference $key]}] $slack [dict get $reference $key]]
 }
 dict for {key slack} $reference {
-  if {![dict exists $slacks $key]} {
+  if {![dict exists $slacks $key] && ![dict exists $resets [lindex [split $key ,] 0]]} {
     lassign [split $key ,] name check
     puts $summary "$label FAIL $name $check is timed in the reference and not here"
     incr failures

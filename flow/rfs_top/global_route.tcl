@@ -1,20 +1,63 @@
-# The router's antenna check sees no gate behind a slice input. It is given one, so that the repairs
-# after routing count the top's wire against it. Every slice input drives one gate, the smallest of them
-# an sg13g2_dlygate4sd3_1 input of 0.1092 um2.
-set tech [[ord::get_db] getTech]
+source $::env(RFS_FLOW)/common/pin_antenna.tcl
+
+# The slice's abstract gives each pin the gate and diffusion area behind it and the metal that its net
+# already has inside the slice. The router's check reads the gate and diffusion areas but no partial
+# metal area, so the slice's own metal is taken off each input's gate area at the ratio limit, as for
+# the SRAM pins, unless that leaves less than a tenth of the gate.
 set slice_master [[ord::get_db] findMaster rfs_slice]
-set gate_pins 0
-foreach mterm [$slice_master getMTerms] {
-  if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL" && ![$mterm hasDefaultAntennaModel]} {
-    [$mterm createDefaultAntennaModel] addGateAreaEntry 0.1092 [$tech findLayer Metal1]
-    incr gate_pins
+set slice_lef [lsearch -inline -glob $::env(ADDITIONAL_LEFS) */rfs_slice.lef]
+if {$slice_lef eq ""} {
+  utl::error FLW 921 "no rfs_slice.lef among ADDITIONAL_LEFS"
+}
+set slice_pins [antenna_cell_figures [list $slice_lef]]
+set figured 0
+dict for {pin figures} $slice_pins {
+  if {[dict get $figures gate] > 0} {
+    incr figured
   }
 }
-puts "antenna gate areas at slice pins: $gate_pins"
+if {!$figured} {
+  utl::error FLW 922 "$slice_lef carries no antenna figures"
+}
+set ratio_limit 200.0
+set gate_pins 0
+set guarded {}
+foreach mterm [$slice_master getMTerms] {
+  if {[$mterm getSigType] ne "SIGNAL" || ![dict exists $slice_pins rfs_slice/[$mterm getName]]} {
+    continue
+  }
+  set figures [dict get $slice_pins rfs_slice/[$mterm getName]]
+  set gate [dict get $figures gate]
+  set inside 0.0
+  foreach area [dict values [dict get $figures metal]] {
+    set inside [expr {$inside + $area}]
+  }
+  if {[$mterm getIoType] eq "OUTPUT"} {
+    if {[dict get $figures diff] == 0} {
+      lappend guarded [$mterm getName]
+    }
+    continue
+  }
+  if {[dict get $figures diff] > 0 || $gate == 0} {
+    continue
+  }
+  lappend guarded [$mterm getName]
+  set area [expr {$gate - $inside / $ratio_limit}]
+  if {$area < 0.1 * $gate} {
+    continue
+  }
+  set layer [[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer]
+  [$mterm createDefaultAntennaModel] addGateAreaEntry $area $layer
+  incr gate_pins
+}
+puts "antenna gate areas reduced at slice pins: $gate_pins"
+puts "slice pins that keep a diode: [llength $guarded]"
 
-# The slice's abstract carries no antenna figures, so a net that crosses its edge can break the antenna
-# rule in the GDS while the router's own check passes. Each such net gets a diode: beside the slice pin
-# for a net that the slice reads, and beside each gate input for a net that the slice drives.
+# A slice output's driver is in the abstract, so the router's check judges the top's gates on its net
+# as on any other. A slice input without a diode of its own keeps one beside its pin, because the
+# repair's diodes are legalized outside the slice's keep-out and the router may join them above the
+# pin's wire. On T25's tree, with the figures and no such diodes, seven return-bus nets still broke the
+# ratio at slice inputs after five rounds of repair in detailed routing.
 set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
@@ -34,7 +77,7 @@ foreach slice [$block getInsts] {
   }
   foreach pin [$slice getITerms] {
     set net [$pin getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$pin getMTerm] getName] ni $guarded} {
       continue
     }
     if {[$pin isInputSignal]} {
@@ -52,7 +95,9 @@ foreach slice [$block getInsts] {
 }
 puts "antenna diodes at slice nets: $diodes"
 
-detailed_placement
-global_connect
+if {$diodes} {
+  detailed_placement
+  global_connect
+}
 
 source $::env(RFS_FLOW)/common/global_route.tcl
