@@ -41,6 +41,8 @@ include flow/flow.mk
 include scripts/timing.mk
 include scripts/scan_flush.mk
 include scripts/antenna.mk
+include scripts/density.mk
+include scripts/excerpts.mk
 
 clean:
 	rm -rf build/signoff build/ci

@@ -1,7 +1,7 @@
 Flat timing and clock-pin slew
 ==============================
 
-Sign-off times each level alone, and the top sees each slice only through its Liberty view. Paths between the top and a slice's own registers, and the slice's registers under the top's clock tree, are therefore timed by the project's own flat run. ``make flat-timing`` links ``rfs_top`` with all four slice instances read from the slice's netlist, reads the top's parasitics and the slice's parasitics once for each instance (``read_spef -path u_sliceN``), applies the top's SDC of each mode with propagated clocks, and reports setup and hold at the slow and fast corners. ``make clock-slew`` reports the slew at every pin of the clock network of the slice alone and of the flat top, at the slow, typical and fast corners in both modes. Both run in ``sta`` (OpenSTA 3.1.0), one session for each mode and corner, and write to ``build/timing/``.
+Sign-off times each level alone, and the top sees each slice only through its Liberty view. Paths between the top and a slice's own registers, and the slice's registers under the top's clock tree, are therefore timed by the project's own flat run. ``make flat-timing`` links ``rfs_top`` with all four slice instances read from the slice's netlist, reads the top's parasitics and the slice's parasitics once for each instance (``read_spef -path u_sliceN``), applies the top's SDC of each mode with propagated clocks, and reports setup and hold at the slow and fast corners. Each session also writes the worst path through the slices' output pins and the worst through their input pins (``CHECK_edge_from_slices.rpt`` and ``CHECK_edge_into_slices.rpt``), and fails if either finds no path. ``make clock-slew`` reports the slew at every pin of the clock network of the slice alone and of the flat top, at the slow, typical and fast corners in both modes. Both run in ``sta`` (OpenSTA 3.1.0), one session for each mode and corner, and write to ``build/timing/``.
 
 T25 with four S18 slices: clock arrivals
 ----------------------------------------

@@ -99,6 +99,25 @@ foreach {check delay} {setup max hold min} {
   sta::redirect_file_begin [file join $out $check.rpt]
   sta::report_path_ends $ends
   sta::redirect_file_end
+
+  # worst path across the slice edge in each direction
+  foreach {direction side edge_name} {output "slice to top" from_slices input "top to slice" into_slices} {
+    set edge_report [file join $out ${check}_edge_$edge_name.rpt]
+    set pins [get_pins -quiet -filter "direction == $direction" [lmap slice $slices {string cat $slice/*}]]
+    set ends [find_timing_paths -path_delay $delay -through $pins -group_path_count 1 -sort_by_slack]
+    if {![llength $pins] || ![llength $ends]} {
+      incr failures
+      lappend verdicts [format "%s %-5s edge %s: no path FAIL" $label $check $side]
+      puts [lindex $verdicts end]
+      continue
+    }
+    set end [lindex $ends 0]
+    puts [format "  edge %-12s %8.3f %s -> %s" $side [slack_of $end] [get_full_name [get_property $end startpoint]] \
+      [get_full_name [get_property $end endpoint]]]
+    sta::redirect_file_begin $edge_report
+    sta::report_path_ends [list $end]
+    sta::redirect_file_end
+  }
 }
 
 # The summary goes to a file of its own, which the make target gathers.

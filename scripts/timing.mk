@@ -95,8 +95,8 @@ clock-slew: $(addsuffix /status,$(SLEW_RUNS))
 	$(call timing_summary,clock-slew,$(SLEW_RUNS))
 
 # Each check must fail on a bad input. Flat timing is given a core clock of 4 ns, slices read with
-# the top's parasitics, a missing slice netlist and the top's netlist in place of the slice's. The
-# clock slew is given a clock-path limit of 50 ps.
+# the top's parasitics, a missing slice netlist, the top's netlist in place of the slice's and a false
+# path through every slice pin. The clock slew is given a clock-path limit of 50 ps.
 FAULT_OUT := $(TIMING_OUT)/fault
 
 .PHONY: flat-timing-fault
@@ -116,6 +116,11 @@ flat-timing-fault: $(TIMING_PREREQUISITES)
 	@$(call timing_run,flat_timing,rfs_top,func,slow,constraints/rfs_top_func.sdc,$(FAULT_OUT)/flat_link,RFS_SLICE_NETLIST=$(TIMING_TOP_NETLIST))
 	@if [ "$$(cat $(FAULT_OUT)/flat_link/status)" = 0 ]; then echo "flat-timing-fault: unlinked slices passed"; exit 1; fi
 	grep "^FAIL u_slice0 is not linked" $(FAULT_OUT)/flat_link/sta.log
+	cp constraints/rfs_top_func.sdc $(FAULT_OUT)/rfs_top_func_cut.sdc
+	echo "set_false_path -through [get_pins u_slice*/*]" >> $(FAULT_OUT)/rfs_top_func_cut.sdc
+	@$(call timing_run,flat_timing,rfs_top,func,slow,$(FAULT_OUT)/rfs_top_func_cut.sdc,$(FAULT_OUT)/flat_edge)
+	@if [ "$$(cat $(FAULT_OUT)/flat_edge/status)" = 0 ]; then echo "flat-timing-fault: slices cut off by a false path passed"; exit 1; fi
+	grep "edge slice to top: no path FAIL$$" $(FAULT_OUT)/flat_edge/summary.txt
 	@echo "flat-timing-fault: every bad input failed"
 
 .PHONY: clock-slew-fault
