@@ -186,7 +186,7 @@ Each level's LEF gives every signal pin the antenna figures that a router needs 
    * - ``ANTENNAGATEAREA`` (``ANTENNAMODEL OXIDE1``)
      - gate area on the net, each cell pin's figure from the kit's LEF
 
-The gate and diffusion areas are given on the pin's layer and are sums over the net's cell pins, each pin counted with the largest entry of its LEF. That is how OpenROAD's antenna checker (``check_antennas``, and ``repair_antennas`` through it) reads a pin, and it reads no partial area at all. The figures were written for S18 and T25 in scratch sessions on their final databases, and once in the flow's own abstract session on S18 (``make ... run`` with the script sourced), which wrote the same LEF and a Liberty view identical to S18's. The slice's LEF then has figures at 288 signal pins. Every input but ``scan_mode``, which drives nothing inside the slice, has a gate area: 0.1092 um2 at 98 inputs, 0.1807 to 0.3146 um2 at 46 and 2.9016 um2 at one. Twelve inputs also have a diode of the slice's own (2.0154 um2 of diffusion), and each of the 142 outputs has its driver's diffusion (0.7068 or 0.7086 um2). The top's LEF has figures at 395 signal pins.
+The gate and diffusion areas are given on the pin's layer and are sums over the net's cell pins, each pin counted with the largest entry of its LEF. That is how OpenROAD's antenna checker (``check_antennas``, and ``repair_antennas`` through it) reads a pin, and it reads no partial area at all. The figures were written for S18 and T25 in scratch sessions on their final databases, and once in the flow's own abstract session on S18 (ORFS ``run`` with a copy of flow/common/abstract.tcl that sources the script after ``write_abstract_lef``), which wrote the same LEF and a Liberty view identical to S18's. The slice's LEF then has figures at 288 signal pins. Every input but ``scan_mode``, which drives nothing inside the slice, has a gate area: 0.1092 um2 at 98 inputs, 0.1807 to 0.3146 um2 at 46 and 2.9016 um2 at one. Twelve inputs also have a diode of the slice's own (2.0154 um2 of diffusion), and each of the 142 outputs has its driver's diffusion (0.7068 or 0.7086 um2). The top's LEF has figures at 395 signal pins.
 
 Read-back
 ~~~~~~~~~
@@ -206,36 +206,60 @@ The top's global route on the slice's figures
 
 flow/rfs_top/global_route.tcl no longer gives every slice input the default gate area of 0.1092 um2. The router's check reads the slice pins' gate and diffusion areas from the LEF as they stand. It does not read the slice's partial metal, so each input's gate area is reduced by that metal over the ratio limit of 200, summed over all layers, as is done for the SRAM pins. Where that would leave less than a tenth of the gate, the LEF's figure stands. On S18's LEF, 129 inputs get a reduced gate area. The three that do not (``ret_data[31]``, ``ret_data[6]`` and ``ret_slot[2]``) already carry 180, 207 and 191 times their gate area in the slice's metal.
 
-The diodes beside every gate that a slice output drives are gone. Each output's driver is in the abstract, so the router's check judges the top's gates on such a net as it judges any other. A diode stays beside each slice input pin that has no diode inside the slice (133 pins, 12 have one), since the repair could not protect those nets on its own. In a first trial with no diode at any slice net, the route stage ended with seven nets above the ratio after five rounds of repair in detailed routing, every one a return-bus input of a slice (``ret_data[4]``, ``ret_data[16]``, ``ret_data[19]``, ``ret_data[32]``, ``ret_data[62]``, ``ret_slot[0]``, ``ret_slot[7]``). On ``ret_data[32]`` the Metal4 wire at ``u_slice1``'s pin reached no diffusion below Metal5 (ratio 380 against 200). The repair's diodes for it were legalized outside the slice's keep-out, 17 to 21 um from the pins, and joined above the pin's wire, which is the case that the T20 diagnosis above describes.
+The diodes stay on every slice net that reaches a gate or diffusion inside the slice. Only ``scan_mode``, which drives nothing there, loses its four, so T25's tree gets 1,473 diodes beside slice pins instead of 1,477. Two scratch trials that dropped more of them failed:
 
-Both trials started from T25's tree (``4_cts.odb`` of the release 1.0 build, with the slice master given S18's figures as ``read_lef`` gives them) and ran the top's ORFS route stage in a scratch variant at three threads, with flow/rfs_top/config.mk and S18's LEF with figures. They are scratch runs. The figures of the release run will be recorded when the top has been rebuilt on the slice's new abstract.
+- With no diode at any slice net, the route stage ended with seven nets above the ratio after five rounds of repair in detailed routing, every one a return-bus input of a slice (``ret_data[4]``, ``ret_data[16]``, ``ret_data[19]``, ``ret_data[32]``, ``ret_data[62]``, ``ret_slot[0]``, ``ret_slot[7]``). On ``ret_data[32]`` the Metal4 wire at ``u_slice1``'s pin reached no diffusion below Metal5 (ratio 380 against 200). The repair's diodes on these nets stand outside the slices' keep-out, 17 to 21 um from the pins, and none joined that Metal4 wire below Metal5, which is the case that the T20 diagnosis above describes. The repair stage before fill found 30 nets again after its new route, and the trial was stopped there.
+- With diodes kept beside the 132 slice inputs whose gate has no diode inside the slice, and none beside the gates that slice outputs drive, the router's check found no net after the repairs, but the strict deck failed on the final GDS with 22 violations over 220 (ratios up to 912.9) and 12 standing. Ten of the 22 were traced in the final database, among them the four worst, and each is a top register or buffer on a net that a slice output drives (``req_data[7]`` of ``u_slice2``, ``oldest_seq[5]`` of ``u_slice0``, ``rob_data[10]`` of ``u_slice2`` and others), failing on Metal3 or Metal4. The slice's LEF gives these nets partial metal up to Metal5, so the slice's driver joins its pin only through Metal5, and the strict deck counts no diffusion on the top's Metal3 and Metal4 wire. The router's check counts the diffusion that the abstract gives at the pin from the pin's layer up, and so passed them.
+
+So the abstract's figures make the top's check see the real gates, but they cannot make the diodes unneeded. A LEF gives a pin's diffusion without the layer up to which it is joined, and OpenROAD's checker ignores the layer of every entry.
+
+Both trials started from T25's tree (``4_cts.odb`` of the release 1.0 build, with the slice master given S18's figures as ``read_lef`` gives them) and ran the top's ORFS stages from global route on in a scratch variant at three threads (the first was stopped in the repair stage before fill), with flow/rfs_top/config.mk and S18's LEF with figures. The present rule was run through global route only (``global_route``, ``repair_antennas`` and ``check_antennas`` in a scratch session). These are scratch figures. The figures of the release run will be recorded when the top has been rebuilt on the slice's new abstract.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Diodes beside slice pins
-     - Repair diodes, global route
+     - Repair diodes after global route
+     - Repair diodes after detailed routing, in all
      - Router's check after detailed routing
-     - Repair diodes, after detailed routing
-     - Strict deck
+     - Strict deck on the final GDS
    * - T25 (release 1.0), as built
      - 1,477
      - 27
-     - 0 nets
      - 52 (70 in ``6_final``)
+     - 0 nets
      - 0 violations
    * - scratch, no slice diodes
      - 12
      - 151
-     - 7 nets after five rounds
      - 356
-     - not run (stopped in the repair stage)
-   * - scratch, diodes at bare slice inputs
+     - 7 nets after five rounds
+     - not run
+   * - scratch, diodes at bare slice inputs only
      - 528
-     - @B_GRT@
-     - @B_DRT@
-     - @B_DRTDIODES@
-     - @B_STRICT@
+     - 35
+     - 38 (60 in ``6_final``)
+     - 0 nets after one round
+     - 22 over 220, 12 standing: FAIL
+   * - scratch, present script, global route only
+     - 1,473
+     - 26
+     - not run
+     - not run
+     - not run
 
-The first trial's repair stage before fill found 30 nets again after its new route and was stopped there.
+The first two rows of scratch figures come from the flow's own global route, which repairs timing before the antennas. The last row and T25's scratch rerun with the former script (1,477 beside slice pins, 17 from the repair) come from a session that runs only the router and the antenna repair. The second trial's ``6_final`` holds 588 diodes against T25's 1,547, and the flow's final report reads a setup worst slack of +0.35 ns (T25 +0.28 ns). Sign-off was not run on either trial.
+
+.. code-block:: text
+
+   rfs_top: FAIL Ant.b_Metal3 to Ant.b_TopMetal2 in rfs_top at (2567.885, 847.365) to (2568.015, 849.810) ratio 912.9
+   rfs_top: FAIL Ant.b_Metal3 to Ant.b_TopMetal2 in rfs_top at (1028.330, 843.530) to (1028.720, 846.000) ratio 623.6
+   rfs_top: FAIL Ant.b_Metal4 to Ant.b_TopMetal2 in rfs_top at (3665.450, 855.000) to (3665.840, 857.470) ratio 374.6
+   rfs_top: 396 report items, 34 violations, 22 over 220 or on another rule, 12 standing between 200 and 220
+   rfs_top: FAIL
+
+Open
+~~~~
+
+The present rule was not routed to the end, and the strict deck was not run on it. It keeps T25's diodes on every slice net but ``scan_mode`` and changes only the gate areas that the router's check reads, so its result is expected to follow T25's, and the release run will show it. Dropping the diodes beside gates that slice outputs drive would need the router's check to count the slice's driver only from the highest layer of the pin's partial metal up, or not at all (the outputs' diffusion taken out of the top's copy of the abstract before global routing). Neither was tried. The 12 slice inputs with a diode of their own were not tried without the top's diode either.

@@ -75,6 +75,11 @@ export HOLD_SLACK_MARGIN = 0.1
 # overflowed it through the gaps, and so did a 500 um wire limit in the repair stage (304 buffers), so
 # the repair stage mends only those port nets on the routed design, inputs and outputs.
 export RFS_ECO_CLOCK_TCL = $(RFS_FLOW)/rfs_slice/port_clock.tcl
+# The eco's clock buffers drive sinks up to 600 um away. Their new nets are estimated from placement
+# rather than timed without wire, which left S19 short of hold by 0.065 ns on a scan path and over the
+# slew limit at an SRAM data input once routed.
+export RFS_ECO_HOLD_MARGIN = 0.1
+export RFS_ECO_ESTIMATE_EDITS = 1
 export CAP_MARGIN = 20
 export SLEW_MARGIN = 20
 

@@ -32,16 +32,13 @@ foreach mterm [$slice_master getMTerms] {
   foreach area [dict values [dict get $figures metal]] {
     set inside [expr {$inside + $area}]
   }
-  if {[$mterm getIoType] eq "OUTPUT"} {
-    if {[dict get $figures diff] == 0} {
-      lappend guarded [$mterm getName]
-    }
-    continue
-  }
-  if {[dict get $figures diff] > 0 || $gate == 0} {
+  if {$gate == 0 && [dict get $figures diff] == 0} {
     continue
   }
   lappend guarded [$mterm getName]
+  if {[$mterm getIoType] ne "INPUT" || [dict get $figures diff] > 0} {
+    continue
+  }
   set area [expr {$gate - $inside / $ratio_limit}]
   if {$area < 0.1 * $gate} {
     continue
@@ -53,11 +50,12 @@ foreach mterm [$slice_master getMTerms] {
 puts "antenna gate areas reduced at slice pins: $gate_pins"
 puts "slice pins that keep a diode: [llength $guarded]"
 
-# A slice output's driver is in the abstract, so the router's check judges the top's gates on its net
-# as on any other. A slice input without a diode of its own keeps one beside its pin, because the
-# repair's diodes are legalized outside the slice's keep-out and the router may join them above the
-# pin's wire. On T25's tree, with the figures and no such diodes, seven return-bus nets still broke the
-# ratio at slice inputs after five rounds of repair in detailed routing.
+# Every slice net that reaches a gate or diffusion inside the slice keeps its diodes: beside the slice
+# pin for a net that the slice reads, and beside each gate input for a net that the slice drives. The
+# router's check credits a pin's diffusion to the top's wire on every layer, where the strict deck only
+# counts the slice's driver or diode as joined through the slice's own wiring, and the repair's diodes
+# are legalized outside the slice's keep-out. Scratch routes of T25's tree without these diodes failed
+# the strict deck at gates that slice outputs drive, and the repair did not clear seven slice inputs.
 set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
