@@ -87,7 +87,7 @@ $(eval $(call flow_stage,rfs_top,final,$(FLOW_STAMPS)/rfs_top.route,$(call stage
 # into the setup and hold values and joins the models. Every view is a table over these slews (ns),
 # which doc/integration.rst states as the ports' ranges. Reset ports keep no arc.
 VIEW_DATA_SLEWS := 0.005 0.05 0.15 0.4 0.8 1.5
-VIEW_CLOCK_SLEWS := 0.02 0.15 0.4
+VIEW_CLOCK_SLEWS := 0.01 0.15 0.4
 view_resets_rfs_slice :=
 view_resets_rfs_top := core_rst_n apb_presetn
 view_model = $(call orfs,$(1),$(view_rtl_$(1))) NUM_CORES=$(VIEWS_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl \
