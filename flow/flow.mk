@@ -27,7 +27,7 @@ stage_synth_rfs_slice = $(SLICE_RTL) flow/rfs_slice/config.mk constraints/rfs_sl
 stage_synth_rfs_top = $(TOP_RTL) flow/rfs_top/config.mk constraints/rfs_top_func.sdc
 stage_floorplan = flow/$(1)/config.mk flow/common/layer_rc.tcl flow/common/tracks.tcl flow/common/fastroute.tcl flow/common/floorplan.tcl \
   flow/common/keepout.tcl flow/$(1)/pins.tcl flow/$(1)/macros.tcl $(wildcard flow/$(1)/regions.tcl) flow/$(1)/pdn.tcl
-stage_place = flow/$(1)/config.mk flow/common/port_cells.tcl flow/common/scan_chains.tcl flow/common/ties.tcl flow/common/place_repair.tcl flow/$(1)/global_place.tcl
+stage_place = flow/$(1)/config.mk flow/common/port_cells.tcl flow/common/scan_chains.tcl flow/common/ties.tcl flow/common/place_repair.tcl flow/$(1)/global_place.tcl $(wildcard flow/$(1)/resize.tcl)
 stage_cts = flow/$(1)/config.mk flow/common/post_cts.tcl flow/common/clock_sinks.tcl $(wildcard flow/$(1)/post_cts.tcl flow/$(1)/pre_cts.tcl)
 stage_route = flow/$(1)/config.mk flow/common/eco.tcl flow/common/global_route.tcl flow/common/sram_antenna.tcl flow/common/pin_antenna.tcl flow/common/clock_sinks.tcl $(wildcard flow/$(1)/global_route.tcl flow/$(1)/eco.tcl flow/$(1)/port_clock.tcl)
 stage_final = flow/$(1)/config.mk

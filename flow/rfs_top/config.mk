@@ -61,6 +61,7 @@ export PDN_TCL = $(RFS_FLOW)/rfs_top/pdn.tcl
 # placement
 export PLACE_DENSITY = 0.45
 export POST_GLOBAL_PLACE_TCL = $(RFS_FLOW)/rfs_top/global_place.tcl
+export PRE_RESIZE_TCL = $(RFS_FLOW)/rfs_top/resize.tcl
 export POST_DETAIL_PLACE_TCL = $(RFS_FLOW)/common/place_repair.tcl
 
 # clock tree
