@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 set failures 0
 set open_items 0
 
-# misses that stand open in the pending list, keyed floorplan:LEVEL:ITEM
+# misses that stand open in the pending list, keyed floorplan-LEVEL-ITEM
 set pending [dict create]
 set pending_file signoff/pending
 if {[info exists ::env(RFS_PENDING)]} {
@@ -15,7 +15,7 @@ if {[info exists ::env(RFS_PENDING)]} {
 if {[file exists $pending_file]} {
   set stream [open $pending_file]
   foreach line [split [read $stream] "\n"] {
-    if {[regexp {^floorplan:(\S+):(\S+)\s+(.*)$} $line -> pending_level item reason] && $pending_level eq $level} {
+    if {[regexp {^floorplan-(rfs_slice|rfs_top)-(\S+)\s+(.*)$} $line -> pending_level item reason] && $pending_level eq $level} {
       dict set pending $item $reason
     }
   }
@@ -458,7 +458,7 @@ if {$misplaced > 0} {
 }
 
 # first cell of each input net at its pin
-set port_reach 75.0
+set port_reach 100.0
 set port_far 0
 set port_worst 0.0
 set port_inputs 0

@@ -72,9 +72,10 @@ puts "port output registers resized for long nets: $resized"
 # 0.595 ns of slew, which an sg13g2_buf_1 missed on a 475 um net in S16, so for nets to an SRAM the
 # reach is 150 um. This runs after the eco stage's design repair, which adds buffers of its own, and
 # before its timing repair, since sizing up a driver after hold repair left two SRAM inputs 0.01 ns short
-# of hold in S17.
+# of hold in S17. In S21 an sg13g2_buf_2 of placement repair drove a 330 um net to an SRAM data input
+# with 0.756 ns, so it is sized up too.
 proc ::rfs_eco_after_repair {} {
-  set stronger {sg13g2_buf_1 sg13g2_buf_2 sg13g2_inv_1 sg13g2_inv_2 sg13g2_nand2_1 sg13g2_nand2_2
+  set stronger {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_inv_1 sg13g2_inv_2 sg13g2_nand2_1 sg13g2_nand2_2
     sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2}
   set resized 0
   foreach inst [[ord::get_db_block] getInsts] {
