@@ -20,11 +20,11 @@ Integration receives the files below. ``make views`` writes each level's set int
      - ``make views``
      - S18, T25
    * - ``LEVEL.lef``
-     - abstract with signal and supply pins and obstructions
+     - abstract with signal and supply pins, obstructions and each signal pin's antenna figures (gate, diffusion and partial metal areas)
      - ``make views``
      - S18, T25
    * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
-     - timing model at each corner, each written in a session of its own
+     - timing model at each corner, with setup and hold tables over the input and clock slews (Timing models)
      - ``make views``
      - S18, T25
    * - ``LEVEL.v``
@@ -52,13 +52,86 @@ Integration receives the files below. ``make views`` writes each level's set int
      - ``make kit`` runs it
      - none
 
-The slice's LEF and Liberty are copies of the views that the top was built and signed off on (``make rfs_slice-views``). They read the flow's nominal extraction at every corner. The top's Liberty reads each corner's own parasitics. The kit's extraction rules are nominal only, so the slow and fast parasitics take the extracted capacitance times 1.12 and 0.88, as sign-off does, and keep the nominal resistance.
+The Liberty views of both levels read each corner's own parasitics. The kit's extraction rules are nominal only, so the slow and fast parasitics take the extracted capacitance times 1.12 and 0.88, as sign-off does, and keep the nominal resistance. The slice's LEF and Liberty views are the ones that the top is built and signed off on. ``make rfs_slice-views`` copies them into the slice's flow results, where the top's flow and sign-off configuration read them, and the top's flow follows their content.
+
+Each signal pin of both abstracts gives the gate area behind it inside the level (``ANTENNAGATEAREA``), the diffusion area of its driver and diodes (``ANTENNADIFFAREA``), and the metal and cut area that its net already has inside the level, by layer (``ANTENNAPARTIALMETALAREA``, ``ANTENNAPARTIALCUTAREA``), taken from the final database by flow/common/lef_antenna.tcl. ``make check-views`` recomputes them from the database. The chip's router should count the partial areas against its own wire. The top's router reads the slice's gate areas, less the slice's own metal at the ratio limit, and keeps a diode beside each slice net, because its check credits a slice driver's diffusion on layers that the driver reaches only through the slice's Metal5 (runs/antenna.rst).
 
 The slice holds four ``RM_IHPSG13_2P_512x32_c2_bm_bist`` and the top two ``RM_IHPSG13_2P_512x16_c2_bm_bist`` and four ``rfs_slice``, so the block holds eighteen SRAMs. None of the withdrawn shape is placed at either level.
 
 The top's abstract blocks Metal1 to TopMetal1 over the whole outline and leaves TopMetal2 free apart from its supply pins. ``VDD`` and ``VSS`` are horizontal TopMetal2 straps, 5 um wide at a pitch of 75.6 um, that run the full width of the die, so the chip's grid can join them along their length or at the west and east edges. The slice's supply pins are vertical TopMetal1 straps across its height, which the top joins from TopMetal2.
 
 The mode constraints are written by the timer from the files in ``constraints/``, which read the sign-off's ``sdc.tcl``. Their port budgets count from the clock pin of one register near the mean clock arrival over the slow and fast corners (``-reference_pin``), so they serve only with the netlist and parasitics. A budget for the Liberty view counts from the clock pin instead, later by that register's clock arrival (runs/views.rst).
+
+Timing models
+-------------
+
+Each Liberty view is written by the timer's model writer from the final database and the level's flow constraints, without their driving cells, one corner to a session. Setup and hold values carry the 5% OCV derate as sign-off applies it. A second session reads every library with its cell delays, and the parasitics with their resistance, scaled by 0.95 and 1.05, so that a setup value holds the late data and the early clock, and a hold value the reverse. Clock-to-output arcs and the clock tree's latency stay nominal, because the chip derates them as cell arcs.
+
+Setup and hold values are tables over the clock's slew (``index_1``, at 0.01, 0.15 and 0.4 ns) and the input's slew (``index_2``, at 0.005, 0.05, 0.15, 0.4, 0.8 and 1.5 ns). Clock-to-output arcs and the clock latency are tables over the clock's slew. Every input pin states the top of its range as ``max_transition``, and the chip must drive each input inside that range. The ranges hold the slews that the ``sg13g2_buf_4`` driver of each level's SDC gives (flat timing, fast to slow corner) and the slews at which the top drives the slices (flat timing of T25 with S18, slow corner, at the slices' first cells).
+
+.. list-table:: Input slew ranges (ns)
+   :header-rows: 1
+
+   * - Level
+     - Ports
+     - Range
+     - Slews seen
+   * - ``rfs_slice``
+     - every data, test and reset input
+     - 0.005 to 1.5
+     - 0.010 to 0.286 behind the SDC's driver, up to 1.372 from the top (``ret_valid`` of ``u_slice2``, ``cfg_age_cap`` 1.235, ``disp_data`` 1.153, ``scan_in`` 1.059)
+   * - ``rfs_slice``
+     - ``core_clk``
+     - 0.01 to 0.4
+     - 0.054 to 0.163 behind the SDC's driver, up to 0.150 from the top's tree
+   * - ``rfs_top``
+     - every data, test and reset input
+     - 0.005 to 1.5
+     - 0.010 to 0.927 behind the SDC's driver (the highest at ``scan_mode``, whose net reaches every slice)
+   * - ``rfs_top``
+     - ``core_clk``, ``apb_pclk``
+     - 0.01 to 0.4
+     - 0.055 to 0.228 behind the SDC's driver
+
+The top's reset ports (``core_rst_n`` and ``apb_presetn``) have no arc in its views. They are asserted asynchronously and released through a synchronizer, and any arc to a clock would hold the clock latency to the synchronizer, which no chip constraint can take out again. The chip bounds its own delay to each reset pin and adds the block's delay from the pin, which must stay within the bound below at every corner. The figure is the largest delay from the pin over its hundred worst paths in flat timing (``make check-views``, which fails above the bound). The slice's ``rst_n`` is driven by the top's core reset synchronizer and released on ``core_clk``, so its view keeps recovery and removal tables like any clocked input, and the top's sign-off times the release into each slice.
+
+.. list-table:: Reset delay from the pin (ns), S18 and T25 flat
+   :header-rows: 1
+
+   * - Port
+     - Mode
+     - slow
+     - typical
+     - fast
+     - Bound
+   * - ``core_rst_n``
+     - func
+     - 0.330
+     - 0.200
+     - 0.126
+     - 0.5
+   * - ``apb_presetn``
+     - func
+     - 0.341
+     - 0.208
+     - 0.128
+     - 0.5
+   * - ``core_rst_n``
+     - shift
+     - 5.209
+     - 3.168
+     - 1.973
+     - 6.0
+   * - ``apb_presetn``
+     - shift
+     - 3.002
+     - 1.856
+     - 1.176
+     - 4.0
+
+In the functional mode each top-level reset reaches only its synchronizer. In the shift mode the synchronizers are bypassed and each reset reaches every flip-flop of its domain, the slices' included.
+
+A view's arcs start at a ramp into one lumped pin capacitance, while the layout drives an RC net from the port. The slice's views agree with flat timing of S18 within 0.014 ns at every port, corner and mode, and ``make check-views`` holds every port to 0.02 ns (runs/views.rst). The top's views agree within 0.030 ns at the slow corner, 0.027 ns at the typical and 0.021 ns at the fast. The excess over 0.02 ns comes from the top's ``core_clk`` net, which carries 0.136 pF of wire before its first cell. The view lumps that wire into the pin, so its clock arrives about 0.03 ns late against every port, early for hold at the outputs and late for setup at the inputs. With every port driven by a ramp at its own slew in both runs, the top's ports agree within 0.012 ns. Until the top's first cells stand at their pins, the chip must add 0.03 ns to every setup and hold requirement that it takes from the top's views, or time the block from its netlist and parasitics.
 
 Pins
 ----
@@ -491,3 +564,70 @@ The static IR drop limit of 3% per rail is shared between the levels as given in
      - 15.5 mW, of which 8.75 mW in the clock network and 0.77 mW in the SRAMs
 
 The activity comes from the workload run without cell delays, so glitch power is not counted. The top's figure counts each slice with its own run's power.
+
+Fill
+----
+
+The block is delivered without density fill. The final GDS of both levels (S18, T25) holds no shape on the kit's filler, no-fill or slit datatypes (22, 23 and 24) of any layer, because the flow's fill stage (``6_1_fill``) copies the routed database unchanged. Every free site of the cell rows holds a row filler cell (``sg13g2_fill_1``, ``sg13g2_fill_2``, ``sg13g2_fill_4`` and ``sg13g2_fill_8``), 28,093 in each slice and 150,444 in the top outside its slices. These are kit cells with Activ and GatPoly in their layout, and they count in the densities below. Pin shapes lie on the pin datatype (2) over drawn metal, so the density rules, which read the drawing, filler and slit datatypes, see all of the block's metal.
+
+The kit's density rules give each level's figures below (``make density``, runs/fill.rst). Neither GDS holds a prBoundary or a seal ring, so the rules take the layout extent, which is the die. The top's figures include its four slices. The fill to add is the kit's minimum less the block's figure, as a share of the level's area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Kit's global rule (%)
+     - ``rfs_slice``, S18 (%)
+     - ``rfs_top``, T25 (%)
+     - Fill to add in ``rfs_top`` (%)
+   * - Activ
+     - 35 to 55
+     - 35.70
+     - 33.53
+     - 1.47
+   * - GatPoly
+     - at least 15
+     - 19.86
+     - 22.78
+     - none
+   * - Metal1
+     - 35 to 60
+     - 30.96
+     - 26.35
+     - 8.65
+   * - Metal2
+     - 35 to 60
+     - 23.73
+     - 17.42
+     - 17.58
+   * - Metal3
+     - 35 to 60
+     - 28.73
+     - 21.73
+     - 13.27
+   * - Metal4
+     - 35 to 60
+     - 27.50
+     - 19.52
+     - 15.48
+   * - Metal5
+     - 35 to 60
+     - 11.34
+     - 9.00
+     - 26.00
+   * - TopMetal1
+     - 25 to 70
+     - 5.81
+     - 5.70
+     - 19.30
+   * - TopMetal2
+     - 25 to 70
+     - 0
+     - 13.12
+     - 11.88
+
+The global rules hold for the whole chip, so the chip's fill can make up these figures anywhere on the die. The window rules differ. Every 800 x 800 um window must hold 25 to 65% Activ and 25 to 75% of each of Metal1 to Metal5, and since the top measures 4,040 x 2,020 um, windows lie wholly inside it. Their fill must therefore be placed inside the block. Activ passes in every window at both levels. In the top every window is short of Metal2 and Metal5, and the lowest windows hold 21.10% Metal1, 11.52% Metal2, 14.31% Metal3, 10.88% Metal4 and 4.53% Metal5. TopMetal2 of the top holds only the supply straps, and the chip's own grid on that layer adds to it.
+
+Sign-off extracted both levels without fill, with the kit's OpenRCX rules. These rules give a wire's capacitance against shapes beside, above and below it out to a largest spacing, which is 2.16 um on Metal1, 2.52 um on Metal2 to Metal5, 19.68 um on TopMetal1 and 24 um on TopMetal2. A fill shape that lies, in plan, further than that spacing from every shape of the block on each layer leaves the signed-off parasitics exactly as they are. That keep-away is not a fill plan, though. On S18 it leaves 0.6% of the slice's area open on any layer, and the Metal2 keep-away alone leaves 8.0%, where 11.3% of Metal2 is lacking.
+
+The chip's fill may therefore be placed over and inside the block on every layer, at no less than the kit's own spacings to the block's shapes (0.42 um on Metal1 to Metal5 and 3 um on TopMetal1 and TopMetal2, as the kit's filler rules give, and the Activ and GatPoly filler rules for those layers). The block's signed-off timing then no longer holds as it stands. The chip must extract the block with its fill in place, with the kit's rules and sign-off's corner factors (capacitance times 1.12 at slow and 0.88 at fast, nominal resistance), and time it with the block's constraints in both modes at the slow and fast corners. The fill's effect must fit in the margins of the signed-off runs: setup +0.139 ns and hold +0.050 ns in the top (T25), +0.389 ns and +0.048 ns in the slice (S18), and +0.369 ns and +0.014 ns in the flat run of T25 with S18. Where the chip places no fill inside the keep-away above, the signed-off timing holds without this check.

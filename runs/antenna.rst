@@ -1,7 +1,7 @@
 Strict antenna check
 ====================
 
-Sign-off's antenna check does not see violations on nets that cross the slice's edge, where the slice's abstract gives no gate area at its pins. The kit's KLayout antenna deck treats every net that reaches a driver's diffusion as protected by a diode, so a gate whose long wire reaches the diode only through a higher metal passes it too. ``make antenna`` runs a stricter copy of the kit's deck on each level's final GDS (``make antenna-rfs_slice``, ``make antenna-rfs_top``), one level after the other, as a step of ``make signoff``.
+Sign-off's antenna check reads the slice's abstract at nets that cross the slice's edge. Up to release 1.0 that abstract gave no gate area at its pins, and since then it gives the gate, diffusion and partial metal areas of each pin (section Antenna figures in the abstracts below). The kit's KLayout antenna deck treats every net that reaches a driver's diffusion as protected by a diode, so a gate whose long wire reaches the diode only through a higher metal passes it too. ``make antenna`` runs a stricter copy of the kit's deck on each level's final GDS (``make antenna-rfs_slice``, ``make antenna-rfs_top``), one level after the other, as a step of ``make signoff``.
 
 Deck and verdict
 ----------------

@@ -330,3 +330,5 @@ The slice's views pass at every port, corner and mode. The top's scan inputs now
      - FAIL, 7 groups, up to 0.042 ns optimistic at the outputs
 
 Not run: ``make check-views`` was not run as one target, since its flat references had been run just before. Its abstract, GDS and hand-off netlist checks were therefore not run on these views, and the typical and fast corners were not run with ramps. The top was not rebuilt on the new slice views, and ``make signoff`` was not run.
+
+Two settings changed after this run. The slice's ``rst_n`` is released by the top's core reset synchronizer on ``core_clk`` and budgeted like any clocked input in constraints/rfs_slice.sdc, so its view keeps its tables and the top's sign-off times the release into each slice. Only the top's ``core_rst_n`` and ``apb_presetn`` are listed as resets without arcs, and the check for a clocked reset arc was seen failing with the slice's ``rst_n`` listed but has not been run on the top's views. The clock's slew axis starts at 0.01 ns, because with its buffer at the pin the slice's ``core_clk`` sees 0.019 ns behind the SDC's driver at the fast corner, and the view script stopped on the former first point of 0.02 ns.
