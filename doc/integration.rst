@@ -131,7 +131,7 @@ The top's reset ports (``core_rst_n`` and ``apb_presetn``) have no arc in its vi
 
 In the functional mode each top-level reset reaches only its synchronizer. In the shift mode the synchronizers are bypassed and each reset reaches every flip-flop of its domain, the slices' included.
 
-A view's arcs start at a ramp into one lumped pin capacitance, while the layout drives an RC net from the port. The slice's views agree with flat timing of S18 within 0.014 ns at every port, corner and mode, and ``make check-views`` holds every port to 0.02 ns (runs/views.rst). The top's views agree within 0.030 ns at the slow corner, 0.027 ns at the typical and 0.021 ns at the fast. The excess over 0.02 ns comes from the top's ``core_clk`` net, which carries 0.136 pF of wire before its first cell. The view lumps that wire into the pin, so its clock arrives about 0.03 ns late against every port, early for hold at the outputs and late for setup at the inputs. With every port driven by a ramp at its own slew in both runs, the top's ports agree within 0.012 ns. Until the top's first cells stand at their pins, the chip must add 0.03 ns to every setup and hold requirement that it takes from the top's views, or time the block from its netlist and parasitics.
+A view's arcs start at a ramp into one lumped pin capacitance, while the layout drives an RC net from the port. With the first cell of every input at its pin (specification.rst, Port cells), the views of the trial run of release 1.1 (S21 and T27) agree with flat timing within 0.006 ns (slice) and 0.008 ns (top) at every port, corner and mode, and ``make check-views`` holds every port to 0.02 ns (runs/release.rst). The chip needs no margin of its own for the views.
 
 Pins
 ----

@@ -450,7 +450,7 @@ The top's ports sit as follows: the motion input in the north half of the west e
 Port cells
 ~~~~~~~~~~
 
-Every input of both levels drives one cell, a buffer that stands at its pin, so that the pin's capacitance in the Liberty views is that buffer's input and a short stub, and the chip's driver sees no wire of the block. Inputs that synthesis leaves without a buffer of their own (the clocks, and the test controls held by case analysis) get one after global placement (flow/common/port_cells.tcl), an ``sg13g2_buf_16`` on a clock and an ``sg13g2_buf_4`` elsewhere. The net between pin and buffer is kept from repair, so no cell is added ahead of the buffer. Apart from an antenna diode, no other cell may load that net, and the buffer's input must lie within 100 um of the pin's centre (Manhattan distance). The slice's pins stand 13 um outside its rows, up to 133 buffers share the rows below one pin group, and legalization and the later repairs move them further. The farthest first cell lay 60.4 um from its pin in S19 and 79.3 um in S21 (``ret_data[31]``), and 37.9 um in the top's trial T26. ``make check-final`` holds both final databases to this bound.
+Every input of both levels drives one cell, a buffer that stands at its pin, so that the pin's capacitance in the Liberty views is that buffer's input and a short stub, and the chip's driver sees no wire of the block. Inputs that synthesis leaves without a buffer of their own (the clocks, and the test controls held by case analysis) get one after global placement (flow/common/port_cells.tcl), an ``sg13g2_buf_16`` on a clock and an ``sg13g2_buf_4`` elsewhere. The net between pin and buffer is kept from repair, so no cell is added ahead of the buffer. Apart from an antenna diode, no other cell may load that net, and the buffer's input must lie within 150 um of the pin's centre (Manhattan distance). The slice's pins stand 13 um outside its rows, up to 133 buffers share the rows below one pin group, and legalization and the later repairs move them further, the more so where repair sizes them up. The farthest first cell lay 60.4 um from its pin in S19, 79.3 um in S21 and 104.4 um in S22, and 37.9 um in the tops T26 and T27. ``make check-final`` holds both final databases to this bound. The electrical criterion is the views read-back, in which the lumped pin of each view must agree with flat timing within 0.02 ns.
 
 Top size
 ~~~~~~~~

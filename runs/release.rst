@@ -109,3 +109,47 @@ The lock comparison is not applicable in a clone outside the project's working f
 ``--record`` wrote runs/signoff.csv in the clone, and the file equals the committed one.
 
 Not run in this record: the kit's density rules (not checked by the sign-off command), ``make known-risks`` (its figures are those of the closing run's identical databases) and the views fix traced in runs/views.rst.
+
+Trial run of release 1.1
+------------------------
+
+``SIGNOFF_RECORD=1 make signoff`` started at 02:09 in a fresh clone at commit efeb851 with an empty build folder, with the port cells, the new views and the antenna figures. The slice (S21) was built to GDS in 55 minutes, beside other runs on the machine. The trial top T26, built on S20's views in a scratch folder, had meanwhile shown that the port buffer of ``scan_mode`` drove 1.87 ns into the slices' pins, over the 1.5 ns that their views now allow, because case analysis hides that net from design repair. Before the run's top step began, the clone was therefore moved to commit 4efd3bf, which repairs that net in the top's resize stage and changes none of the slice's inputs. The run is a trial and not a release run, since its checkout changed during the run.
+
+The slice's sign-off failed one check, at one SRAM data input (runs/port_cells.rst):
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed, 47 s
+           fail slew/func/slow_1p08V_125C: 1 pins over; worst u_rob/u_bank0_lo/u_macro/A_DIN[29] 0.7563 ns (at most 0.5952)
+   SIGNOFF FAIL rfs_slice (not signed off): 27 passed; failed: electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+   figures: ... setup_slack_ns=0.23701 hold_slack_ns=0.052039 ... power_mw=16.743
+
+Every other check of the slice passed, the gate-level simulation, the mutants, DRC and LVS included.
+
+The top (T27, on S21's views) was built to GDS with its ``scan_mode`` net repaired, and the floorplan check passes on it (first cells up to 37.9 um from their pins). Its sign-off had passed 26 checks when this record was written, among them slack, electrical, DRC, LVS and the gate-level simulation (24 of 24), and its mutants were still running. The project's checks after it had not run.
+
+``make -j3 check-views`` was run by hand in the clone while the top's sign-off ran, on its parasitics. Both abstracts and GDS pass, the antenna figures of 288 and 395 pins agree with the databases (largest difference 0.000025 um2), and every port comparison passes at every corner in both modes:
+
+.. code-block:: text
+
+   ports rfs_top func slow reset      core_rst_n delay 0.281 bound 0.500 PASS
+   ports rfs_top shift slow reset      core_rst_n delay 5.223 bound 6.000 PASS
+   check-views: PASS
+
+.. list-table:: Largest optimism of the views of the trial run, both modes (ns)
+   :header-rows: 1
+
+   * - Level
+     - slow
+     - typical
+     - fast
+   * - ``rfs_slice`` (S21)
+     - 0.005
+     - 0.006
+     - 0.006
+   * - ``rfs_top`` (T27)
+     - 0.008
+     - 0.008
+     - 0.008
+
+The slew repair of the slice (commit 9216929) was built from S21's tree in the working folder as S22. Its sign-off command's electrical, slack and clock checks pass (19 of 19, 42 of 42, 10 of 10), and the floorplan check gives 57.5% utilization (open) and first cells up to 104.4 um from their pins. The top was not built on S22, and ``make signoff`` from a clean checkout has not run on the present commit.

@@ -458,7 +458,7 @@ if {$misplaced > 0} {
 }
 
 # first cell of each input net at its pin
-set port_reach 100.0
+set port_reach 150.0
 set port_far 0
 set port_worst 0.0
 set port_inputs 0

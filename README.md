@@ -4,7 +4,7 @@ The reference-fetch scheduler is the DRAM-bank-aware reorder block of a 1080p60 
 
 ![rfs_top after routing (T25): four slices around the central channel, front end in the west column, retire queue in the east column](runs/rfs_top_final.png)
 
-**Status: release 1.0 at commit c042338. Both levels pass sign-off (SIGNOFF PASS) on the release run's builds; the Liberty views' port timing stands open.** `SIGNOFF_RECORD=1 make signoff` ran at c042338 in a fresh clone with an empty build folder (runs/release.rst). It rebuilt S18 and T25 from the sources, byte for byte the databases of the closing run, and the slice's sign-off gave SIGNOFF PASS (28 checks). The top's sign-off passed 28 checks and failed one, the gate-level simulation, whose compile was ended by a signal from outside the run. Run again alone in the same clone on the same build, the top's sign-off gave SIGNOFF PASS (29 checks), and a second `make signoff` in that clone on the same build gave SIGNOFF PASS at both levels. The project's checks in that run passed: the floorplan targets, flat timing in both modes and corners (setup +0.369 ns, hold +0.014 ns), clock-pin slew, the scan flush (15 of 15 chains), the four-state run and the strict antenna check of both levels. The views read-back passes its abstract and GDS checks and fails at the Liberty views' port timing, whose causes are traced (signoff/pending, runs/views.rst). The sustained workload gives 1000 beats per 1,000 cycles at every one of the nine seeds with the oldest-work arbiter (runs/bench_throughput.rst).
+**Status: release 1.0 (commit c042338) is signed off at both levels (SIGNOFF PASS, runs/release.rst). Release 1.1, whose timing views, port cells, antenna figures and fill policy have landed, is not signed off yet.** Its trial run (runs/release.rst) rebuilt both levels, and its views read-back passed, but the slice missed the slew limit at one SRAM data input and the floorplan check's utilization (runs/port_cells.rst). The repair for the slew has landed, and `make signoff` from a clean checkout has not run on the present commit. The figures below are release 1.0's.
 
 ## Targets and results
 
@@ -60,7 +60,7 @@ The project needs the installed IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`), OpenROA
 | Command | What it does |
 |---|---|
 | `make ci` | the landing checks, as `.ci/run` runs them: kit link test, reference model tests, bench and mutants on both levels, slice flow to global placement, early sign-off and floorplan checks of both levels |
-| `make signoff` | both levels from the sources to GDS, the hand-off views, `signoff run` on the slice and then on the top, then the floorplan targets on the final databases, flat timing, the views read-back, clock-pin slew, the scan flush, the four-state run and the strict antenna check |
+| `make signoff` | both levels from the sources to GDS, the hand-off views, `signoff run` on the slice (beside the top's flow) and then on the top, then the floorplan targets on the final databases, flat timing, the views read-back, clock-pin slew, the scan flush, the four-state run and the strict antenna check |
 | `make bench` | `signoff run --only lock,design,bench` on both levels |
 | `make model` | the Murphi models (about 12 minutes) |
 | `make rfs_slice-final`, `make rfs_top-final` | the flow of each level to GDS; each stage restarts from the stage before and is redone when its inputs' content changes |
@@ -68,6 +68,8 @@ The project needs the installed IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`), OpenROA
 | `make flat-timing`, `make clock-slew` | flat timing of the top with every slice instance, and clock-pin slew of each level, on the sign-off runs' netlists and parasitics |
 | `make scan-flush`, `make fourstate` | the scan flush of every chain on the final netlists, and the four-state Icarus run of the top's RTL |
 | `make antenna`, `make antenna-rfs_slice`, `make antenna-rfs_top` | the antenna check of each level's final GDS by a stricter copy of the kit's deck, made at run time, which counts a diode only from the layer where it joins (runs/antenna.rst); a step of `make signoff` |
+| `make density` | the kit's density rules on both final GDS files, a record for the chip's fill (runs/fill.rst) |
+| `make excerpts SLICE_RUN=.. TOP_RUN=.. COMMIT=..` | report excerpts of a signed-off run into `runs/excerpts/` |
 | `make known-risks` | the rows of the specification's known-risk table, timed on the sign-off runs' netlists and parasitics (flat top and slice alone, one session a corner) |
 | `make check-floorplan`, `make check-final` | floorplan and scan targets on the placed and on the final databases |
 | `make early` | `signoff run --early` on both placed levels |
@@ -78,27 +80,27 @@ Each of the project's own checks has a `-fault` target (or `check-floorplan-faul
 
 Figures come from the commits and runs named above; runs/index.rst lists every decisive run and its record.
 
-Closed:
+Closed in release 1.0 (runs/release.rst and the records it names): throughput at every seed of the workload with the oldest-work arbiter, the slice on the specification's die area and the top at its aspect, both levels signed off in the release run, flat timing in every mode and corner, the strict antenna check, hand-off views and integration notes, and the project's own checks, each seen failing on a bad input.
 
-- throughput: the request arbiter serves overdue queue heads and then the slice with the oldest work, from each request's sequence number and each slice's oldest window entry (commit 5e7c52c, design review R24 to R32); the workload gives 1000 at every seed, and `+test=agecap` checks the rule and its bound of ten grants from the request order at `mreq` (runs/bench_throughput.rst);
-- the slice on the specification's die area: bank 0 on the south edge and bank 1 on the north edge with one band between them; the arbiter's 21 new outputs on the west side, and the column gap held sparse during global placement (runs/slice_outline.rst); 55.0% utilization on the final database;
-- the slice's sign-off misses of S15 (capacitance at a port register and a repair buffer), S16 (slew at an SRAM input) and S17 (hold at two SRAM inputs), by sizing long-net drivers between the repair stage's design and timing repairs (runs/signoff_rfs_slice.rst);
-- the strict antenna check: the slice's repair counts the SRAM pins' internal metal and leaves the outside wire 85% of the ratio, and neither S18 nor T25 has a violation (runs/antenna.rst);
-- both levels signed off on the locked outline and aspect (S18, T25) in the release run, flat timing passes in every mode and corner;
-- the top at the specification's aspect on the new slice, and its clock tree (runs/top_route.rst); hand-off views of both levels (`make views`, runs/views.rst); integration notes (doc/integration.rst); the known-risk table in the specification, measured on S18 and T25 by `make known-risks`, which times its rows from a run's sign-off outputs;
-- `WINDOW_DEPTH` stays 26: 24 entries give the placed count nearest 16,000 (15,848) but lose throughput at two seeds (runs/placement.rst);
-- the project's own checks, each seen failing on a bad input: flat timing, clock-pin slew, scan flush, four-state run, floorplan targets, views read-back, strict antennas, known risks.
-- slice mutant 12, which survived the release run's sign-off (bit 2 of window entry 21's sequence number in the oldest-entry select): the bench places the oldest burst in each window entry in turn (commit b4aa880, after the release), and the slice's mutant check on that bench catches 30 of 30 (runs/mutants.rst);
+Landed for release 1.1, not yet signed off:
+
+- Liberty views written at the causes traced in runs/views.rst: each corner's own parasitics, inputs behind the SDC's driver, setup and hold with the 5% derates as tables over the clock's and the input's slew, a stated slew range (`max_transition`) on every input, and no arc on the top's resets, whose delay bound doc/integration.rst gives. `make check-views` compares both modes at every corner at 0.02 ns. On S18 the slice's views agree within 0.014 ns;
+- port cells: every input of both levels drives one buffer at its pin, held to 100 um by `make check-final` (specification.rst, Port cells; runs/port_cells.rst);
+- antenna figures on every signal pin of both abstracts, read back by `make check-views`; the top's router reads the slice's gate areas and keeps its diodes on slice nets (runs/antenna.rst);
+- the fill policy and the kit's density figures (doc/integration.rst, Fill; runs/fill.rst), `make excerpts` for the report excerpts of a signed-off run, and flat timing's paths across the slice edge.
 
 Open (with their figures in `signoff/pending` where a check judges them):
 
-- the Liberty views of both levels differ from flat timing at their ports by more than the 0.02 ns that `make check-views` allows (slice 0.28 ns at `req_data[25]`, top 0.31 ns at its data ports and 3.37 ns at `core_rst_n`, release run). The causes are traced (runs/views.rst). A scratch fix of the view script brings the slice within 0.02 ns, but it rebuilds the top and has not been run through `make signoff`, and the top keeps a lumped-pin error of up to 0.034 ns, the scan inputs' slew and its resets' clock latency;
-- the top's sign-off in the release run failed at its gate-level simulation only, because the compile was ended from outside the run; the pass comes from running it again on the same build, alone and in a second `make signoff` in the same clone (runs/release.rst);
-- the top's own logic is 24,008 final cells against an estimate of 13,000 (specification, Top size);
-- the arbiter's order is judged by the bench only where every burst was dispatched before the memory ran, since the specification gives no lower bound on the arbiter's request latency that a check under random traffic needs, and the stalled rounds' refill allowance is an assumption of the same kind (runs/bench_throughput.rst). The workload reached 998 at one of 27 further seeds.
+- release 1.1's `make signoff` from a clean checkout. The trial run's slice (S21) fails the sign-off command's slew check at one SRAM data input (0.756 ns against 0.595), whose repair has landed and gives 19 of 19 electrical items on S22, built from it in the working folder. The trial top T27 on S21's views passed every sign-off check that had ended when this was written (26, with slack, electrical, DRC, LVS and the gate-level simulation), and its mutants were still running. The trial's views read-back passed at both levels, within 0.006 ns (slice) and 0.008 ns (top) of flat timing at every port, corner and mode;
+- the slice's utilization of 57.4% on S21 against the floorplan check's 56% (signoff/pending);
+- the port buffers move away from their pins in the later repairs, up to 104.4 um in S22, so the bound is 150 um where the buffers could be kept at their first legal place (runs/port_cells.rst);
+- the top's own logic, 24,008 final cells in T25 against an estimate of 13,000 (specification, Top size);
+- the arbiter's order is judged by the bench only where every burst was dispatched before the memory ran, since the specification gives no lower bound on the arbiter's request latency, and the stalled rounds' refill allowance is an assumption of the same kind (runs/bench_throughput.rst). The workload reached 998 at one of 27 further seeds.
 
-`.ci/run` in a fresh clone (empty HOME) at commit f8d001d: `ci: 10 passed, 0 failed` in 16 minutes.
+`.ci/run` in a fresh clone (empty HOME) at commit 4efd3bf: `ci: 10 passed, 0 failed` in 21 minutes.
 
 ## Release
 
-Release 1.0 is commit c042338. Its `SIGNOFF_RECORD=1 make signoff` from a fresh clone with an empty build folder is described in runs/release.rst, and its figures are those of the table above (runs/signoff.csv). The run ended with two steps listed, the top's sign-off (its gate-level simulation's compile ended by an outside signal, SIGNOFF PASS when run again on the same build, alone and in a second `make signoff` in the same clone, which listed only the views read-back) and the views read-back (the Liberty views' port timing, in signoff/pending). Later commits change documents and records, and add one bench round (b4aa880) that catches slice mutant 12. The hand-off files are listed in doc/integration.rst with the run that made them.
+Release 1.0 is commit c042338. Its `SIGNOFF_RECORD=1 make signoff` from a fresh clone with an empty build folder is described in runs/release.rst, and its figures are those of the table above (runs/signoff.csv). The top's sign-off in that run failed only at its gate-level simulation, whose compile was ended by a signal from outside the run, and gave SIGNOFF PASS when run again on the same build, alone and in a second `make signoff` in the same clone. The views read-back failed at the Liberty views' port timing. The hand-off files are listed in doc/integration.rst with the run that made them.
+
+Release 1.1 has no release commit yet. Its trial run is described in runs/release.rst.
