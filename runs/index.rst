@@ -347,4 +347,65 @@ One row for each run that decided something. Timing is at the slow corner (1.08 
      - 24,008
      - 546,162 um2
 
-Records: placement.rst (the floorplan and window-depth decisions), slice_outline.rst, slice_route.rst, top_route.rst, signoff_rfs_slice.rst, signoff_rfs_top.rst, flat_timing.rst, scan_and_fourstate.rst, coverage.rst, bench_throughput.rst, mutants.rst, kit_withdrawal.rst, views.rst, antenna.rst, release.rst, fill.rst. Report excerpts are in excerpts/. ``make excerpts`` writes those of a signed-off run (worst paths of each level, flat paths across the slice edge and the final global route), each file named after its run. The layout pictures of the placed levels are rfs_slice_place.png and rfs_top_place.png, and of the final levels rfs_slice_final.png (S18) and rfs_top_final.png (T25). Sign-off's figures of record are in signoff.csv.
+   * - S19
+     - slice with port cells (3fbffca), working folder, 8 threads
+     - GDS; sign-off clock slew 275.68 ps over 150 at one gated leaf
+     - +0.35 (flow)
+     - 0
+     - passed (sign-off)
+     - 0
+     - 0
+     - not counted
+     - 56.4%
+   * - S20
+     - slice, far clock sinks buffered from 250 um, working folder
+     - GDS; sign-off SRAM input slew 0.666 ns, hold -0.065 ns
+     - not recorded
+     - not recorded
+     - -0.065 (sign-off)
+     - 0
+     - 0
+     - not counted
+     - not measured
+   * - T26
+     - top on S20's views, scratch folder, 6 threads
+     - GDS; sign-off slew 1.867 ns at the slices' scan_mode pins
+     - +0.46 (flow)
+     - 0
+     - passed (sign-off)
+     - 0
+     - 0
+     - 24,919
+     - 561,286 um2
+   * - S21
+     - slice of the trial run of release 1.1, fresh clone at efeb851
+     - GDS; SIGNOFF FAIL at one SRAM input's slew (0.756 ns), 27 checks passed
+     - +0.237 (sign-off)
+     - 0
+     - +0.052 (sign-off)
+     - 0
+     - 0, kit's deck clean
+     - 19,716
+     - 57.4% (372,306 um2)
+   * - T27
+     - top of the trial run on S21's views, clone moved to 4efd3bf before its flow
+     - GDS; 26 sign-off checks passed by the time of this record; views read-back PASS
+     - +0.27 (flow)
+     - 0
+     - passed (sign-off)
+     - 0
+     - 0, kit's deck clean
+     - 25,133
+     - 564,812 um2
+   * - S22
+     - slice with buf_2 drivers sized up (9216929), from S21's tree, working folder
+     - GDS; sign-off electrical, slack and clocks pass (others not run)
+     - passed (sign-off)
+     - 0
+     - passed (sign-off)
+     - 0
+     - 0
+     - 19,727
+     - 57.5% (373,356 um2)
+
+Records: placement.rst (the floorplan and window-depth decisions), slice_outline.rst, slice_route.rst, top_route.rst, signoff_rfs_slice.rst, signoff_rfs_top.rst, flat_timing.rst, scan_and_fourstate.rst, coverage.rst, bench_throughput.rst, mutants.rst, kit_withdrawal.rst, views.rst, antenna.rst, release.rst, fill.rst, port_cells.rst. Report excerpts are in excerpts/. ``make excerpts`` writes those of a signed-off run (worst paths of each level, flat paths across the slice edge and the final global route), each file named after its run. The layout pictures of the placed levels are rfs_slice_place.png and rfs_top_place.png, and of the final levels rfs_slice_final.png (S18) and rfs_top_final.png (T25). Sign-off's figures of record are in signoff.csv.
