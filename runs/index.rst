@@ -389,10 +389,10 @@ One row for each run that decided something. Timing is at the slow corner (1.08 
      - 57.4% (372,306 um2)
    * - T27
      - top of the trial run on S21's views, clone moved to 4efd3bf before its flow
-     - GDS; 26 sign-off checks passed by the time of this record; views read-back PASS
-     - +0.27 (flow)
+     - GDS; SIGNOFF FAIL only at levels (the slice's report), 28 checks passed; views read-back PASS
+     - +0.213 (sign-off)
      - 0
-     - passed (sign-off)
+     - +0.003 (sign-off)
      - 0
      - 0, kit's deck clean
      - 25,133

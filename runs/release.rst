@@ -126,7 +126,17 @@ The slice's sign-off failed one check, at one SRAM data input (runs/port_cells.r
 
 Every other check of the slice passed, the gate-level simulation, the mutants, DRC and LVS included.
 
-The top (T27, on S21's views) was built to GDS with its ``scan_mode`` net repaired, and the floorplan check passes on it (first cells up to 37.9 um from their pins). Its sign-off had passed 26 checks when this record was written, among them slack, electrical, DRC, LVS and the gate-level simulation (24 of 24), and its mutants were still running. The project's checks after it had not run.
+The top (T27, on S21's views) was built to GDS with its ``scan_mode`` net repaired, and the floorplan check passes on it (first cells up to 37.9 um from their pins). Its sign-off passed every check but the levels check, which fails because the slice's report says FAIL:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 2672 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail rfs_slice: build/signoff/rfs_slice/report.json says FAIL
+   SIGNOFF FAIL rfs_top (not signed off): 28 passed; failed: levels; not applicable: lock, frozen, rebuilt, faults, record
+   figures: ... setup_slack_ns=0.21305 hold_slack_ns=0.003365 ... power_mw=87.021 ... outline_aspect=2
+
+The top's hold slack of +0.003 ns at the fast corner is thinner than T25's +0.050 ns, and its power rose from 79.8 to 87.0 mW. Neither was traced. The project's checks after the top's sign-off (floorplan targets, flat timing, clock-pin slew, scan flush, four-state run, strict antenna check) were still running or waiting when this record was written, and the run's floorplan check is the older one (75 um bound).
 
 ``make -j3 check-views`` was run by hand in the clone while the top's sign-off ran, on its parasitics. Both abstracts and GDS pass, the antenna figures of 288 and 395 pins agree with the databases (largest difference 0.000025 um2), and every port comparison passes at every corner in both modes:
 

@@ -91,7 +91,7 @@ Landed for release 1.1, not yet signed off:
 
 Open (with their figures in `signoff/pending` where a check judges them):
 
-- release 1.1's `make signoff` from a clean checkout. The trial run's slice (S21) fails the sign-off command's slew check at one SRAM data input (0.756 ns against 0.595), whose repair has landed and gives 19 of 19 electrical items on S22, built from it in the working folder. The trial top T27 on S21's views passed every sign-off check that had ended when this was written (26, with slack, electrical, DRC, LVS and the gate-level simulation), and its mutants were still running. The trial's views read-back passed at both levels, within 0.006 ns (slice) and 0.008 ns (top) of flat timing at every port, corner and mode;
+- release 1.1's `make signoff` from a clean checkout. The trial run's slice (S21) fails the sign-off command's slew check at one SRAM data input (0.756 ns against 0.595), whose repair has landed and gives 19 of 19 electrical items on S22, built from it in the working folder. The trial top T27 on S21's views passed 28 sign-off checks (setup +0.213 ns, hold +0.003 ns, 87.0 mW) and failed only the levels check, which reads the slice's failed report. The trial's views read-back passed at both levels, within 0.006 ns (slice) and 0.008 ns (top) of flat timing at every port, corner and mode;
 - the slice's utilization of 57.4% on S21 against the floorplan check's 56% (signoff/pending);
 - the port buffers move away from their pins in the later repairs, up to 104.4 um in S22, so the bound is 150 um where the buffers could be kept at their first legal place (runs/port_cells.rst);
 - the top's own logic, 24,008 final cells in T25 against an estimate of 13,000 (specification, Top size);
