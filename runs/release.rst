@@ -136,7 +136,7 @@ The top (T27, on S21's views) was built to GDS with its ``scan_mode`` net repair
    SIGNOFF FAIL rfs_top (not signed off): 28 passed; failed: levels; not applicable: lock, frozen, rebuilt, faults, record
    figures: ... setup_slack_ns=0.21305 hold_slack_ns=0.003365 ... power_mw=87.021 ... outline_aspect=2
 
-The top's hold slack of +0.003 ns at the fast corner is thinner than T25's +0.050 ns, and its power rose from 79.8 to 87.0 mW. Neither was traced. The project's checks after the top's sign-off (floorplan targets, flat timing, clock-pin slew, scan flush, four-state run, strict antenna check) were still running or waiting when this record was written, and the run's floorplan check is the older one (75 um bound).
+The top's hold slack of +0.003 ns at the fast corner is thinner than T25's +0.050 ns, and its power rose from 79.8 to 87.0 mW. Neither was traced. The run's floorplan-target step used the check of that commit (75 um bound, no open row) and failed on the slice at its utilization and at ``ret_data[31]`` (79.3 um). Flat timing passed in both modes (func: setup +0.213 ns slow, hold +0.005 ns fast, at ``u_slice2``). The run's own views read-back, clock-pin slew, scan flush, four-state run and strict antenna check were still running or waiting when this record was written.
 
 ``make -j3 check-views`` was run by hand in the clone while the top's sign-off ran, on its parasitics. Both abstracts and GDS pass, the antenna figures of 288 and 395 pins agree with the databases (largest difference 0.000025 um2), and every port comparison passes at every corner in both modes:
 
