@@ -97,7 +97,7 @@ Open (with their figures in `signoff/pending` where a check judges them):
 - the top's own logic, 24,008 final cells in T25 against an estimate of 13,000 (specification, Top size);
 - the arbiter's order is judged by the bench only where every burst was dispatched before the memory ran, since the specification gives no lower bound on the arbiter's request latency, and the stalled rounds' refill allowance is an assumption of the same kind (runs/bench_throughput.rst). The workload reached 998 at one of 27 further seeds.
 
-`.ci/run` in a fresh clone (empty HOME) at commit 4efd3bf: `ci: 10 passed, 0 failed` in 21 minutes.
+`.ci/run` in a fresh clone (empty HOME) at commit 4f5d1b2: `ci: 10 passed, 0 failed` in 17 minutes. Later commits change records and documents only.
 
 ## Release
 
