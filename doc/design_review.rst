@@ -17,7 +17,7 @@ Testbench runs are named by their plusarg (``+test=rowhit``), and placement runs
    * - R1
      - serious
      - Urgency was measured from the retire head with a cap of 64. In steady state every window entry lies 5 to 50 bursts from the head, so every entry was urgent and the pick fell back to oldest first. E1 (bank 0, row 5, older) and E2 (bank 0, row 7, open) gave two misses instead of a hit and a miss.
-     - An entry is urgent once ``AGE_CAP`` bursts have been dispatched after it (newest sequence number minus its own). The reset value is derived in the specification (Age cap).
+     - An entry is urgent once ``AGE_CAP`` bursts have been numbered after it (the dispatcher's newest sequence number minus its own), counting the bursts that wait in the dispatcher's queues. The reset value is derived in the specification (Age cap).
      - ``+test=rowhit`` (E2 issues first), ``+test=agecap`` (a bypassed entry is issued after at most ``AGE_CAP`` + ``WINDOW_DEPTH`` - 1 other issues of its slice, small caps and 0), the window model in doc/protocol_models.rst, model tests
    * - R2
      - serious

@@ -227,6 +227,8 @@ Memory request
 
 A request is transferred in a cycle in which ``mreq_valid`` and ``mreq_ready`` are both 1. ``mreq_valid`` and ``mreq_data`` are held until the transfer. Every request is a read of one 32-byte burst (burst chop 4 on a 64-bit channel).
 
+A slice holds four request credits, and a credit can carry another request of its slice six cycles after the arbiter has taken the one before. One slice alone therefore sends at most four requests in any six cycles. The exception is the start of a run after ``mreq_ready`` was 0: the request held on the port and four queued requests of the slice leave on five consecutive cycles, and then four in every six. Requests of two or more slices can fill every cycle.
+
 .. list-table:: ``mreq_data[47:0]``
    :header-rows: 1
 
@@ -273,7 +275,9 @@ The block is the receiver of a credit interface. One credit is one beat. The con
 Interpolator output
 -------------------
 
-The block is the sender of a credit interface. It starts with no credit after reset, and each ``pix_credit`` pulse gives one. The interpolator must grant at least 16 credits, and return the credit of each beat within 3 cycles of the beat, for the block to sustain one beat a cycle. At most 32 may be outstanding. It must send its initial credits no earlier than 8 cycles after its own reset release, as ``core_rst_n`` resets both sides. ``pix_valid`` marks a beat, and the four beats of a burst leave on four consecutive cycles.
+The block is the sender of a credit interface. It starts with no credit after reset, and each ``pix_credit`` pulse gives one. A burst is granted only with four credits, so the interpolator must grant at least 4 for any beat to leave. It must grant at least 16, and return the credit of each beat within 3 cycles of the beat, for the block to sustain one beat a cycle. At most 32 may be outstanding. It must send its initial credits no earlier than 8 cycles after its own reset release, as ``core_rst_n`` resets both sides. ``pix_valid`` marks a beat, and the four beats of a burst leave on four consecutive cycles.
+
+One beat a cycle is a long-run rate. It assumes a controller that takes a request and returns a beat in every cycle on average, within the read latency that the specification takes for the age cap (256 cycles). Each time reordering holds the retire head longer than it has been held before, the output has a gap, and a controller that returns one beat a cycle does not make it up later.
 
 Retire timing
 -------------
@@ -318,12 +322,12 @@ Each slice keeps up to 26 pending bursts (``WINDOW_DEPTH``). In each cycle in wh
 2. else, if any entry hits the open row of its bank, the oldest such entry;
 3. else, the oldest entry.
 
-An entry is urgent once ``AGE_CAP`` or more bursts have been dispatched to any slice after it, that is when ``(newest - own) mod 1024 >= AGE_CAP``, where ``newest`` is the sequence number of the most recent burst dispatched. Urgency is registered, so an entry can be urgent from its second cycle in the window, and a request issued in its first cycle is never marked urgent. With ``AGE_CAP`` 0 the window issues in dispatch order. An entry that other entries pass over is issued after at most ``AGE_CAP`` + ``WINDOW_DEPTH`` - 1 other requests of its slice, since other slices keep dispatching while it waits behind older urgent entries. The open row of a bank is the row of the last request that the slice issued to it, and no row is open after reset. Urgency may be seen one cycle late.
+An entry is urgent once ``AGE_CAP`` or more bursts have been numbered after it, that is when ``(newest - own) mod 1024 >= AGE_CAP``, where ``newest`` is the sequence number of the most recent burst numbered. The dispatcher numbers a burst when it writes its retire entry, and holds up to four numbered bursts for each slice until that slice's window has room. Urgency is recomputed each cycle with the present ``AGE_CAP``, so raising it can clear an entry's urgency. Urgency is registered, so an entry can be urgent from its second cycle in the window, and a request issued in its first cycle is never marked urgent. With ``AGE_CAP`` 0 the window issues in dispatch order. An entry that other entries pass over is issued after at most ``AGE_CAP`` + ``WINDOW_DEPTH`` - 1 other requests of its slice, since other slices keep dispatching while it waits behind older urgent entries. The open row of a bank is the row of the last request that the slice issued to it, and no row is open after reset. Urgency may be seen one cycle late.
 
 APB registers
 -------------
 
-The APB port is APB3. Every access takes at least one wait state. A write to a register that the core domain uses completes only when the core has taken the value. An access to an unmapped address, a write to a read-only register, and any access while the core domain is in reset complete with ``apb_pslverr`` set, and such a write changes nothing. ``apb_prdata`` is 0 for every access that is not a read of a mapped register.
+The APB port is APB3. Every access takes at least one wait state. A write to a register that the core domain uses completes only when the core has taken the value. An access to an unmapped address, a write to a read-only register, and any access while the core domain is in reset complete with ``apb_pslverr`` set, and such a write changes nothing. ``apb_prdata`` is 0 for every access that is not a read of a mapped register. Bits outside the listed fields read as 0 and are ignored on write.
 
 .. list-table::
    :header-rows: 1
@@ -347,7 +351,7 @@ The APB port is APB3. Every access takes at least one wait state. A write to a r
      - ``AGE_CAP``
      - RW
      - 0x40
-     - [9:0] age cap in dispatched bursts
+     - [9:0] age cap in numbered bursts
    * - 0x00C
      - ``STATUS``
      - RO
@@ -389,7 +393,7 @@ The APB port is APB3. Every access takes at least one wait state. A write to a r
      - 0x0
      - [15:0] ``LUMA``, [31:16] ``CHROMA``: first row of each plane of reference picture n
 
-Counters are 32 bits, count in the core domain from its reset, and wrap. ``STAT_BURSTS`` counts retire grants, and ``STAT_ISSUED``, ``STAT_HITS`` and ``STAT_URGENT`` count requests as the slices issue them to the arbiter, ahead of the ``mreq`` port. A snapshot copies all of them in one core cycle between the start of the ``SNAPSHOT`` write and its completion. The ``STAT_*`` registers read the last snapshot, and are 0 until the first. ``SNAPSHOT`` reads as 0 with ``apb_pslverr`` set.
+Counters are 32 bits, count in the core domain from its reset, and wrap. ``STAT_BURSTS`` counts retire grants, and ``STAT_ISSUED``, ``STAT_HITS`` and ``STAT_URGENT`` count requests as the slices issue them to the arbiter, ahead of the ``mreq`` port. A snapshot copies all of them in one core cycle between the start of the ``SNAPSHOT`` write and its completion. A snapshot taken in cycle s counts the grants of cycles up to s - 3 and holds the ``item_id`` of the last item accepted up to cycle s - 2. The ``STAT_*`` registers read the last snapshot, and are 0 until the first. ``SNAPSHOT`` reads as 0 with ``apb_pslverr`` set.
 
 Software programs ``PIC_SIZE``, ``AGE_CAP`` and the bases, then sets ``CTRL.CFG_VALID``. Registers are sent to the core domain one at a time, in the order they are written.
 
@@ -406,6 +410,8 @@ Resets
 - every APB access completes with ``apb_pslverr``.
 
 Once the APB domain sees the release, it sends the whole configuration to the core again, so the core's copy equals the registers. A resend begins with ``CTRL`` as 0, then sends every other register, and ends with ``CTRL`` as programmed. ``mv_ready`` rises only after ``CFG_VALID`` has arrived.
+
+A resend is 20 transfers (``CTRL``, ``PIC_SIZE``, ``AGE_CAP``, the 16 bases, ``CTRL``), and each takes five or six ``apb_pclk`` periods, because it crosses a two-stage synchronizer in each direction. After either release, the first ``CTRL`` reaches the core within 7 ``apb_pclk`` periods and the last within 121. After a core reset, ``mv_ready`` rises in the ``core_clk`` cycle after the last ``CTRL`` arrives with ``CFG_VALID`` set. After an APB reset, ``mv_ready`` is 0 within 7 periods of the release.
 
 ``apb_presetn`` resets the registers to their reset values. ``apb_pready`` is 0 during the reset and until the synchronized release. After the release the APB domain sends the whole configuration, reset values included, to the core. The first register sent is ``CTRL`` as 0, so the core stops accepting items before any base changes, and no new item is accepted until software programs the block again. Items accepted before that transfer arrives use the values from before the reset. Items already accepted complete with the values they captured.
 
@@ -496,7 +502,7 @@ The slice is hardened once and placed four times. Every slice input and output i
    * - [29:26]
      - ``ref_pic``
    * - [39:30]
-     - ``seq``, the burst's sequence number, counting every burst dispatched to any slice
+     - ``seq``, the burst's sequence number, counting every burst numbered by the dispatcher
 
 .. list-table:: ``req_data[53:0]``
    :header-rows: 1

@@ -8,7 +8,7 @@ What is seen at the ports and in the registers is specified in interface.rst, wh
 RTL freeze
 ----------
 
-The RTL is frozen at commit 12a4d6a, whose ``rtl/`` is the one routed and signed off in runs/signoff_rfs_slice.rst and runs/signoff_rfs_top.rst. The first full pass through layout and sign-off called for no RTL change: the slice's setup miss lies in a path that placement and repair can still shorten, coverage is complete on both levels, and every review finding has its test or run. From the freeze on, an RTL change needs a reason from a report, a review finding or a failing test, and its commit message gives it. One change has been made since: the request arbiter lets a queue head that four grants have passed over compete as urgent, because the workload's throughput fell short of one beat a cycle (runs/bench_throughput.rst). It is in ``rfs_top`` only, so the slice's layout and views stand.
+The RTL is frozen at commit 12a4d6a, whose ``rtl/`` is the one routed and signed off in runs/signoff_rfs_slice.rst and runs/signoff_rfs_top.rst. The first full pass through layout and sign-off called for no RTL change: the slice's setup miss lies in a path that placement and repair can still shorten, coverage is complete on both levels, and every review finding has its test or run. From the freeze on, an RTL change needs a reason from a report, a review finding or a failing test, and its commit message gives it. The order between slices has changed since the freeze (commits 536f95c and 5e7c52c), because the workload's throughput fell short of one beat a cycle (runs/bench_throughput.rst). The request arbiter makes a queue head overdue after seven grants to other slices and otherwise serves the slice with the oldest work, as interface.rst states under Requests meeting on one resource. For that the slice has the outputs ``oldest_valid`` and ``oldest_seq`` and its window selects its oldest entry, so the slice was implemented again from S16 on, with new views. No other RTL has changed.
 
 Measured figures
 ----------------
@@ -148,12 +148,12 @@ The pick is the slice's critical loop. In one cycle the window forms::
 
 where ``older_than[i]`` is row i of the ``WINDOW_DEPTH`` by ``WINDOW_DEPTH`` age matrix. The winner's valid bit is cleared in the same cycle, so two hits to an open row can issue on consecutive cycles. Issuing a request to a new row changes the hit bits of that bank's entries for the next cycle. To keep the row comparison out of the loop, each entry holds a same-row vector against every other entry, written when the entry is allocated, and ``hit_next[i]`` is the winner's bit of that vector for the entries of the winner's bank. The winner's descriptor (44 bits) is selected by the one-hot grant through an AND-OR tree into the request output register, and the grant is replicated to limit its fanout.
 
-An entry is urgent once ``AGE_CAP`` or more bursts have been dispatched to any slice after it, which is the newest sequence number minus its own, modulo 1024. Urgency may be seen one cycle late because it only grows. The distance from the retire head is not used, because in steady state every window entry lies within a few dozen bursts of the head and would always be urgent.
+An entry is urgent once ``AGE_CAP`` or more bursts have been numbered after it, which is the dispatcher's newest sequence number minus its own, modulo 1024. The dispatcher numbers a burst when it takes it in and writes its retire entry, so up to four numbered bursts for each slice that wait in the dispatcher's queues count too. Urgency may be seen one cycle late because, at a fixed ``AGE_CAP``, it only grows. The distance from the retire head is not used, because in steady state every window entry lies within a few dozen bursts of the head and would always be urgent.
 
 Age cap
 ~~~~~~~
 
-``AGE_CAP`` comes from its APB register and is at most the retire-queue depth. Its reset value of 64 is derived from the memory latency. The controller's read latency under load, from the request transfer to the last beat, is taken as at most L = 256 cycles (2.2 us, est.), a pessimistic figure that covers a refresh, a write drain and row misses behind other clients. It must be replaced by the controller's own figure when that is known. An entry is made urgent once it has waited as long as one such access, so reordering can at most double a burst's latency. At the sustained rate of one burst every 4 cycles that wait is L / 4 = 64 dispatches. When the dispatcher runs faster, as it does after a stall, an entry turns urgent sooner, which only brings the order closer to dispatch order.
+``AGE_CAP`` comes from its APB register and is at most the retire-queue depth. Its reset value of 64 is derived from the memory latency. The controller's read latency under load, from the request transfer to the last beat, is taken as at most L = 256 cycles (2.2 us, est.), a pessimistic figure that covers a refresh, a write drain and row misses behind other clients. It must be replaced by the controller's own figure when that is known. An entry is made urgent once it has waited as long as one such access, so reordering can at most double a burst's latency. At the sustained rate of one burst every 4 cycles that wait is L / 4 = 64 numbered bursts. When the dispatcher runs faster, as it does after a stall, or holds bursts in its queues, an entry turns urgent sooner, which only brings the order closer to dispatch order.
 
 The age cap bounds the wait in the window only. A request that leaves its window just short of the cap is not urgent, and it then waits in the arbiter's queue behind the heads of other slices. With urgent heads always served first, runs of urgent requests from the other slices held such a queue head for up to 429 cycles in the sustained workload, long enough to stall the retire head (runs/bench_throughput.rst). The arbiter therefore serves the slice with the oldest work, which is the older of its queue head and the oldest entry of its window. Each request carries its sequence number, and each slice reports the sequence number of its oldest window entry. Ages are taken from the dispatcher's newest number, and they never wrap, because at most 1,024 bursts lie between the dispatcher's intake and the retire grant, so no age exceeds 1,023. The arbiter registers each slice's oldest entry, since that bus crosses the channel, and so orders on the window as it was one cycle earlier. A slice whose window holds the oldest burst is then granted its younger queue heads, which returns its request credits sooner. To keep a bound, a queue head that seven grants to other slices have passed over is overdue and goes ahead of the age order. It is taken at most ten grants after it reached the head of its queue, because each of the other three slices can have at most one overdue head taken ahead of it. The urgent bit that a request carries to the controller does not change the order between slices.
 
