@@ -28,7 +28,7 @@ step() {
 }
 
 bench() {
-  signoff run "signoff/$1.toml" --only lock,design,bench,mutants -j "$jobs" --out "build/ci/signoff/$1.bench"
+  signoff run "signoff/$1.toml" --only lock,design,bench,coverage,mutants -j "$jobs" --out "build/ci/signoff/$1.bench"
 }
 
 step kit make check-kit

@@ -59,7 +59,7 @@ The project needs the installed IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`), OpenROA
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks, as `.ci/run` runs them: kit link test, reference model tests, bench and mutants on both levels, slice flow to global placement, early sign-off and floorplan checks of both levels |
+| `make ci` | the landing checks, as `.ci/run` runs them: kit link test, reference model tests, `signoff run --only lock,design,bench,coverage,mutants` on both levels, slice flow to global placement, early sign-off and floorplan checks of both levels |
 | `make signoff` | both levels from the sources to GDS, the hand-off views, `signoff run` on the slice (beside the top's flow) and then on the top, then the floorplan targets on the final databases, flat timing, the views read-back, clock-pin slew, the scan flush, the four-state run and the strict antenna check |
 | `make bench` | `signoff run --only lock,design,bench` on both levels |
 | `make model` | the Murphi models (about 12 minutes) |
