@@ -277,7 +277,7 @@ Interpolator output
 
 The block is the sender of a credit interface. It starts with no credit after reset, and each ``pix_credit`` pulse gives one. A burst is granted only with four credits, so the interpolator must grant at least 4 for any beat to leave. It must grant at least 16, and return the credit of each beat within 3 cycles of the beat, for the block to sustain one beat a cycle. At most 32 may be outstanding. It must send its initial credits no earlier than 8 cycles after its own reset release, as ``core_rst_n`` resets both sides. ``pix_valid`` marks a beat, and the four beats of a burst leave on four consecutive cycles.
 
-One beat a cycle is a long-run rate. It assumes a controller that takes a request and returns a beat in every cycle on average, within the read latency that the specification takes for the age cap (256 cycles). Each time reordering holds the retire head longer than it has been held before, the output has a gap, and a controller that returns one beat a cycle does not make it up later.
+One beat a cycle is a long-run rate. It assumes a controller that returns one beat a cycle on average, with a read latency no longer than the 256 cycles that the specification takes for the age cap. Each time reordering holds the retire head longer than it has been held before, the output has a gap, and a controller that returns one beat a cycle does not make it up later.
 
 Retire timing
 -------------
