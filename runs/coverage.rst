@@ -115,3 +115,8 @@ Runtime and mutants
 -------------------
 
 The runs still pass on both levels (``--only lock,design,bench,coverage``). The top-level bench takes 8.9 s of simulation (``rtl_simulation_s``), against 8.1 s before. The mutant check on the top was run before and after with the same draw and gave the same score, 28 of 30 over all modules and 17 of 20 in control logic, with the survivors listed in mutants.rst. The mutant check of the slice and gate-level simulation were not run after these changes.
+
+In CI
+-----
+
+The bench step of ``make ci`` runs ``signoff run --only lock,design,bench,coverage,mutants`` on both levels, so every landing is held to the same line and branch figures as sign-off. In a fresh clone at commit 852de89 (``.ci/run``, empty HOME) both levels reached 100% of lines and branches, 216 lines and 55 branches in the slice and 798 lines and 267 branches in the top. Coverage runs beside the bench and the mutants, and its runs took 157 s (slice) and 188 s (top), against 211 s and 229 s for the bench and 320 s and 553 s for the mutants, so the step's length is still set by the top's mutants.
