@@ -407,5 +407,25 @@ One row for each run that decided something. Timing is at the slow corner (1.08 
      - 0
      - 19,727
      - 57.5% (373,356 um2)
+   * - S23
+     - slice of the release run of 1.1, fresh clone at 0bd2af7, empty build folder
+     - GDS; SIGNOFF PASS (28 checks)
+     - +0.278 (sign-off)
+     - 0
+     - +0.053 (sign-off)
+     - 0
+     - 0, kit's deck clean
+     - 19,727
+     - 57.5% (373,356 um2)
+   * - T28
+     - top of the release run of 1.1 on S23's views, fresh clone at 0bd2af7
+     - GDS; sign-off running at the time of this record, 24 checks passed
+     - +0.281 (sign-off)
+     - 0
+     - +0.036 (sign-off)
+     - 0
+     - 0 (router)
+     - 24,552
+     - 554,003 um2
 
-Records: placement.rst (the floorplan and window-depth decisions), slice_outline.rst, slice_route.rst, top_route.rst, signoff_rfs_slice.rst, signoff_rfs_top.rst, flat_timing.rst, scan_and_fourstate.rst, coverage.rst, bench_throughput.rst, mutants.rst, kit_withdrawal.rst, views.rst, antenna.rst, release.rst, fill.rst, port_cells.rst. Report excerpts are in excerpts/. ``make excerpts`` writes those of a signed-off run (worst paths of each level, flat paths across the slice edge and the final global route), each file named after its run. The layout pictures of the placed levels are rfs_slice_place.png and rfs_top_place.png, and of the final levels rfs_slice_final.png (S18) and rfs_top_final.png (T25), and of the trial run of release 1.1 rfs_slice_s21.png (S21) and rfs_top_t27.png (T27). Sign-off's figures of record are in signoff.csv.
+Records: placement.rst (the floorplan and window-depth decisions), slice_outline.rst, slice_route.rst, top_route.rst, signoff_rfs_slice.rst, signoff_rfs_top.rst, flat_timing.rst, scan_and_fourstate.rst, coverage.rst, bench_throughput.rst, mutants.rst, kit_withdrawal.rst, views.rst, antenna.rst, release.rst, fill.rst, port_cells.rst. Report excerpts are in excerpts/. ``make excerpts`` writes those of a signed-off run (worst paths of each level, flat paths across the slice edge and the final global route), each file named after its run. The layout pictures of the placed levels are rfs_slice_place.png and rfs_top_place.png, and of the final levels rfs_slice_final.png (S18) and rfs_top_final.png (T25), of the trial run of release 1.1 rfs_slice_s21.png (S21) and rfs_top_t27.png (T27), and of its release run rfs_slice_s23.png (S23) and rfs_top_t28.png (T28). Sign-off's figures of record are in signoff.csv.

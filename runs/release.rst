@@ -110,6 +110,73 @@ The lock comparison is not applicable in a clone outside the project's working f
 
 Not run in this record: the kit's density rules (not checked by the sign-off command), ``make known-risks`` (its figures are those of the closing run's identical databases) and the views fix traced in runs/views.rst.
 
+Release 1.1
+-----------
+
+Release 1.1 rests on one ``SIGNOFF_RECORD=1 make signoff`` at commit 0bd2af7, in a fresh clone whose ``build/`` was an empty folder, with every level's flow at 8 threads. Beside it the machine ran ``.ci/run`` of later commits twice, during the slice's global route (10:48 to 11:21) and during the top's sign-off (from 15:35), and nothing else.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Start
+     - Time
+     - Result
+   * - ``rfs_slice`` to GDS
+     - 10:43
+     - 1 h 49 min
+     - S23
+   * - ``signoff run signoff/rfs_slice.toml -j 6 --record``, beside the top's flow
+     - 12:32
+     - 25 min
+     - SIGNOFF PASS (28 checks)
+   * - ``rfs_top`` to GDS
+     - 12:32
+     - 1 h 39 min
+     - T28, on S23's views
+   * - hand-off views
+     - 14:11
+     - 18 min
+     - written
+   * - ``signoff run signoff/rfs_top.toml -j 3 --record``
+     - 14:29
+     - over 75 min
+     - still running at 15:45, 24 checks passed and none failed
+
+The slice's sign-off passed every check:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 437 s
+   PASS  mutants      2 of 2 items passed, 1383 s
+   PASS  drc          3 of 3 items passed, 1547 s
+   SIGNOFF PASS rfs_slice: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   figures: ... power_mw=16.762 period_ns=8.695 setup_slack_ns=0.27778 hold_slack_ns=0.052708 ...
+
+S23 has the cell count and cell area of S22 (19,727 cells, 373,356 um2), whose repair of the SRAM data-input slew the commit carries. Its worst SRAM input slew is 0.414 ns against 0.595, the mutants are 30 of 30 and 19 of 20, and the gate-level simulation passes on both netlists from every start. The slice's flow took 1 h 49 min against 55 min in the trial, most of it in the ECO stage's full detailed route, whose sixth iteration alone took over 20 minutes at 8 threads.
+
+The top T28 was built on S23's views with no routing overflow and no detailed-routing violation. Its sign-off timing reports, read before the run ended, give these worst slacks (func mode, ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup
+     - Hold
+   * - slow
+     - +0.281 (``u_retire/u_rq0`` SRAM to ``u_retire/queue_slice[6]``)
+     - +0.261
+   * - typical
+     - +1.803
+     - +0.145
+   * - fast
+     - +2.519
+     - +0.036 (``u_slice2`` to ``u_req_arb/oldest_seq_q[20]``)
+
+The hold margin at the fast corner is +0.036 ns, against +0.003 ns in the trial's T27 and +0.050 ns in T25. The shift mode's worst slacks are +3.877 ns of setup and +0.036 ns of hold.
+
+At 15:45 the top's sign-off had passed 24 checks (lvs, clocks, slack, electrical, ir, macros and bench among them), and its gate-level simulation, mutants and DRC decks were still running. At ``-j 3`` the extra DRC decks held the run's three slots for over 30 minutes each, and the gate-level simulation's builds began only at 15:42. The floorplan targets, flat timing, views read-back, clock-pin slew, scan flush, four-state run and strict antenna check had not started, and the record does not yet hold ``make signoff``'s summary. Release 1.1 is therefore not signed off in this record.
+
 Trial run of release 1.1
 ------------------------
 

@@ -4,7 +4,7 @@ The reference-fetch scheduler is the DRAM-bank-aware reorder block of a 1080p60 
 
 ![rfs_top after routing (T25): four slices around the central channel, front end in the west column, retire queue in the east column](runs/rfs_top_final.png)
 
-**Status: release 1.0 (commit c042338) is signed off at both levels (SIGNOFF PASS, runs/release.rst). Release 1.1, whose timing views, port cells, antenna figures and fill policy have landed, is not signed off yet.** Its trial run (runs/release.rst) rebuilt both levels, and its views read-back passed, but the slice missed the slew limit at one SRAM data input and the floorplan check's utilization (runs/port_cells.rst). The repair for the slew has landed, and `make signoff` from a clean checkout has not run on the present commit. The figures below are release 1.0's.
+**Status: release 1.0 (commit c042338) is signed off at both levels (SIGNOFF PASS, runs/release.rst). Release 1.1, whose timing views, port cells, antenna figures and fill policy have landed, is not signed off yet.** Its release run at commit 0bd2af7 (runs/release.rst) gave SIGNOFF PASS on the slice (S23) and built the top on it (T28), whose sign-off had passed 24 checks and was still running when this was written. The figures below are release 1.0's.
 
 ## Targets and results
 
@@ -91,8 +91,8 @@ Landed for release 1.1, not yet signed off:
 
 Open (with their figures in `signoff/pending` where a check judges them):
 
-- release 1.1's `make signoff` from a clean checkout. The trial run's slice (S21) fails the sign-off command's slew check at one SRAM data input (0.756 ns against 0.595), whose repair has landed and gives 19 of 19 electrical items on S22, built from it in the working folder. The trial top T27 on S21's views passed 28 sign-off checks (setup +0.213 ns, hold +0.003 ns, 87.0 mW) and failed only the levels check, which reads the slice's failed report. The trial's views read-back passed at both levels, within 0.006 ns (slice) and 0.008 ns (top) of flat timing at every port, corner and mode;
-- the slice's utilization of 57.4% on S21 against the floorplan check's 56% (signoff/pending);
+- release 1.1's `make signoff` at 0bd2af7, in a fresh clone with an empty build folder. The slice S23 gave SIGNOFF PASS (setup +0.278 ns, hold +0.053 ns, 16.76 mW). The top T28 on S23's views reads setup +0.281 ns and hold +0.036 ns in its sign-off reports, and its gate-level simulation, mutants and DRC, and the project's own checks after it, had not ended when this was written. The trial run's views read-back (S21, T27) passed at both levels, within 0.006 ns (slice) and 0.008 ns (top) of flat timing at every port, corner and mode;
+- the slice's utilization of 57.5% on S23 against the floorplan check's 56% (signoff/pending);
 - the port buffers move away from their pins in the later repairs, up to 104.4 um in S22, so the bound is 150 um where the buffers could be kept at their first legal place (runs/port_cells.rst);
 - the top's own logic, 24,008 final cells in T25 against an estimate of 13,000 (specification, Top size);
 - the arbiter's order is judged by the bench only where every burst was dispatched before the memory ran, since the specification gives no lower bound on the arbiter's request latency, and the stalled rounds' refill allowance is an assumption of the same kind (runs/bench_throughput.rst). The workload reached 998 at one of 27 further seeds.
@@ -103,4 +103,4 @@ Open (with their figures in `signoff/pending` where a check judges them):
 
 Release 1.0 is commit c042338. Its `SIGNOFF_RECORD=1 make signoff` from a fresh clone with an empty build folder is described in runs/release.rst, and its figures are those of the table above (runs/signoff.csv). The top's sign-off in that run failed only at its gate-level simulation, whose compile was ended by a signal from outside the run, and gave SIGNOFF PASS when run again on the same build, alone and in a second `make signoff` in the same clone. The views read-back failed at the Liberty views' port timing. The hand-off files are listed in doc/integration.rst with the run that made them.
 
-Release 1.1 has no release commit yet. Its trial run is described in runs/release.rst.
+Release 1.1's release run is at commit 0bd2af7 and is described in runs/release.rst with the trial run before it. Release 1.1 is not signed off until that run's top sign-off and the project's checks after it pass.
