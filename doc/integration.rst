@@ -6,7 +6,7 @@ Integration notes
 Hand-off
 --------
 
-Integration receives the files below. ``make views`` writes each level's set into ``build/views/rfs_slice/`` and ``build/views/rfs_top/`` from its final database (``6_final``), and does nothing while that level's final stage and the scripts are unchanged. ``make check-views`` reads every view back in a fresh session (runs/views.rst). The runs named are those of release 1.0. S18 and T25 are ``make rfs_slice-final`` and ``make rfs_top-final`` (the top on S18's views) in a fresh clone with an empty build folder, from the sources of commit c042338, and ``make views`` in that run wrote both levels' files (runs/release.rst). The closing run built the same databases from commit d562025. ``LEVEL`` stands for ``rfs_slice`` or ``rfs_top``.
+Integration receives the files below. ``make views`` writes each level's set into ``build/views/rfs_slice/`` and ``build/views/rfs_top/`` from its final database (``6_final``), and does nothing while that level's final stage and the scripts are unchanged. ``make check-views`` reads every view back in a fresh session (runs/views.rst). The runs named are those of release 1.1. S23 and T28 are ``make rfs_slice-final`` and ``make rfs_top-final`` (the top on S23's views) in a fresh clone with an empty build folder, from the sources of commit 0bd2af7, and ``make views`` in that run wrote both levels' files (runs/release.rst). ``LEVEL`` stands for ``rfs_slice`` or ``rfs_top``.
 
 .. list-table::
    :header-rows: 1
@@ -18,31 +18,31 @@ Integration receives the files below. ``make views`` writes each level's set int
    * - ``LEVEL.gds``
      - layout, with the SRAMs and, in the top, the slices
      - ``make views``
-     - S18, T25
+     - S23, T28
    * - ``LEVEL.lef``
      - abstract with signal and supply pins, obstructions and each signal pin's antenna figures (gate, diffusion and partial metal areas)
      - ``make views``
-     - S18, T25
+     - S23, T28
    * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
      - timing model at each corner, with setup and hold tables over the input and clock slews (Timing models)
      - ``make views``
-     - S18, T25
+     - S23, T28
    * - ``LEVEL.v``
      - netlist of the final database, antenna diodes included, fill and tap cells left out
      - ``make views``
-     - S18, T25
+     - S23, T28
    * - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
      - parasitics of the final database at each corner
      - ``make views``
-     - S18, T25
+     - S23, T28
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - constraints of each mode as the timer reads them on the final layout
      - ``make views``
-     - S18, T25
+     - S23, T28
    * - ``LEVEL_macros.txt``
      - macro instances with master, origin and orientation (the SRAM list)
      - ``make views``
-     - S18, T25
+     - S23, T28
    * - ``constraints/rfs_slice.sdc``, ``constraints/rfs_top_func.sdc``, ``constraints/rfs_top_shift.sdc``
      - constraints of each mode as kept in the repository
      - none
@@ -67,7 +67,7 @@ Timing models
 
 Each Liberty view is written by the timer's model writer from the final database and the level's flow constraints, without their driving cells, one corner to a session. Setup and hold values carry the 5% OCV derate as sign-off applies it. A second session reads every library with its cell delays, and the parasitics with their resistance, scaled by 0.95 and 1.05, so that a setup value holds the late data and the early clock, and a hold value the reverse. Clock-to-output arcs and the clock tree's latency stay nominal, because the chip derates them as cell arcs.
 
-Setup and hold values are tables over the clock's slew (``index_1``, at 0.01, 0.15 and 0.4 ns) and the input's slew (``index_2``, at 0.005, 0.05, 0.15, 0.4, 0.8 and 1.5 ns). Clock-to-output arcs and the clock latency are tables over the clock's slew. Every input pin states the top of its range as ``max_transition``, and the chip must drive each input inside that range. The ranges hold the slews that the ``sg13g2_buf_4`` driver of each level's SDC gives (flat timing, fast to slow corner) and the slews at which the top drives the slices (flat timing of T25 with S18, slow corner, at the slices' first cells).
+Setup and hold values are tables over the clock's slew (``index_1``, at 0.01, 0.15 and 0.4 ns) and the input's slew (``index_2``, at 0.005, 0.05, 0.15, 0.4, 0.8 and 1.5 ns). Clock-to-output arcs and the clock latency are tables over the clock's slew. Every input pin states the top of its range as ``max_transition``, and the chip must drive each input inside that range. The ranges hold the slews that the ``sg13g2_buf_4`` driver of each level's SDC gives (flat timing, fast to slow corner) and the slews at which the top drives the slices (flat timing of T28 with S23, slow corner, at the slices' first cells).
 
 .. list-table:: Input slew ranges (ns)
    :header-rows: 1
@@ -79,23 +79,23 @@ Setup and hold values are tables over the clock's slew (``index_1``, at 0.01, 0.
    * - ``rfs_slice``
      - every data, test and reset input
      - 0.005 to 1.5
-     - 0.010 to 0.286 behind the SDC's driver, up to 1.372 from the top (``ret_valid`` of ``u_slice2``, ``cfg_age_cap`` 1.235, ``disp_data`` 1.153, ``scan_in`` 1.059)
+     - 0.010 to 0.064 behind the SDC's driver, up to 0.844 from the top (``ret_data[59]`` of ``u_slice1``, ``disp_data`` 0.657, ``ret_valid`` 0.538, ``cfg_age_cap`` 0.527, ``scan_in`` 0.326)
    * - ``rfs_slice``
      - ``core_clk``
      - 0.01 to 0.4
-     - 0.054 to 0.163 behind the SDC's driver, up to 0.150 from the top's tree
+     - 0.019 to 0.054 behind the SDC's driver, up to 0.073 from the top's tree
    * - ``rfs_top``
      - every data, test and reset input
      - 0.005 to 1.5
-     - 0.010 to 0.927 behind the SDC's driver (the highest at ``scan_mode``, whose net reaches every slice)
+     - 0.010 to 0.055 behind the SDC's driver (the highest at ``scan_in[7]``)
    * - ``rfs_top``
      - ``core_clk``, ``apb_pclk``
      - 0.01 to 0.4
-     - 0.055 to 0.228 behind the SDC's driver
+     - 0.019 to 0.054 behind the SDC's driver
 
 The top's reset ports (``core_rst_n`` and ``apb_presetn``) have no arc in its views. They are asserted asynchronously and released through a synchronizer, and any arc to a clock would hold the clock latency to the synchronizer, which no chip constraint can take out again. The chip bounds its own delay to each reset pin and adds the block's delay from the pin, which must stay within the bound below at every corner. The figure is the largest delay from the pin over its hundred worst paths in flat timing (``make check-views``, which fails above the bound). The slice's ``rst_n`` is driven by the top's core reset synchronizer and released on ``core_clk``, so its view keeps recovery and removal tables like any clocked input, and the top's sign-off times the release into each slice.
 
-.. list-table:: Reset delay from the pin (ns), S18 and T25 flat
+.. list-table:: Reset delay from the pin (ns), S23 and T28 flat
    :header-rows: 1
 
    * - Port
@@ -106,27 +106,27 @@ The top's reset ports (``core_rst_n`` and ``apb_presetn``) have no arc in its vi
      - Bound
    * - ``core_rst_n``
      - func
-     - 0.330
-     - 0.200
-     - 0.126
+     - 0.274
+     - 0.168
+     - 0.108
      - 0.5
    * - ``apb_presetn``
      - func
-     - 0.341
-     - 0.208
-     - 0.128
+     - 0.357
+     - 0.218
+     - 0.138
      - 0.5
    * - ``core_rst_n``
      - shift
-     - 5.209
-     - 3.168
-     - 1.973
+     - 4.760
+     - 2.838
+     - 1.762
      - 6.0
    * - ``apb_presetn``
      - shift
-     - 3.002
-     - 1.856
-     - 1.176
+     - 3.359
+     - 2.076
+     - 1.316
      - 4.0
 
 In the functional mode each top-level reset reaches only its synchronizer. In the shift mode the synchronizers are bypassed and each reset reaches every flip-flop of its domain, the slices' included.
@@ -136,7 +136,7 @@ A view's arcs start at a ramp into one lumped pin capacitance, while the layout 
 Pins
 ----
 
-The pins of ``rfs_top`` are placed by flow/rfs_top/pins.tcl and read here from T25's final database (die 4,040 x 2,020 um). A position is the pin's centre in um from the die's south-west corner, measured along its edge (y on the west and east edges, x on the north and south edges). Bit 0 of a bus lies at the south or west end on the first of the two layers given, and the bits alternate between the two. Every signal pin is 1.0 by 0.26 um. The budgets are those of constraints/rfs_top_func.sdc and count from the mean clock arrival described under Port budgets.
+The pins of ``rfs_top`` are placed by flow/rfs_top/pins.tcl and read here from T28's final database (die 4,040 x 2,020 um). A position is the pin's centre in um from the die's south-west corner, measured along its edge (y on the west and east edges, x on the north and south edges). Bit 0 of a bus lies at the south or west end on the first of the two layers given, and the bits alternate between the two. Every signal pin is 1.0 by 0.26 um. The budgets are those of constraints/rfs_top_func.sdc and count from the mean clock arrival described under Port budgets.
 
 .. list-table::
    :header-rows: 1
@@ -365,7 +365,7 @@ Port budgets
 
 An input budget is the latest time, after a clock edge has reached the block's port registers, at which the input may change. An output budget is the time that the receiver needs before the next such edge. The earliest change (``-min``) is 0 on all ports, and an input may change as soon as the edge has reached the port registers. Every input is timed from an ``sg13g2_buf_4`` driver and every output into 10 fF.
 
-The sign-off command counts the budgets from the mean clock arrival at the top's own port registers, with the slices timed by their Liberty views (``signoff help timing``). The SDC names one register near that mean as ``-reference_pin`` of each budget. The means of T25 are:
+The sign-off command counts the budgets from the mean clock arrival at the top's own port registers, with the slices timed by their Liberty views (``signoff help timing``). The SDC names one register near that mean as ``-reference_pin`` of each budget. The means of T28 are:
 
 .. list-table::
    :header-rows: 1
@@ -375,20 +375,20 @@ The sign-off command counts the budgets from the mean clock arrival at the top's
      - Typical (ns)
      - Fast (ns)
    * - ``core_clk``
-     - 3.561
-     - 2.302
-     - 1.603
+     - 4.271
+     - 2.765
+     - 1.939
    * - ``apb_pclk``
-     - 1.281
-     - 0.822
-     - 0.559
+     - 1.504
+     - 0.965
+     - 0.663
 
-A chip-level budget must therefore count from these arrivals and not from the clock ports. The worst setup slack in T25's sign-off is +0.139 ns at the slow corner, from ``mreq_ready`` into ``u_req_arb/count[1]``. The flat run of T25 with S18 (``make flat-timing``) reads the same path at +0.369 ns, because it counts from a mean over all registers, the slices' included, which lies earlier. For the same reason the flat run has less hold at the inputs. Its worst hold slack at the fast corner is +0.014 ns, from ``mv_valid`` into ``u_footprint/capture_valid``, where sign-off reads +0.087 ns. A chip-level budget taken from the flat mean therefore keeps only 0.014 ns of hold margin at that input. The flat run of T21 with S14 missed hold by 0.013 ns at the return inputs, which the top's repair stage now treats with a hold budget 0.1 ns tighter.
+A chip-level budget must therefore count from these arrivals and not from the clock ports. The worst setup slack in T28's sign-off is +0.281 ns at the slow corner, from the retire queue's SRAM ``u_retire/u_rq0`` into ``u_retire/queue_slice[6]``, which no budget reaches. The worst from a port is +0.288 ns, from ``mreq_ready`` into ``u_req_arb/count[1]``. A flat session of T28 with S23, with the session script of ``make flat-timing`` on the sign-off netlists and parasitics, reads that path at +0.570 ns, because it counts from a mean over all registers, the slices' included, which lies earlier. For the same reason the flat session has less hold at the inputs. Its worst hold slack at the fast corner is -0.062 ns, from ``mret_tag[9]`` into ``u_ret_route/ret_valid[1]``, where sign-off reads +0.054 ns. Three more hold checks from ``mret_tag[9]`` and ``mret_valid`` fail there. A chip-level budget taken from the flat mean therefore misses hold at these return inputs by up to 0.062 ns. The flat run of T21 with S14 missed hold by 0.013 ns at the same return inputs, which the top's repair stage has since treated with a hold budget 0.1 ns tighter.
 
 Clocks
 ------
 
-``core_clk`` (115 MHz) and ``apb_pclk`` (50 MHz) are asynchronous, and each has a separate tree inside the block. The chip's tree sees each clock port as one sink with the insertion delay below. The figures are T25's sign-off at the top's own registers (4,022 on ``core_clk``, 786 on ``apb_pclk``). Port skew is the largest distance of a port register's clock arrival from the mean, and sign-off allows 0.5 ns on ``core_clk`` and 0.6 ns on ``apb_pclk``.
+``core_clk`` (115 MHz) and ``apb_pclk`` (50 MHz) are asynchronous, and each has a separate tree inside the block. The chip's tree sees each clock port as one sink with the insertion delay below. The figures are T28's sign-off at the top's own registers (4,022 on ``core_clk``, 786 on ``apb_pclk``). Port skew is the largest distance of a port register's clock arrival from the mean, and sign-off allows 0.5 ns on ``core_clk`` and 0.6 ns on ``apb_pclk``.
 
 .. list-table::
    :header-rows: 1
@@ -400,38 +400,38 @@ Clocks
      - Port skew (ns)
    * - ``core_clk``
      - slow
-     - 3.561
-     - 3.196 to 3.922 (0.726)
-     - 0.365
+     - 4.271
+     - 3.656 to 4.600 (0.944)
+     - 0.459
    * - ``core_clk``
      - typical
-     - 2.302
-     - 2.061 to 2.558 (0.497)
-     - 0.241
+     - 2.765
+     - 2.337 to 2.962 (0.625)
+     - 0.280
    * - ``core_clk``
      - fast
-     - 1.603
-     - 1.419 to 1.795 (0.376)
-     - 0.184
+     - 1.939
+     - 1.603 to 2.074 (0.471)
+     - 0.187
    * - ``apb_pclk``
      - slow
-     - 1.281
-     - 1.245 to 1.418 (0.173)
-     - 0.137
+     - 1.504
+     - 1.401 to 1.677 (0.276)
+     - 0.160
    * - ``apb_pclk``
      - typical
-     - 0.822
-     - 0.799 to 0.901 (0.102)
-     - 0.079
+     - 0.965
+     - 0.893 to 1.076 (0.183)
+     - 0.103
    * - ``apb_pclk``
      - fast
-     - 0.559
-     - 0.535 to 0.614 (0.079)
-     - 0.055
+     - 0.663
+     - 0.599 to 0.750 (0.151)
+     - 0.082
 
-The slices' registers lie under the top's tree and are seen only in flat timing. In a flat session of T25 with four S18 slices without the 5% OCV derate (runs/flat_timing.rst), the 11,224 slice registers receive ``core_clk`` at 2.977 to 3.575 ns (mean 3.264 ns) at the slow corner and at 1.368 to 1.639 ns (mean 1.499 ns) at the fast one. The same session reads the top's own registers within 3 ps of the table above. Over all 15,246 ``core_clk`` registers the spread is therefore 0.945 ns at slow (2.977 to 3.922 ns) and 0.428 ns at fast (1.368 to 1.795 ns). Paths between registers of the block are timed with the arrival at each register, so the spread concerns the chip only at the ports. There each path is timed with its port register's arrival. The top's port registers lie within the port skew of the mean that the budgets count from, which the flat session reads 3 ps larger than sign-off. The registers behind ``scan_in[0]`` to ``scan_in[7]`` are the first flip-flops of the slices' chains and lie up to 0.468 ns (slow) and 0.185 ns (fast) before that mean. Sign-off sees them through the slice's timing model and the flat run directly. Both time these inputs with the register's own arrival and pass, so a chip-level budget that counts from the mean needs no further margin for the spread.
+The slices' registers lie under the top's tree and are seen only in flat timing. In a flat session of T28 with four S23 slices without the 5% OCV derate (read as runs/flat_timing.rst describes), the 11,224 slice registers receive ``core_clk`` at 3.639 to 4.439 ns (mean 3.906 ns) at the slow corner and at 1.633 to 1.976 ns (mean 1.774 ns) at the fast one. The same session reads the top's own registers as the table above gives them. Over all 15,246 ``core_clk`` registers the spread is therefore 0.961 ns at slow (3.639 to 4.600 ns) and 0.471 ns at fast (1.603 to 2.074 ns). Paths between registers of the block are timed with the arrival at each register, so the spread concerns the chip only at the ports. There each path is timed with its port register's arrival. The top's port registers lie within the port skew of the mean that the budgets count from, which the flat session reads as sign-off does. The registers behind ``scan_in[0]`` to ``scan_in[7]`` are the first flip-flops of the slices' chains and lie up to 0.479 ns (slow) and 0.186 ns (fast) before that mean. Sign-off sees them through the slice's timing model and the flat run directly. Both time these inputs with the register's own arrival and pass, so a chip-level budget that counts from the mean needs no further margin for the spread.
 
-Scan shift runs both clocks at 25 MHz (40 ns in constraints/rfs_top_shift.sdc). Sign-off of T25 in the shift mode gives +3.226 ns of setup and recovery slack at slow and +0.050 ns of hold at fast.
+Scan shift runs both clocks at 25 MHz (40 ns in constraints/rfs_top_shift.sdc). Sign-off of T28 in the shift mode gives +3.877 ns of setup and recovery slack at slow and +0.036 ns of hold at fast.
 
 Resets and configuration
 ------------------------
@@ -443,14 +443,14 @@ After reset, software programs the block and sets ``CTRL.CFG_VALID`` last, in th
 Retire latency, credits and tile order
 --------------------------------------
 
-The retire latency is fixed, and the rule that starts a burst's retirement is given in interface.rst (Retire timing). The T25 sign-off bench measured that latency, with no spread, for every burst of the workload. The block grants the memory controller its return credits itself (interface.rst, Memory return). The interpolator grants the output credits, and the least count that sustains one beat per cycle and the most that the block holds are given in interface.rst (Interpolator output) and derived in specification.rst (Credit loops). Beats leave in block order and in the tile order of interface.rst (Footprint and tile order).
+The retire latency is fixed, and the rule that starts a burst's retirement is given in interface.rst (Retire timing). The T28 sign-off bench measured that latency, with no spread, for every burst of the workload. The block grants the memory controller its return credits itself (interface.rst, Memory return). The interpolator grants the output credits, and the least count that sustains one beat per cycle and the most that the block holds are given in interface.rst (Interpolator output) and derived in specification.rst (Credit loops). Beats leave in block order and in the tile order of interface.rst (Footprint and tile order).
 
 Scan
 ----
 
 ``scan_mode`` and ``scan_en`` are 0 in functional use. For shift both are 1 and both clocks run at 25 MHz, with the resets inactive. ``scan_mode`` bypasses both reset synchronizers, and the reset ports then reach the flip-flops directly. ``scan_en`` drives the test enable of each clock gate (``sg13g2_slgcp_1``) and holds all gates open. Only shift is a timed mode. Capture, with ``scan_en`` at 0 and ``scan_mode`` at 1, is not constrained.
 
-The top has nine chains. Each of chains 0 to 7 runs from its ``scan_in`` port through two chains of one slice, as the RTL joins them, and then through a share of the top's ``core_clk`` flip-flops to its ``scan_out`` port. Chain 8 holds the APB flip-flops. No chain changes clock, so none needs a lockup latch. The lengths below are those of T25 on S18, as the closing run's floorplan-target check (``make check-final``) counts them on the final databases. Outside the slices T25 holds 4,022 ``core_clk`` and 786 ``apb_pclk`` flip-flops (4,808 in its sign-off), and S18 holds 2,806 in chains of 701, 702, 701 and 702.
+The top has nine chains. Each of chains 0 to 7 runs from its ``scan_in`` port through two chains of one slice, as the RTL joins them, and then through a share of the top's ``core_clk`` flip-flops to its ``scan_out`` port. Chain 8 holds the APB flip-flops. No chain changes clock, so none needs a lockup latch. The lengths below are those of T28 on S23, as the release run's floorplan-target check (``make check-final``) counts them on the final databases. Outside the slices T28 holds 4,022 ``core_clk`` and 786 ``apb_pclk`` flip-flops (4,808 in its sign-off), and S23 holds 2,806 in chains of 701, 702, 701 and 702.
 
 .. list-table::
    :header-rows: 1
@@ -476,7 +476,7 @@ The top has nine chains. Each of chains 0 to 7 runs from its ``scan_in`` port th
      - APB flip-flops
      - 786
 
-The longest chain takes 1,906 shift cycles, 76.2 us at 25 MHz. The scan flush (``make scan-flush``, runs/scan_and_fourstate.rst) was run in the closing run on S18's and T25's final netlists, and it shifted patterns through every chain and measured these lengths. The chains and the clock gates are specified in specification.rst (Scan and clock gating).
+The longest chain takes 1,906 shift cycles, 76.2 us at 25 MHz. The scan flush (``make scan-flush``, runs/scan_and_fourstate.rst) was run in the closing run of release 1.0 on S18's and T25's final netlists, whose chains have the same lengths, and it shifted patterns through every chain and measured these lengths. The chains and the clock gates are specified in specification.rst (Scan and clock gating).
 
 SRAMs and kit
 -------------
@@ -535,20 +535,20 @@ The static IR drop limit of 3% per rail is shared between the levels as given in
      - ``VDD``
      - ``VSS``
    * - ``rfs_slice``
-     - S18
+     - S23
      - 2.0%
-     - 0.089% (1.07 mV)
-     - 0.174% (2.08 mV)
-   * - ``rfs_top``
-     - T25
-     - 1.0%
-     - 0.142% (1.71 mV)
      - 0.110% (1.32 mV)
+     - 0.116% (1.39 mV)
+   * - ``rfs_top``
+     - T28
+     - 1.0%
+     - 0.156% (1.87 mV)
+     - 0.107% (1.29 mV)
    * - block, sum of the two
-     - S18, T25
+     - S23, T28
      - 3.0%
-     - 0.232%
-     - 0.284%
+     - 0.265%
+     - 0.223%
 
 .. list-table::
    :header-rows: 1
@@ -557,20 +557,20 @@ The static IR drop limit of 3% per rail is shared between the levels as given in
      - Run
      - Power on the workload, typical corner
    * - ``rfs_top`` with its four slices
-     - T25, on S18
-     - 79.8 mW
+     - T28, on S23
+     - 86.9 mW
    * - ``rfs_slice``
-     - S18
-     - 15.5 mW, of which 8.75 mW in the clock network and 0.77 mW in the SRAMs
+     - S23
+     - 16.8 mW, of which 9.92 mW in the clock network and 0.77 mW in the SRAMs
 
 The activity comes from the workload run without cell delays, so glitch power is not counted. The top's figure counts each slice with its own run's power.
 
 Fill
 ----
 
-The block is delivered without density fill. The final GDS of both levels (S18, T25) holds no shape on the kit's filler, no-fill or slit datatypes (22, 23 and 24) of any layer, because the flow's fill stage (``6_1_fill``) copies the routed database unchanged. Every free site of the cell rows holds a row filler cell (``sg13g2_fill_1``, ``sg13g2_fill_2``, ``sg13g2_fill_4`` and ``sg13g2_fill_8``), 28,093 in each slice and 150,444 in the top outside its slices. These are kit cells with Activ and GatPoly in their layout, and they count in the densities below. Pin shapes lie on the pin datatype (2) over drawn metal, so the density rules, which read the drawing, filler and slit datatypes, see all of the block's metal.
+The block is delivered without density fill. The final GDS of both levels (S23, T28) holds no shape on the kit's filler, no-fill or slit datatypes (22, 23 and 24) of any layer, because the flow's fill stage (``6_1_fill``) copies the routed database unchanged. Every free site of the cell rows holds a row filler cell (``sg13g2_fill_1``, ``sg13g2_fill_2``, ``sg13g2_fill_4`` and ``sg13g2_fill_8``), 26,935 in each slice and 150,570 in the top outside its slices. These are kit cells with Activ and GatPoly in their layout, and they count in the densities below. Pin shapes lie on the pin datatype (2) over drawn metal, so the density rules, which read the drawing, filler and slit datatypes, see all of the block's metal.
 
-The kit's density rules give each level's figures below (``make density``, runs/fill.rst). Neither GDS holds a prBoundary or a seal ring, so the rules take the layout extent, which is the die. The top's figures include its four slices. The fill to add is the kit's minimum less the block's figure, as a share of the level's area.
+The density figures below are those of release 1.0 (S18 and T25), from the kit's density rules (``make density``, runs/fill.rst), since ``make density`` has not been run on release 1.1. Neither GDS holds a prBoundary or a seal ring, so the rules take the layout extent, which is the die. The top's figures include its four slices. The fill to add is the kit's minimum less the block's figure, as a share of the level's area.
 
 .. list-table::
    :header-rows: 1
@@ -626,8 +626,8 @@ The kit's density rules give each level's figures below (``make density``, runs/
      - 13.12
      - 11.88
 
-The global rules hold for the whole chip, so the chip's fill can make up these figures anywhere on the die. The window rules differ. Every 800 x 800 um window must hold 25 to 65% Activ and 25 to 75% of each of Metal1 to Metal5, and since the top measures 4,040 x 2,020 um, windows lie wholly inside it. Their fill must therefore be placed inside the block. Activ passes in every window at both levels. In the top every window is short of Metal2 and Metal5, and the lowest windows hold 21.10% Metal1, 11.52% Metal2, 14.31% Metal3, 10.88% Metal4 and 4.53% Metal5. TopMetal2 of the top holds only the supply straps, and the chip's own grid on that layer adds to it.
+The global rules hold for the whole chip, so the chip's fill can make up these figures anywhere on the die. The window rules differ. Every 800 x 800 um window must hold 25 to 65% Activ and 25 to 75% of each of Metal1 to Metal5, and since the top measures 4,040 x 2,020 um, windows lie wholly inside it. Their fill must therefore be placed inside the block. Activ passes in every window of S18 and T25. In T25 every window is short of Metal2 and Metal5, and the lowest windows hold 21.10% Metal1, 11.52% Metal2, 14.31% Metal3, 10.88% Metal4 and 4.53% Metal5. TopMetal2 of the top holds only the supply straps, and the chip's own grid on that layer adds to it.
 
-Sign-off extracted both levels without fill, with the kit's OpenRCX rules. These rules give a wire's capacitance against shapes beside, above and below it out to a largest spacing, which is 2.16 um on Metal1, 2.52 um on Metal2 to Metal5, 19.68 um on TopMetal1 and 24 um on TopMetal2. A fill shape that lies, in plan, further than that spacing from every shape of the block on each layer leaves the signed-off parasitics exactly as they are. That keep-away is not a fill plan, though. On S18 it leaves 0.6% of the slice's area open on any layer, and the Metal2 keep-away alone leaves 8.0%, where 11.3% of Metal2 is lacking.
+Sign-off extracted both levels without fill, with the kit's OpenRCX rules. These rules give a wire's capacitance against shapes beside, above and below it out to a largest spacing, which is 2.16 um on Metal1, 2.52 um on Metal2 to Metal5, 19.68 um on TopMetal1 and 24 um on TopMetal2. A fill shape that lies, in plan, further than that spacing from every shape of the block on each layer leaves the signed-off parasitics exactly as they are. That keep-away is not a fill plan, though. On S23 it leaves 0.6% of the slice's area open on any layer, and the Metal2 keep-away alone leaves 7.6%, where S18 lacks 11.3% of Metal2.
 
-The chip's fill may therefore be placed over and inside the block on every layer, at no less than the kit's own spacings to the block's shapes (0.42 um on Metal1 to Metal5 and 3 um on TopMetal1 and TopMetal2, as the kit's filler rules give, and the Activ and GatPoly filler rules for those layers). The block's signed-off timing then no longer holds as it stands. The chip must extract the block with its fill in place, with the kit's rules and sign-off's corner factors (capacitance times 1.12 at slow and 0.88 at fast, nominal resistance), and time it with the block's constraints in both modes at the slow and fast corners. The fill's effect must fit in the margins of the signed-off runs: setup +0.139 ns and hold +0.050 ns in the top (T25), +0.389 ns and +0.048 ns in the slice (S18), and +0.369 ns and +0.014 ns in the flat run of T25 with S18. Where the chip places no fill inside the keep-away above, the signed-off timing holds without this check.
+The chip's fill may therefore be placed over and inside the block on every layer, at no less than the kit's own spacings to the block's shapes (0.42 um on Metal1 to Metal5 and 3 um on TopMetal1 and TopMetal2, as the kit's filler rules give, and the Activ and GatPoly filler rules for those layers). The block's signed-off timing then no longer holds as it stands. The chip must extract the block with its fill in place, with the kit's rules and sign-off's corner factors (capacitance times 1.12 at slow and 0.88 at fast, nominal resistance), and time it with the block's constraints in both modes at the slow and fast corners. The fill's effect must fit in the margins of the release run: setup +0.281 ns and hold +0.036 ns in the top (T28), and +0.278 ns and +0.053 ns in the slice (S23). The flat session of T28 with S23 keeps +0.278 ns of setup but already misses hold by 0.062 ns at the return inputs (Port budgets), so it leaves no hold margin for the fill. Where the chip places no fill inside the keep-away above, the signed-off timing holds without this check.

@@ -140,8 +140,8 @@ Release 1.1 rests on one ``SIGNOFF_RECORD=1 make signoff`` at commit 0bd2af7, in
      - written
    * - ``signoff run signoff/rfs_top.toml -j 3 --record``
      - 14:29
-     - over 75 min
-     - still running at 15:45, 24 checks passed and none failed
+     - over 90 min
+     - still running at 15:57, 26 checks passed and none failed
 
 The slice's sign-off passed every check:
 
@@ -175,7 +175,9 @@ The top T28 was built on S23's views with no routing overflow and no detailed-ro
 
 The hold margin at the fast corner is +0.036 ns, against +0.003 ns in the trial's T27 and +0.050 ns in T25. The shift mode's worst slacks are +3.877 ns of setup and +0.036 ns of hold.
 
-At 15:45 the top's sign-off had passed 24 checks (lvs, clocks, slack, electrical, ir, macros and bench among them), and its gate-level simulation, mutants and DRC decks were still running. At ``-j 3`` the extra DRC decks held the run's three slots for over 30 minutes each, and the gate-level simulation's builds began only at 15:42. The floorplan targets, flat timing, views read-back, clock-pin slew, scan flush, four-state run and strict antenna check had not started, and the record does not yet hold ``make signoff``'s summary. Release 1.1 is therefore not signed off in this record.
+A flat sta session of T28 with four S23 slices, with the session script of ``make flat-timing`` on the sign-off netlists and parasitics, was run ahead of that step. It misses hold at the fast corner at the return inputs, by 0.062 ns from ``mret_tag[9]`` into ``u_ret_route/ret_valid[1]``, where the top's sign-off reads +0.054 ns, and at three more checks from ``mret_tag[9]`` and ``mret_valid``. The flat mean clock arrival lies 0.269 ns (slow) and 0.122 ns (fast) before the top's own, against 0.218 and 0.077 ns in T25 with S18, since the slices' registers now receive ``core_clk`` later than before (mean 1.774 ns at fast, against 1.499 ns). The top's tree is 0.71 ns longer at slow than T25's (mean 4.271 ns at its registers), and its ``core_clk`` port skew is 0.459 ns against the limit of 0.5. So ``make flat-timing`` is expected to fail in this run. The cause of the longer tree was not traced.
+
+At 15:57 the top's sign-off had passed 26 checks (lvs, clocks, slack, electrical, ir, macros, bench, gate-level simulation 24 of 24 and DRC among them), and its mutant check was still running. At ``-j 3`` the extra DRC decks held the run's three slots for over 30 minutes each, and the gate-level simulation's builds began only at 15:42. The floorplan targets, flat timing, views read-back, clock-pin slew, scan flush, four-state run and strict antenna check had not started, and the record does not yet hold ``make signoff``'s summary. Release 1.1 is therefore not signed off in this record.
 
 Trial run of release 1.1
 ------------------------
