@@ -6,7 +6,7 @@ Integration notes
 Hand-off
 --------
 
-Integration receives the files below. ``make views`` writes each level's set into ``build/views/rfs_slice/`` and ``build/views/rfs_top/`` from its final database (``6_final``), and does nothing while that level's final stage and the scripts are unchanged. ``make check-views`` reads every view back in a fresh session (runs/views.rst). The runs named are those of release 1.1. S23 and T28 are ``make rfs_slice-final`` and ``make rfs_top-final`` (the top on S23's views) in a fresh clone with an empty build folder, from the sources of commit 0bd2af7, and ``make views`` in that run wrote both levels' files (runs/release.rst). ``LEVEL`` stands for ``rfs_slice`` or ``rfs_top``.
+Integration receives the files below. ``make views`` writes each level's set into ``build/views/rfs_slice/`` and ``build/views/rfs_top/`` from its final database (``6_final``), and does nothing while that level's final stage and the scripts are unchanged. ``make check-views`` reads every view back in a fresh session (runs/views.rst). The runs named are those of release 1.1, which is not yet signed off (README, runs/release.rst). S23 and T28 are ``make rfs_slice-final`` and ``make rfs_top-final`` (the top on S23's views) in a fresh clone with an empty build folder, from the sources of commit 0bd2af7, and ``make views`` in that run wrote both levels' files (runs/release.rst). ``LEVEL`` stands for ``rfs_slice`` or ``rfs_top``.
 
 .. list-table::
    :header-rows: 1
