@@ -98,7 +98,7 @@ Open (with their figures in `signoff/pending` where a check judges them):
 - the top's own logic, 24,008 final cells in T25 against an estimate of 13,000 (specification, Top size);
 - the arbiter's order is judged by the bench only where every burst was dispatched before the memory ran, since the specification gives no lower bound on the arbiter's request latency, and the stalled rounds' refill allowance is an assumption of the same kind (runs/bench_throughput.rst). The workload reached 998 at one of 27 further seeds.
 
-`.ci/run` in a fresh clone (empty HOME) at commit 4f5d1b2: `ci: 10 passed, 0 failed` in 17 minutes. Later commits change records and documents only.
+`.ci/run` in a fresh clone (empty HOME) at commit 852de89, with coverage in its bench step: `ci: 10 passed, 0 failed` in 33 minutes, on a machine that was also running the release run's slice flow at 8 threads. Coverage runs beside the bench and the mutants and took 157 s (slice) and 188 s (top), while the top's mutants took 553 s (runs/coverage.rst). The last run on an idle machine, at 4f5d1b2 before coverage was added, took 17 minutes. Later commits change records and documents only.
 
 ## Release
 
