@@ -140,8 +140,12 @@ Release 1.1 rests on one ``SIGNOFF_RECORD=1 make signoff`` at commit 0bd2af7, in
      - written
    * - ``signoff run signoff/rfs_top.toml -j 3 --record``
      - 14:29
-     - over 90 min
-     - still running at 15:57, 26 checks passed and none failed
+     - 1 h 35 min
+     - SIGNOFF PASS (29 checks)
+   * - floorplan targets on the final databases
+     - 16:04
+     - 1 min
+     - PASS, with the slice's utilization open (57.5%, signoff/pending)
 
 The slice's sign-off passed every check:
 
@@ -155,7 +159,18 @@ The slice's sign-off passed every check:
 
 S23 has the cell count and cell area of S22 (19,727 cells, 373,356 um2), whose repair of the SRAM data-input slew the commit carries. Its worst SRAM input slew is 0.414 ns against 0.595, the mutants are 30 of 30 and 19 of 20, and the gate-level simulation passes on both netlists from every start. The slice's flow took 1 h 49 min against 55 min in the trial, most of it in the ECO stage's full detailed route, whose sixth iteration alone took over 20 minutes at 8 threads.
 
-The top T28 was built on S23's views with no routing overflow and no detailed-routing violation. Its sign-off timing reports, read before the run ended, give these worst slacks (func mode, ns):
+The top T28 was built on S23's views with no routing overflow and no detailed-routing violation, and its sign-off passed every check:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 4836 s
+   PASS  drc          3 of 3 items passed, 4951 s
+   PASS  mutants      2 of 2 items passed, 5680 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS rfs_top: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+   figures: ... power_mw=86.892 period_ns=8.695 setup_slack_ns=0.28073 hold_slack_ns=0.035705 ... outline_aspect=2
+
+Its worst slacks by corner (func mode, ns) are:
 
 .. list-table::
    :header-rows: 1
@@ -177,7 +192,7 @@ The hold margin at the fast corner is +0.036 ns, against +0.003 ns in the trial'
 
 A flat sta session of T28 with four S23 slices, with the session script of ``make flat-timing`` on the sign-off netlists and parasitics, was run ahead of that step. It misses hold at the fast corner at the return inputs, by 0.062 ns from ``mret_tag[9]`` into ``u_ret_route/ret_valid[1]``, where the top's sign-off reads +0.054 ns, and at three more checks from ``mret_tag[9]`` and ``mret_valid``. The flat mean clock arrival lies 0.269 ns (slow) and 0.122 ns (fast) before the top's own, against 0.218 and 0.077 ns in T25 with S18, since the slices' registers now receive ``core_clk`` later than before (mean 1.774 ns at fast, against 1.499 ns). The top's tree is 0.71 ns longer at slow than T25's (mean 4.271 ns at its registers), and its ``core_clk`` port skew is 0.459 ns against the limit of 0.5. So ``make flat-timing`` is expected to fail in this run. The cause of the longer tree was not traced.
 
-At 15:57 the top's sign-off had passed 26 checks (lvs, clocks, slack, electrical, ir, macros, bench, gate-level simulation 24 of 24 and DRC among them), and its mutant check was still running. At ``-j 3`` the extra DRC decks held the run's three slots for over 30 minutes each, and the gate-level simulation's builds began only at 15:42. The floorplan targets, flat timing, views read-back, clock-pin slew, scan flush, four-state run and strict antenna check had not started, and the record does not yet hold ``make signoff``'s summary. Release 1.1 is therefore not signed off in this record.
+The top's sign-off took 95 minutes against 50 in release 1.0. At ``-j 3`` the extra DRC decks held the run's three slots for over 30 minutes each, and the gate-level simulation's builds began only at 15:42. ``--record`` wrote runs/signoff.csv in the clone, and the committed file is that one. The floorplan-target step passed on both final databases, with the slice's utilization as its one open row, and the chains are those of T25 (eight of 502 or 503 flip-flops outside the slices and one of 786). Flat timing started at 16:05. Its result, the views read-back, clock-pin slew, scan flush, four-state run and strict antenna check were not in when this record was written, so release 1.1 is not signed off in this record, although both levels have SIGNOFF PASS.
 
 Trial run of release 1.1
 ------------------------

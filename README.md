@@ -4,7 +4,7 @@ The reference-fetch scheduler is the DRAM-bank-aware reorder block of a 1080p60 
 
 ![rfs_top after routing (T25): four slices around the central channel, front end in the west column, retire queue in the east column](runs/rfs_top_final.png)
 
-**Status: release 1.0 (commit c042338) is signed off at both levels (SIGNOFF PASS, runs/release.rst). Release 1.1, whose timing views, port cells, antenna figures and fill policy have landed, is not signed off yet.** Its release run at commit 0bd2af7 (runs/release.rst) gave SIGNOFF PASS on the slice (S23) and built the top on it (T28), whose sign-off had passed 26 checks and was still running when this was written. The figures below are release 1.0's.
+**Status: release 1.0 (commit c042338) is signed off at both levels (SIGNOFF PASS, runs/release.rst). Release 1.1, whose timing views, port cells, antenna figures and fill policy have landed, is not signed off yet.** Its release run at commit 0bd2af7 (runs/release.rst) gave SIGNOFF PASS on the slice (S23) and on the top built on it (T28). The project's checks after sign-off had not all run when this was written, and a flat session ahead of them misses hold at the top's return inputs (Open). The figures below are release 1.0's.
 
 ## Targets and results
 
@@ -91,7 +91,7 @@ Landed for release 1.1, not yet signed off:
 
 Open (with their figures in `signoff/pending` where a check judges them):
 
-- release 1.1's `make signoff` at 0bd2af7, in a fresh clone with an empty build folder. The slice S23 gave SIGNOFF PASS (setup +0.278 ns, hold +0.053 ns, 16.76 mW). The top T28 on S23's views reads setup +0.281 ns and hold +0.036 ns in its sign-off reports, and its mutant check and the project's own checks after it had not ended when this was written. The trial run's views read-back (S21, T27) passed at both levels, within 0.006 ns (slice) and 0.008 ns (top) of flat timing at every port, corner and mode;
+- release 1.1's `make signoff` at 0bd2af7, in a fresh clone with an empty build folder. The slice S23 gave SIGNOFF PASS (setup +0.278 ns, hold +0.053 ns, 16.76 mW). The top T28 on S23's views gave SIGNOFF PASS (setup +0.281 ns, hold +0.036 ns, 86.89 mW), and the floorplan targets pass with the slice's utilization open. Flat timing, the views read-back, clock-pin slew, scan flush, four-state run and strict antenna check of this run had not ended when this was written. The trial run's views read-back (S21, T27) passed at both levels, within 0.006 ns (slice) and 0.008 ns (top) of flat timing at every port, corner and mode;
 - hold at the top's return inputs in flat timing: a flat session of T28 with S23 misses it by 0.062 ns at the fast corner (`mret_tag[9]` into `u_ret_route/ret_valid[1]`), where the top's sign-off reads +0.054 ns, because the slices' clock arrival and the top's tree grew (runs/release.rst). Its cause is not traced;
 - the slice's utilization of 57.5% on S23 against the floorplan check's 56% (signoff/pending);
 - the port buffers move away from their pins in the later repairs, up to 104.4 um in S22, so the bound is 150 um where the buffers could be kept at their first legal place (runs/port_cells.rst);
