@@ -146,6 +146,10 @@ Release 1.1 rests on one ``SIGNOFF_RECORD=1 make signoff`` at commit 0bd2af7, in
      - 16:04
      - 1 min
      - PASS, with the slice's utilization open (57.5%, signoff/pending)
+   * - flat timing
+     - 16:05
+     - 6 min
+     - FAIL, hold at the fast corner at four return-input endpoints (signoff/pending)
 
 The slice's sign-off passed every check:
 
@@ -192,7 +196,16 @@ The hold margin at the fast corner is +0.036 ns, against +0.003 ns in the trial'
 
 A flat sta session of T28 with four S23 slices, with the session script of ``make flat-timing`` on the sign-off netlists and parasitics, was run ahead of that step. It misses hold at the fast corner at the return inputs, by 0.062 ns from ``mret_tag[9]`` into ``u_ret_route/ret_valid[1]``, where the top's sign-off reads +0.054 ns, and at three more checks from ``mret_tag[9]`` and ``mret_valid``. The flat mean clock arrival lies 0.269 ns (slow) and 0.122 ns (fast) before the top's own, against 0.218 and 0.077 ns in T25 with S18, since the slices' registers now receive ``core_clk`` later than before (mean 1.774 ns at fast, against 1.499 ns). The top's tree is 0.71 ns longer at slow than T25's (mean 4.271 ns at its registers), and its ``core_clk`` port skew is 0.459 ns against the limit of 0.5. So ``make flat-timing`` is expected to fail in this run. The cause of the longer tree was not traced.
 
-The top's sign-off took 95 minutes against 50 in release 1.0. At ``-j 3`` the extra DRC decks held the run's three slots for over 30 minutes each, and the gate-level simulation's builds began only at 15:42. ``--record`` wrote runs/signoff.csv in the clone, and the committed file is that one. The floorplan-target step passed on both final databases, with the slice's utilization as its one open row, and the chains are those of T25 (eight of 502 or 503 flip-flops outside the slices and one of 786). Flat timing started at 16:05. Its result, the views read-back, clock-pin slew, scan flush, four-state run and strict antenna check were not in when this record was written, so release 1.1 is not signed off in this record, although both levels have SIGNOFF PASS.
+The top's sign-off took 95 minutes against 50 in release 1.0. At ``-j 3`` the extra DRC decks held the run's three slots for over 30 minutes each, and the gate-level simulation's builds began only at 15:42. ``--record`` wrote runs/signoff.csv in the clone, and the committed file is that one. The floorplan-target step passed on both final databases, with the slice's utilization as its one open row, and the chains are those of T25 (eight of 502 or 503 flip-flops outside the slices and one of 786). Flat timing failed at hold, as the session above had shown, and passed setup in both modes (func +0.278 ns slow):
+
+.. code-block:: text
+
+   flat rfs_top func fast hold  all      wns   -0.062 tns     -0.161 violators     4 FAIL
+   flat rfs_top func fast hold  u_slice2 wns    0.039 tns      0.000 violators     0 PASS
+   flat rfs_top shift fast hold  all      wns   -0.062 tns     -0.161 violators     4 FAIL
+   flat-timing: FAIL
+
+The views read-back had passed both abstracts (antenna figures of 288 and 395 pins) and was comparing ports when this record was written. Its result, the clock-pin slew, scan flush, four-state run and strict antenna check were not in, so release 1.1 is not signed off in this record, although both levels have SIGNOFF PASS.
 
 Trial run of release 1.1
 ------------------------

@@ -91,14 +91,14 @@ Landed for release 1.1, not yet signed off:
 
 Open (with their figures in `signoff/pending` where a check judges them):
 
-- release 1.1's `make signoff` at 0bd2af7, in a fresh clone with an empty build folder. The slice S23 gave SIGNOFF PASS (setup +0.278 ns, hold +0.053 ns, 16.76 mW). The top T28 on S23's views gave SIGNOFF PASS (setup +0.281 ns, hold +0.036 ns, 86.89 mW), and the floorplan targets pass with the slice's utilization open. Flat timing, the views read-back, clock-pin slew, scan flush, four-state run and strict antenna check of this run had not ended when this was written. The trial run's views read-back (S21, T27) passed at both levels, within 0.006 ns (slice) and 0.008 ns (top) of flat timing at every port, corner and mode;
-- hold at the top's return inputs in flat timing: a flat session of T28 with S23 misses it by 0.062 ns at the fast corner (`mret_tag[9]` into `u_ret_route/ret_valid[1]`), where the top's sign-off reads +0.054 ns, because the slices' clock arrival and the top's tree grew (runs/release.rst). Its cause is not traced;
+- release 1.1's `make signoff` at 0bd2af7, in a fresh clone with an empty build folder. The slice S23 gave SIGNOFF PASS (setup +0.278 ns, hold +0.053 ns, 16.76 mW). The top T28 on S23's views gave SIGNOFF PASS (setup +0.281 ns, hold +0.036 ns, 86.89 mW), and the floorplan targets pass with the slice's utilization open. Flat timing of this run fails at hold (below), and its views read-back, clock-pin slew, scan flush, four-state run and strict antenna check had not ended when this was written. The trial run's views read-back (S21, T27) passed at both levels, within 0.006 ns (slice) and 0.008 ns (top) of flat timing at every port, corner and mode;
+- hold at the top's return inputs in flat timing: `make flat-timing` of T28 with S23 misses it by 0.062 ns at the fast corner in both modes (4 endpoints, `mret_tag[9]` into `u_ret_route/ret_valid[1]`), where the top's sign-off reads +0.054 ns, because the slices' clock arrival and the top's tree grew (runs/release.rst, signoff/pending). Its cause is not traced;
 - the slice's utilization of 57.5% on S23 against the floorplan check's 56% (signoff/pending);
 - the port buffers move away from their pins in the later repairs, up to 104.4 um in S22, so the bound is 150 um where the buffers could be kept at their first legal place (runs/port_cells.rst);
 - the top's own logic, 24,008 final cells in T25 against an estimate of 13,000 (specification, Top size);
 - the arbiter's order is judged by the bench only where every burst was dispatched before the memory ran, since the specification gives no lower bound on the arbiter's request latency, and the stalled rounds' refill allowance is an assumption of the same kind (runs/bench_throughput.rst). The workload reached 998 at one of 27 further seeds.
 
-`.ci/run` in a fresh clone (empty HOME) at commit 852de89, with coverage in its bench step: `ci: 10 passed, 0 failed` in 33 minutes, on a machine that was also running the release run's slice flow at 8 threads. Coverage runs beside the bench and the mutants and took 157 s (slice) and 188 s (top), while the top's mutants took 553 s (runs/coverage.rst). The last run on an idle machine, at 4f5d1b2 before coverage was added, took 17 minutes. Later commits change records and documents only.
+`.ci/run` in a fresh clone (empty HOME) at commit 852de89, with coverage in its bench step: `ci: 10 passed, 0 failed` in 33 minutes, on a machine that was also running the release run's slice flow at 8 threads. Coverage runs beside the bench and the mutants and took 157 s (slice) and 188 s (top), while the top's mutants took 553 s (runs/coverage.rst). A second run at 756cbc4, beside the top's sign-off and flat timing, passed 10 of 10 in 40 minutes. The last run on an idle machine, at 4f5d1b2 before coverage was added, took 17 minutes, so the time with coverage on an idle machine is not measured here. Later commits change records and documents only.
 
 ## Release
 
