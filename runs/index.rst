@@ -419,7 +419,7 @@ One row for each run that decided something. Timing is at the slow corner (1.08 
      - 57.5% (373,356 um2)
    * - T28
      - top of the release run of 1.1 on S23's views, fresh clone at 0bd2af7
-     - GDS; SIGNOFF PASS (29 checks)
+     - GDS; SIGNOFF PASS (29 checks); flat timing with S23 misses hold by 0.062 ns at the return inputs (fast)
      - +0.281 (sign-off)
      - 0
      - +0.036 (sign-off)
