@@ -26,19 +26,25 @@ set_timing_derate -late 1.05 -net_delay
 set core_outside [at_mean_arrival core_clk]
 set apb_outside [at_mean_arrival apb_pclk]
 
-proc port_budget {direction outside budget ports} {
+# Inputs on the core clock may change from 0.2 ns before the mean clock arrival, the other ports from
+# the mean. Flat timing counts from the mean over all core clock registers, the slices' included, which
+# lay 0.122 ns (fast) and 0.269 ns (slow) before the top's own in T28 with S23, where an earliest
+# change of 0 missed hold at the return inputs by 0.062 ns (runs/release.rst).
+set core_input_earliest -0.2
+
+proc port_budget {direction outside budget ports {earliest 0.0}} {
   set_${direction}_delay {*}$outside -max $budget $ports
-  set_${direction}_delay {*}$outside -min 0.0 $ports
+  set_${direction}_delay {*}$outside -min $earliest $ports
 }
 
 # scan chains 0 to 7 on the core clock, chain 8 on the apb clock
-port_budget input $core_outside 10.0 [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+port_budget input $core_outside 10.0 [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}] $core_input_earliest
 port_budget output $core_outside 10.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 port_budget input $apb_outside 10.0 [get_ports {scan_in[8]}]
 port_budget output $apb_outside 10.0 [get_ports {scan_out[8]}]
 
 # functional ports, held during shift
-port_budget input $core_outside 10.0 [get_ports {mv_valid mv_data[*] mreq_ready mret_valid mret_data[*] mret_tag[*] pix_credit}]
+port_budget input $core_outside 10.0 [get_ports {mv_valid mv_data[*] mreq_ready mret_valid mret_data[*] mret_tag[*] pix_credit}] $core_input_earliest
 port_budget output $core_outside 10.0 [get_ports {mv_ready mreq_valid mreq_data[*] mret_credit pix_valid pix_data[*]}]
 port_budget input $apb_outside 10.0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
 port_budget output $apb_outside 10.0 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
