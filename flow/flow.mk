@@ -235,11 +235,10 @@ check-views-rfs_slice check-views-rfs_top: check-views-%: $(FLOW_STAMPS)/%.hando
 check-views: check-views-rfs_slice check-views-rfs_top $(addsuffix /status,$(VIEW_RUNS))
 	$(call timing_summary,check-views,$(VIEW_RUNS))
 
-# slice through global placement, with its constraint, macro and supply checks
+# the slice's placement stage, with constraint, macro and supply checks on its global placement
 FLOW_CI := $(FLOW_WORK)/ci
 .PHONY: flow-ci
-flow-ci: $(FLOW_STAMPS)/rfs_slice.floorplan
-	$(call orfs,rfs_slice,$(SLICE_RTL)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+flow-ci: $(FLOW_STAMPS)/rfs_slice.place
 	@mkdir -p $(FLOW_CI)
 	FLOW_HOME=$(FLOW_HOME) RFS_ODB=$(call flow_results,rfs_slice)/3_3_place_gp.odb RFS_SDC=$(CURDIR)/constraints/rfs_slice.sdc \
 	  openroad -no_init -no_splash -threads $(FLOW_CORES) -exit flow/common/ci_checks.tcl 2>&1 | tee $(FLOW_CI)/rfs_slice.log
