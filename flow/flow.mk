@@ -94,6 +94,15 @@ view_model = $(call orfs,$(1),$(view_rtl_$(1))) NUM_CORES=$(VIEWS_THREADS) run R
   RUN_LOG_NAME_STEM=abstract_$(2)_$(3) CORNERS=$(2) RFS_ABSTRACT_PASS=$(3) RFS_ABSTRACT_DATA_SLEWS="$(VIEW_DATA_SLEWS)" \
   RFS_ABSTRACT_CLOCK_SLEWS="$(VIEW_CLOCK_SLEWS)" RFS_ABSTRACT_RESETS="$(view_resets_$(1))"
 view_settings = $(VIEW_DATA_SLEWS) / $(VIEW_CLOCK_SLEWS) / $(view_resets_$(1))
+# Each corner's two sessions run in turn and the corners side by side. $(1) names the function that
+# gives a session from corner, pass and $(2), the level. A corner that fails prints its logs' ends.
+view_side_by_side = pids=; \
+  $(foreach corner,$(view_corners),( $(call $(1),$(corner),plain,$(2)) > /dev/null && $(call $(1),$(corner),ocv,$(2)) > /dev/null || \
+    { tail -n 20 $(FLOW_WORK)/logs/ihp-sg13g2/$(2)/base/abstract_$(corner)_*.log; exit 1; } ) & pids="$$pids $$!"; ) \
+  status=0; for pid in $$pids; do wait $$pid || status=1; done; [ $$status = 0 ]
+
+# a session of the slice's views for the top: corner, pass
+view_session_slice = $(call view_model,rfs_slice,$(1),$(2)) RFS_ABSTRACT_SOURCE=$(SLICE_ABSTRACT_SOURCE)
 
 # Slice views for the top. They are the slice's hand-off views, written from the routed slice with each
 # corner's parasitics, and are copied where the top's flow and sign-off read them. The top follows
@@ -116,8 +125,7 @@ else
 	else \
 	  rm -f $@; \
 	  echo "flow: rfs_slice views from $(SLICE_ABSTRACT_SOURCE)"; \
-	  $(foreach corner,$(view_corners),$(foreach pass,plain ocv,$(call view_model,rfs_slice,$(corner),$(pass)) \
-	    RFS_ABSTRACT_SOURCE=$(SLICE_ABSTRACT_SOURCE) && )) echo $$hash > $@; \
+	  $(call view_side_by_side,view_session_slice,rfs_slice) && echo $$hash > $@; \
 	fi
 endif
 	@test -f $@
@@ -144,6 +152,10 @@ view_after_rfs_top := $(FLOW_STAMPS)/rfs_slice.views
 view_run = $(call orfs,$(1),$(view_rtl_$(1))) NUM_CORES=$(VIEWS_THREADS) run RFS_VIEWS=$(abspath $(VIEWS_DIR)/$(1)) \
   RUN_SCRIPT=$(CURDIR)/flow/common/$(2).tcl RUN_LOG_NAME_STEM=$(2)$(if $(3),_$(3))
 
+# a session of a level's hand-off views: corner, pass, level
+view_session_handoff = $(call view_model,$(3),$(1),$(2)) $(view_libs_$(3)) RFS_ABSTRACT_SOURCE=6_final \
+  RFS_ABSTRACT_OUT=$(abspath $(VIEWS_DIR)/$(3)) RFS_ABSTRACT_SPEF=$(abspath $(VIEWS_DIR)/$(3)/$(3)_$(1).spef) $(view_free_$(3))
+
 # $(1) level; netlist, parasitics and macro list, one constraint file a mode, then LEF and Liberty
 define level_views
 $(FLOW_STAMPS)/$(1).handoff: $(FLOW_STAMPS)/$(1).final $(view_after_$(1)) \
@@ -158,9 +170,7 @@ $(FLOW_STAMPS)/$(1).handoff: $(FLOW_STAMPS)/$(1).final $(view_after_$(1)) \
 	  echo "views: $(1)" && \
 	  $(call view_run,$(1),handoff) && \
 	  $(foreach mode,$(view_modes),$(call view_run,$(1),mode_sdc,$(mode)) RFS_MODE=$(mode) RFS_MODE_SDC=$(abspath $(call view_sdc_$(1),$(mode))) && ) \
-	  $(foreach corner,$(view_corners),$(foreach pass,plain ocv,$(call view_model,$(1),$(corner),$(pass)) $(view_libs_$(1)) \
-	    RFS_ABSTRACT_SOURCE=6_final RFS_ABSTRACT_OUT=$(abspath $(VIEWS_DIR)/$(1)) \
-	    RFS_ABSTRACT_SPEF=$(abspath $(VIEWS_DIR)/$(1)/$(1)_$(corner).spef) $(view_free_$(1)) && )) \
+	  $$(call view_side_by_side,view_session_handoff,$(1)) && \
 	  cp $(call flow_results,$(1))/6_final.gds $(VIEWS_DIR)/$(1)/$(1).gds && \
 	  echo $$$$hash > $$@; \
 	fi

@@ -1,6 +1,7 @@
 #!/bin/bash
-# The landing checks. The benches of both levels run beside the flow's steps, which use few cores
-# for most of their time, and the two early sign-offs run side by side once the slice is placed.
+# The landing checks. The flow's steps use few cores for most of their time and set the length, so
+# the benches of both levels run beside them at a lower priority, and the two early sign-offs run side
+# by side once the slice is placed.
 set -u
 
 cd "$(dirname "$0")/.."
@@ -32,12 +33,7 @@ step() {
 }
 
 bench() {
-  signoff run "signoff/$1.toml" --only lock,design,bench,coverage,mutants -j "$jobs" --out "build/ci/signoff/$1.bench"
-}
-
-benches() {
-  step bench_rfs_top bench rfs_top
-  step bench_rfs_slice bench rfs_slice
+  nice -n 10 signoff run "signoff/$1.toml" --only lock,design,bench,coverage,mutants -j "$jobs" --out "build/ci/signoff/$1.bench"
 }
 
 # Once the slice's placement stage has passed, the later steps only read its database, so they run
@@ -62,7 +58,8 @@ flow() {
 start=$SECONDS
 step kit make check-kit
 step reference_model python3 -m pytest -q model
-benches &
+step bench_rfs_top bench rfs_top &
+step bench_rfs_slice bench rfs_slice &
 flow &
 wait
 

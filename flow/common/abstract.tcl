@@ -14,7 +14,8 @@ file mkdir $points
 # counts a driving cell at the clock port into every arc and set_drive 0 does not remove it.
 set derates {min 1.0 max 1.0}
 set source [open $::env(RESULTS_DIR)/$stage.sdc]
-set copy [open $::env(RESULTS_DIR)/${stage}_views.sdc w]
+set views_sdc $::env(OBJECTS_DIR)/${stage}_views_${corner}_$::env(RFS_ABSTRACT_PASS).sdc
+set copy [open $views_sdc w]
 foreach line [split [read $source] "\n"] {
   if {![string match "set_driving_cell *" [string trim $line]]} {
     puts $copy $line
@@ -129,7 +130,7 @@ foreach port [all_inputs] {
   }
 }
 sta::clear_sta
-read_sdc $::env(RESULTS_DIR)/${stage}_views.sdc
+read_sdc $views_sdc
 if {[string index $stage 0] >= 4} {
   set_propagated_clock [all_clocks]
 }
@@ -153,6 +154,11 @@ foreach clock_slew $clock_slews {
   }
 }
 
+# The corners' sessions run side by side, and the abstract, which no corner changes, is written by
+# the slow corner's.
+if {!$ocv && $corner ne "slow"} {
+  exit
+}
 if {!$ocv} {
   write_abstract_lef -bloat_occupied_layers $out/$level.lef
   set lef_path $out/$level.lef
