@@ -363,7 +363,7 @@ In the shift mode (constraints/rfs_top_shift.sdc) every port has a budget of 10.
 Port budgets
 ------------
 
-An input budget is the latest time, after a clock edge has reached the block's port registers, at which the input may change. An output budget is the time that the receiver needs before the next such edge. The earliest change (``-min``) is 0 on all ports, and an input may change as soon as the edge has reached the port registers. Every input is timed from an ``sg13g2_buf_4`` driver and every output into 10 fF.
+An input budget is the latest time, after a clock edge has reached the block's port registers, at which the input may change. An output budget is the time that the receiver needs before the next such edge. The earliest change (``-min``) is 0 on every output and every ``apb_pclk`` input, where an input may change as soon as the edge has reached the port registers. An input on ``core_clk`` may change from 0.2 ns before that, because a chip that times the block flat counts from a mean over all ``core_clk`` registers, the slices' included, which lies earlier than the top's own (below). Every input is timed from an ``sg13g2_buf_4`` driver and every output into 10 fF.
 
 The sign-off command counts the budgets from the mean clock arrival at the top's own port registers, with the slices timed by their Liberty views (``signoff help timing``). The SDC names one register near that mean as ``-reference_pin`` of each budget. The means of T28 are:
 

@@ -59,7 +59,7 @@ The project needs the installed IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`), OpenROA
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks, as `.ci/run` runs them: kit link test, reference model tests, `signoff run --only lock,design,bench,coverage,mutants` on both levels, slice flow to global placement, early sign-off and floorplan checks of both levels |
+| `make ci` | the landing checks, as `.ci/run` runs them: kit link test, reference model tests, `signoff run --only lock,design,bench,coverage,mutants` on both levels, slice flow through placement, early sign-off and floorplan checks of both levels, the benches beside the flow |
 | `make signoff` | both levels from the sources to GDS, the hand-off views, `signoff run` on the slice (beside the top's flow) and then on the top, then the floorplan targets on the final databases, flat timing, the views read-back, clock-pin slew, the scan flush, the four-state run and the strict antenna check |
 | `make bench` | `signoff run --only lock,design,bench` on both levels |
 | `make model` | the Murphi models (about 12 minutes) |
@@ -98,7 +98,7 @@ Open (with their figures in `signoff/pending` where a check judges them):
 - the top's own logic, 24,008 final cells in T25 against an estimate of 13,000 (specification, Top size);
 - the arbiter's order is judged by the bench only where every burst was dispatched before the memory ran, since the specification gives no lower bound on the arbiter's request latency, and the stalled rounds' refill allowance is an assumption of the same kind (runs/bench_throughput.rst). The workload reached 998 at one of 27 further seeds.
 
-`.ci/run` in a fresh clone (empty HOME) at commit 852de89, with coverage in its bench step: `ci: 10 passed, 0 failed` in 33 minutes, on a machine that was also running the release run's slice flow at 8 threads. Coverage runs beside the bench and the mutants and took 157 s (slice) and 188 s (top), while the top's mutants took 553 s (runs/coverage.rst). A second run at 756cbc4, beside the top's sign-off and flat timing, passed 10 of 10 in 40 minutes. The last run on an idle machine, at 4f5d1b2 before coverage was added, took 17 minutes, so the time with coverage on an idle machine is not measured here. Later commits change records and documents only.
+`.ci/run` in a fresh clone (empty HOME) at commit bcd4609, held to eight cores of this machine by `taskset` (one of them shared with a flow run): `ci: 10 passed, 0 failed` in 1,065 s (17.8 minutes), within the 20-minute aim. The benches of both levels, with coverage and mutants, run side by side at a lower priority beside the flow's steps, which set the length: the slice's synthesis and placement stage (334 s), its tree and its views for the top (about 5 minutes), then the top's synthesis and placement (about 7 minutes), with the two early sign-offs and the floorplan checks. The top's bench ended after 958 s and the slice's after 676 s. The same steps one after another took 1,666 s on an idle 8-core machine at 00eac12.
 
 ## Release
 
