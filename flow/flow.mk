@@ -29,7 +29,9 @@ stage_floorplan = flow/$(1)/config.mk flow/common/layer_rc.tcl flow/common/track
   flow/common/keepout.tcl flow/$(1)/pins.tcl flow/$(1)/macros.tcl $(wildcard flow/$(1)/regions.tcl) flow/$(1)/pdn.tcl
 stage_place = flow/$(1)/config.mk flow/common/port_cells.tcl flow/common/scan_chains.tcl flow/common/ties.tcl flow/common/place_repair.tcl flow/$(1)/global_place.tcl $(wildcard flow/$(1)/resize.tcl)
 stage_cts = flow/$(1)/config.mk flow/common/post_cts.tcl flow/common/clock_sinks.tcl $(wildcard flow/$(1)/post_cts.tcl flow/$(1)/pre_cts.tcl)
-stage_route = flow/$(1)/config.mk flow/common/eco.tcl flow/common/global_route.tcl flow/common/sram_antenna.tcl flow/common/pin_antenna.tcl flow/common/clock_sinks.tcl $(wildcard flow/$(1)/global_route.tcl flow/$(1)/eco.tcl flow/$(1)/port_clock.tcl)
+stage_route = flow/$(1)/config.mk flow/common/global_route.tcl flow/common/sram_antenna.tcl flow/common/pin_antenna.tcl $(wildcard flow/$(1)/global_route.tcl)
+stage_eco = flow/$(1)/config.mk flow/common/eco.tcl flow/common/global_route.tcl flow/common/sram_antenna.tcl flow/common/pin_antenna.tcl \
+  flow/common/clock_sinks.tcl $(wildcard flow/$(1)/eco.tcl flow/$(1)/port_clock.tcl)
 stage_final = flow/$(1)/config.mk
 
 # ORFS targets and results of each stage
@@ -37,13 +39,15 @@ orfs_synth = clean_synth synth
 orfs_floorplan = do-floorplan
 orfs_place = do-place
 orfs_cts = do-cts
-orfs_route = do-route
+orfs_route = do-5_1_grt do-5_2_route
+orfs_eco = do-5_3_fillcell do-5_route do-5_route.sdc
 orfs_final = do-finish do-gds
 result_synth = 1_synth.odb
 result_floorplan = 2_floorplan.odb
 result_place = 3_place.odb
 result_cts = 4_cts.odb
-result_route = 5_route.odb
+result_route = 5_2_route.odb
+result_eco = 5_route.odb
 result_final = 6_final.gds
 
 # A stage is redone when the hash of its inputs' content and of the stamp before it changes.
@@ -71,7 +75,8 @@ $(eval $(call flow_stage,rfs_slice,floorplan,$(FLOW_STAMPS)/rfs_slice.synth,$(ca
 $(eval $(call flow_stage,rfs_slice,place,$(FLOW_STAMPS)/rfs_slice.floorplan,$(call stage_place,rfs_slice),$(SLICE_RTL)))
 $(eval $(call flow_stage,rfs_slice,cts,$(FLOW_STAMPS)/rfs_slice.place,$(call stage_cts,rfs_slice),$(SLICE_RTL)))
 $(eval $(call flow_stage,rfs_slice,route,$(FLOW_STAMPS)/rfs_slice.cts,$(call stage_route,rfs_slice),$(SLICE_RTL)))
-$(eval $(call flow_stage,rfs_slice,final,$(FLOW_STAMPS)/rfs_slice.route,$(call stage_final,rfs_slice),$(SLICE_RTL)))
+$(eval $(call flow_stage,rfs_slice,eco,$(FLOW_STAMPS)/rfs_slice.route,$(call stage_eco,rfs_slice),$(SLICE_RTL)))
+$(eval $(call flow_stage,rfs_slice,final,$(FLOW_STAMPS)/rfs_slice.eco,$(call stage_final,rfs_slice),$(SLICE_RTL)))
 
 # The top follows the content of the slice's views, so a slice run that gives the same views leaves it be.
 $(SLICE_VIEWS): $(FLOW_STAMPS)/rfs_slice.views ;
@@ -80,7 +85,8 @@ $(eval $(call flow_stage,rfs_top,floorplan,$(FLOW_STAMPS)/rfs_top.synth,$(call s
 $(eval $(call flow_stage,rfs_top,place,$(FLOW_STAMPS)/rfs_top.floorplan,$(call stage_place,rfs_top),$(TOP_RTL)))
 $(eval $(call flow_stage,rfs_top,cts,$(FLOW_STAMPS)/rfs_top.place,$(call stage_cts,rfs_top),$(TOP_RTL)))
 $(eval $(call flow_stage,rfs_top,route,$(FLOW_STAMPS)/rfs_top.cts,$(call stage_route,rfs_top),$(TOP_RTL)))
-$(eval $(call flow_stage,rfs_top,final,$(FLOW_STAMPS)/rfs_top.route,$(call stage_final,rfs_top) $(call flow_results,rfs_slice)/6_final.gds,$(TOP_RTL)))
+$(eval $(call flow_stage,rfs_top,eco,$(FLOW_STAMPS)/rfs_top.route,$(call stage_eco,rfs_top),$(TOP_RTL)))
+$(eval $(call flow_stage,rfs_top,final,$(FLOW_STAMPS)/rfs_top.eco,$(call stage_final,rfs_top) $(call flow_results,rfs_slice)/6_final.gds,$(TOP_RTL)))
 
 # Liberty views, two sessions a corner and one corner a session, since a session with both corners
 # loaded writes the slow clock-to-output into the fast view. The second session puts the OCV derates

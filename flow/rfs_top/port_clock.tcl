@@ -215,8 +215,8 @@ proc rfs_balance_port_clock {clock} {
 
 rfs_balance_port_clock core_clk
 
-# Flat timing counts the input budgets from the mean arrival of every register, the slices' included,
-# which lies about 0.1 ns before the top's own port registers at the fast corner. On T21 mret_tag[8] into
-# u_ret_route passed hold by 0.078 ns here and missed it by 0.013 ns flat. The return inputs are repaired
-# against a hold budget 0.1 ns tighter, so that the repair covers the flat view too.
-set_input_delay {*}[at_mean_arrival core_clk] -min -0.1 [get_ports {mret_valid mret_data[*] mret_tag[*]}]
+# The routed top's sign-off reads hold at the return inputs 0.12 to 0.15 ns below this stage's own
+# figure (T28, T29), where the routed wires and the register that at_mean_arrival takes as reference
+# both differ. The cause was not traced further. T29, repaired against -0.1 ns here, missed the
+# constraints' -0.2 ns by 0.121 ns at mret_valid, so the return inputs are repaired against -0.35 ns.
+set_input_delay {*}[at_mean_arrival core_clk] -min -0.35 [get_ports {mret_valid mret_data[*] mret_tag[*]}]
