@@ -8,8 +8,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 # after global routing and in this stage put hold buffers ahead of those gates. On T28 and T30 the
 # strict antenna deck failed at two such buffers in the gather (ratios 276 and 248 on Metal3), 120 um
 # from the diode of the gate that they feed, and 94 gates on slice outputs of T30 had no diode within
-# 20 um. So before and after this stage's timing repair, each such gate without a diode within 10 um
-# gets one.
+# 20 um. So after this stage's timing repair, each such gate without a diode within 10 um gets one.
+# The diodes are placed there, ahead of the new route, since on the routed database their pins short
+# the old wires and extraction stops (ODB-0390).
 proc guard_slice_outputs {} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_antennanp]
@@ -57,10 +58,8 @@ proc guard_slice_outputs {} {
   puts "eco: $added diodes beside gates on slice outputs"
 }
 
+# the common stage's timing repair, then the diodes
 set ::eco_diodes 0
-guard_slice_outputs
-
-# the common stage's timing repair, followed by the same guard for the buffers that it adds
 rename repair_timing rfs_repair_timing
 proc repair_timing {args} {
   rfs_repair_timing {*}$args
