@@ -383,7 +383,7 @@ The sign-off command counts the budgets from the mean clock arrival at the top's
      - 0.965
      - 0.663
 
-A chip-level budget must therefore count from these arrivals and not from the clock ports. The worst setup slack in T28's sign-off is +0.281 ns at the slow corner, from the retire queue's SRAM ``u_retire/u_rq0`` into ``u_retire/queue_slice[6]``, which no budget reaches. The worst from a port is +0.288 ns, from ``mreq_ready`` into ``u_req_arb/count[1]``. A flat session of T28 with S23, with the session script of ``make flat-timing`` on the sign-off netlists and parasitics, reads that path at +0.570 ns, because it counts from a mean over all registers, the slices' included, which lies earlier. For the same reason the flat session has less hold at the inputs. Its worst hold slack at the fast corner is -0.062 ns, from ``mret_tag[9]`` into ``u_ret_route/ret_valid[1]``, where sign-off reads +0.054 ns. Three more hold checks from ``mret_tag[9]`` and ``mret_valid`` fail there. A chip-level budget taken from the flat mean therefore misses hold at these return inputs by up to 0.062 ns. The flat run of T21 with S14 missed hold by 0.013 ns at the same return inputs, which the top's repair stage has since treated with a hold budget 0.1 ns tighter.
+A chip-level budget must therefore count from these arrivals and not from the clock ports. The worst setup slack in T28's sign-off is +0.281 ns at the slow corner, from the retire queue's SRAM ``u_retire/u_rq0`` into ``u_retire/queue_slice[6]``, which no budget reaches. The worst from a port is +0.288 ns, from ``mreq_ready`` into ``u_req_arb/count[1]``. A flat session of T28 with S23, with the session script of ``make flat-timing`` on the sign-off netlists and parasitics, reads that path at +0.570 ns, because it counts from a mean over all registers, the slices' included, which lies earlier. For the same reason the flat session has less hold at the inputs. Its worst hold slack at the fast corner is -0.062 ns, from ``mret_tag[9]`` into ``u_ret_route/ret_valid[1]``, where sign-off reads +0.054 ns. Three more hold checks from ``mret_tag[9]`` and ``mret_valid`` fail there. A chip-level budget taken from the flat mean with an earliest change of 0 therefore misses hold at these return inputs by up to 0.062 ns. The constraints now let every ``core_clk`` input change from 0.2 ns before the mean, and the top's repair stage repairs the return inputs against 0.35 ns before it. Flat timing of T31 with S23 (a build of those commits on S23's views, not a release run) keeps hold at every input, with +0.005 ns as its worst at the fast corner, from ``mv_data[75]`` into ``u_footprint/capture_base[16]`` (runs/signoff_rfs_top.rst).
 
 Clocks
 ------

@@ -3,6 +3,20 @@ Flat timing and clock-pin slew
 
 Sign-off times each level alone, and the top sees each slice only through its Liberty view. Paths between the top and a slice's own registers, and the slice's registers under the top's clock tree, are therefore timed by the project's own flat run. ``make flat-timing`` links ``rfs_top`` with all four slice instances read from the slice's netlist, reads the top's parasitics and the slice's parasitics once for each instance (``read_spef -path u_sliceN``), applies the top's SDC of each mode with propagated clocks, and reports setup and hold at the slow and fast corners. Each session also writes the worst path through the slices' output pins and the worst through their input pins (``CHECK_edge_from_slices.rpt`` and ``CHECK_edge_into_slices.rpt``), and fails if either finds no path. ``make clock-slew`` reports the slew at every pin of the clock network of the slice alone and of the flat top, at the slow, typical and fast corners in both modes. Both run in ``sta`` (OpenSTA 3.1.0), one session for each mode and corner, and write to ``build/timing/``.
 
+T31 with four S23 slices
+------------------------
+
+``make flat-timing`` on T31's sign-off netlist and parasitics (working build, commit 3192848) with S23's passes in both modes at both corners. The core clock's inputs may now change from 0.2 ns before the mean clock arrival (release 1.1's T28 missed hold at the return inputs by 0.062 ns with 0):
+
+.. code-block:: text
+
+   flat rfs_top func slow setup all      wns    0.278 tns      0.000 violators     0 PASS
+   flat rfs_top func fast hold  all      wns    0.005 tns      0.000 violators     0 PASS
+   flat rfs_top shift fast hold  all      wns    0.005 tns      0.000 violators     0 PASS
+   flat-timing: PASS
+
+The worst hold paths are ``mv_data[75]`` into ``u_footprint/capture_base[16]`` and ``u_slice2/rob_valid`` into ``u_gather/channel_valid[2]``, both +0.005 ns. T30, the same top before the diodes on slice outputs, passed at +0.028 ns (runs/signoff_rfs_top.rst).
+
 T25 with four S18 slices: clock arrivals
 ----------------------------------------
 

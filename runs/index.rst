@@ -427,5 +427,35 @@ One row for each run that decided something. Timing is at the slow corner (1.08 
      - 0 (router)
      - 24,552
      - 554,003 um2
+   * - T29
+     - top on S23's views, core inputs may change 0.2 ns before the mean, 1be6482, working build
+     - GDS; sign-off timing fails hold by 0.121 ns at ``mret_valid`` (5 endpoints, fast)
+     - +0.251 (sign-off)
+     - 0
+     - -0.121 (sign-off)
+     - 0
+     - 0 (router)
+     - 24,675
+     - 555,707 um2
+   * - T30
+     - T29 with the repair stage alone run again, return inputs repaired against -0.35 ns, 0fcdd55
+     - GDS; sign-off timing passes, flat timing with S23 passes (hold +0.028 ns fast); strict antenna check fails at two gates (276.0, 248.3)
+     - +0.248 (sign-off)
+     - 0
+     - +0.047 (sign-off)
+     - 0
+     - 0 (router)
+     - 24,714
+     - 556,377 um2
+   * - T31
+     - T30 with a diode beside every gate on a slice output, repair stage alone run again, 3192848
+     - GDS; sign-off 30 checks pass, record fails (two router diodes on a reset net); flat timing, views read-back and strict antenna check pass
+     - +0.296 (sign-off)
+     - 0
+     - +0.003 (sign-off)
+     - 0
+     - 0 (router)
+     - 24,829
+     - 557,003 um2
 
-Records: placement.rst (the floorplan and window-depth decisions), slice_outline.rst, slice_route.rst, top_route.rst, signoff_rfs_slice.rst, signoff_rfs_top.rst, flat_timing.rst, scan_and_fourstate.rst, coverage.rst, bench_throughput.rst, mutants.rst, kit_withdrawal.rst, views.rst, antenna.rst, release.rst, fill.rst, port_cells.rst. Report excerpts are in excerpts/. ``make excerpts`` writes those of a signed-off run (worst paths of each level, flat paths across the slice edge and the final global route), each file named after its run. The layout pictures of the placed levels are rfs_slice_place.png and rfs_top_place.png, and of the final levels rfs_slice_final.png (S18) and rfs_top_final.png (T25), of the trial run of release 1.1 rfs_slice_s21.png (S21) and rfs_top_t27.png (T27), and of its release run rfs_slice_s23.png (S23) and rfs_top_t28.png (T28). Sign-off's figures of record are in signoff.csv.
+Records: placement.rst (the floorplan and window-depth decisions), slice_outline.rst, slice_route.rst, top_route.rst, signoff_rfs_slice.rst, signoff_rfs_top.rst, flat_timing.rst, scan_and_fourstate.rst, coverage.rst, bench_throughput.rst, mutants.rst, kit_withdrawal.rst, views.rst, antenna.rst, release.rst, fill.rst, port_cells.rst. Report excerpts are in excerpts/. ``make excerpts`` writes those of a signed-off run (worst paths of each level, flat paths across the slice edge and the final global route), each file named after its run. The layout pictures of the placed levels are rfs_slice_place.png and rfs_top_place.png, and of the final levels rfs_slice_final.png (S18) and rfs_top_final.png (T25), of the trial run of release 1.1 rfs_slice_s21.png (S21) and rfs_top_t27.png (T27), and of its release run rfs_slice_s23.png (S23) and rfs_top_t28.png (T28). T31, the top with the fixes of its flat timing and strict antenna check, is rfs_top_t31.png. Sign-off's figures of record are in signoff.csv.

@@ -150,6 +150,34 @@ Release 1.1 rests on one ``SIGNOFF_RECORD=1 make signoff`` at commit 0bd2af7, in
      - 16:05
      - 6 min
      - FAIL, hold at the fast corner at four return-input endpoints (signoff/pending)
+   * - views read-back
+     - 16:11
+     - stopped
+     - abstracts and GDS of both levels passed; the run ended during the port comparisons
+
+The run ended there, with the session that held it. The remaining steps were then run in the same clone and build with the same targets, one after another (``make check-views clock-slew scan-flush fourstate antenna``), beside other runs on the machine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Result
+   * - views read-back
+     - 69 min, 25 of them paused
+     - PASS, 318 port comparisons at three corners in both modes; views within 0.026 ns (pessimistic) and 0.008 ns (optimistic) of flat timing
+   * - clock-pin slew
+     - 9 min
+     - PASS, least margin 17 ps at fast (``B_CLK`` of the slice's SRAMs)
+   * - scan flush
+     - 2 min
+     - PASS, 15 of 15 chains
+   * - four-state run
+     - under 1 min
+     - PASS, 18,485 samples of control outputs, none unknown
+   * - strict antenna check
+     - 32 min
+     - FAIL at the top, one gate at a ratio of 276.0 on Metal3 against 220; the slice passes
 
 The slice's sign-off passed every check:
 
@@ -205,7 +233,14 @@ The top's sign-off took 95 minutes against 50 in release 1.0. At ``-j 3`` the ex
    flat rfs_top shift fast hold  all      wns   -0.062 tns     -0.161 violators     4 FAIL
    flat-timing: FAIL
 
-The views read-back had passed both abstracts (antenna figures of 288 and 395 pins) and was comparing ports when this record was written. Its result, the clock-pin slew, scan flush, four-state run and strict antenna check were not in, so release 1.1 is not signed off in this record, although both levels have SIGNOFF PASS.
+The views read-back passed both abstracts (antenna figures of 288 and 395 pins, no difference) and every port comparison. Its largest optimistic difference is 0.008 ns and its largest pessimistic one 0.026 ns (``scan_in[4]`` setup at slow in the top), against a tolerance of 0.02 ns optimistic. Its flat reference reproduces the hold miss at the return inputs (``mret`` hold -0.062 ns at fast). The strict antenna check passed the slice (one gate standing at 200.4, under 220) and failed the top at one gate:
+
+.. code-block:: text
+
+   rfs_top: FAIL Ant.b_Metal3 to Ant.b_TopMetal2 in rfs_top at (3638.540, 873.770) to (3638.670, 876.155) ratio 276.0
+   rfs_top: 34 report items, 3 violations, 1 over 220 or on another rule, 2 standing between 200 and 220
+
+The gate is the hold buffer ``u_gather/hold11485`` on the slice output net ``rob_data[172]``, which the repair after global routing put ahead of the gather's register, 120 um from the diode that the register's input had been given. Release 1.1 therefore fails at flat timing and at the strict antenna check, and is not signed off although both levels have SIGNOFF PASS. The fixes are described in signoff_rfs_top.rst (T29 to T31).
 
 Trial run of release 1.1
 ------------------------

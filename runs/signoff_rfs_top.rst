@@ -1,6 +1,66 @@
 Sign-off of the top
 ===================
 
+T29 to T31: hold budget at the core inputs and diodes on slice outputs
+------------------------------------------------------------------------
+
+Release 1.1 (T28 on S23) failed flat timing at the return inputs and the strict antenna check at one gate (release.rst). T29 to T31 were built in the working build on S23's views, with the top's flow at 8 threads, and each was timed by ``signoff run signoff/rfs_top.toml --only timing`` before any further step.
+
+The constraints now let every ``core_clk`` input change from 0.2 ns before the mean clock arrival (commit 1be6482), since flat timing counts from the mean over all ``core_clk`` registers, which lay 0.122 ns before the top's own at fast in T28. T29 is the top rebuilt from synthesis with that budget. The tree step added 1,224 hold buffers (1,111 in T28) and the repair stage 85. Global routing had no overflow and the final route no violation. Sign-off's timing then failed hold at five endpoints of ``mret_valid``:
+
+.. code-block:: text
+
+   fail hold/func/fast_1p32V_m40C: -0.12073 ns (at least 0), mret_valid to u_ret_route/beat_count[0]$_DFF_PN0_/D; 5 of 9666 endpoints miss, by 0.4461 ns in all
+
+The repair stage had repaired the return inputs against -0.1 ns (flow/rfs_top/port_clock.tcl, from T21's flat miss), which is now looser than the constraints. Its own figure for these paths also lies above sign-off's. A session of the stage's kind (both corners, the flow's extraction) on T29's routed database before the repair reads ``beat_count[0]`` at -0.012 ns against -0.1 ns, and the stage left that path without a buffer, while the same session on T29's final database reads -0.072 ns. Sign-off takes a different reference register at fast (``u_footprint/tile[28]`` at 1.848 ns, derated) than that session (``tile[10]`` at 1.797 ns). On T28 and T29 the difference between the stage and sign-off at the return inputs was 0.12 to 0.15 ns. Its cause was not traced further, so the stage now repairs the return inputs against -0.35 ns.
+
+The repair stage became a flow stage of its own (``eco``, after detailed routing), so T30 reran only that stage and the final one. It found the return inputs at -0.259 ns against -0.35, added 85 hold buffers (337 cells in all), and sign-off's timing passed at setup +0.248 ns and hold +0.047 ns. ``make flat-timing`` on that timing run's netlist and parasitics, with S23's sign-off netlist and parasitics, passed in both modes (func: setup +0.249 ns slow, hold +0.028 ns fast). T30's full sign-off passed its first 19 checks and was stopped after 17 minutes, because ``make antenna-rfs_top`` failed on T30's GDS at two gates:
+
+.. code-block:: text
+
+   rfs_top: FAIL Ant.b_Metal3 to Ant.b_TopMetal2 in rfs_top at (3638.540, 873.770) to (3638.670, 876.155) ratio 276.0
+   rfs_top: FAIL Ant.b_Metal3 to Ant.b_TopMetal2 in rfs_top at (3625.580, 866.210) to (3625.710, 868.595) ratio 248.3
+
+Both gates are hold buffers of the gather (``u_gather/hold11604`` on ``rob_data[172]`` and ``u_gather/hold11505`` on ``rob_data[168]``), which the repair after global routing put ahead of the registers on slice outputs. The diodes that flow/rfs_top/global_route.tcl gives every gate on a slice output stand beside the registers, 120 um away. On T30, 94 of 804 gates on slice outputs had no diode within 20 um. The first of them failed at the same place in release 1.1's T28. The top's repair stage now gives each gate on a slice output without a diode within 10 um one of its own, after its timing repair, ahead of the new route (commit 3192848; placed on the routed database, their pins short the old wires and extraction stops with ODB-0390).
+
+T31 is T30 with that repair stage (commit 3192848), which placed 114 diodes. Its sign-off (``signoff run signoff/rfs_top.toml -j 5`` on the working build) passed every check but the record:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 3074 s
+   PASS  drc          3 of 3 items passed, 3192 s
+   FAIL  record       18 of 19 items passed, 0 s
+           fail excepted_endpoints: 9310, recorded as 9308 (within 0.02)
+   SIGNOFF FAIL rfs_top (not signed off): 30 passed; failed: record; not applicable: frozen, rebuilt, faults
+   figures: ... power_mw=86.919 period_ns=8.695 setup_slack_ns=0.29573 hold_slack_ns=0.003235 ...
+
+The record is release 1.1's runs/signoff.csv. The two endpoints more lie under the reset ports' bound in the shift mode (3,221 against 3,220 for each of its two commands), where T31 has two router diodes (``ANTENNA_16``, ``ANTENNA_17``) on a reset net and T28 had one, and a diode's input counts as a timed endpoint. A run with ``--record`` would take the new figures, and a release run does so. The worst hold is +0.003 ns at the fast corner from ``u_slice2`` into ``u_gather/channel_valid[2]`` (T28: +0.036 ns from ``u_slice2`` into ``u_req_arb/oldest_seq_q[20]``), which leaves no margin for the chip's fill (doc/integration.rst, Fill). Port skew is 0.445 ns against 0.5, with 24,829 cells and 557,003 um2.
+
+On T31 with S23, every project check after sign-off passed in the working build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make check-final``
+     - PASS, first cells up to 36.9 um from their pins, chains as in T28
+   * - ``make flat-timing``
+     - PASS, func setup +0.278 ns (slow), hold +0.005 ns (fast) from ``mv_data[75]`` into ``u_footprint/capture_base[16]`` and from ``u_slice2/rob_valid`` into ``u_gather/channel_valid[2]``; shift hold +0.005 ns
+   * - ``make check-views``
+     - PASS, 330 port comparisons, views within 0.022 ns (pessimistic) and 0.008 ns (optimistic) of flat timing
+   * - ``make clock-slew``
+     - PASS, least margin 17 ps at fast
+   * - ``make scan-flush``
+     - PASS, 15 of 15 chains
+   * - ``make fourstate``
+     - PASS
+   * - ``make antenna-rfs_top``
+     - PASS, 12 report items, one gate inside the slice standing at 200.4
+
+T29 to T31 are not a release: they were built in the working build, on S23 from the release run, with stages rerun by hand-computed stamps after the repair stage became a stage of its own. Release 1.2 needs ``SIGNOFF_RECORD=1 make signoff`` of these commits in a fresh clone. The hand-off views of T31 were written in 5 minutes, with the three corners side by side.
+
+
 T25 from a clean checkout
 -------------------------
 

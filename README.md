@@ -91,14 +91,15 @@ Landed for release 1.1, not yet signed off:
 
 Open (with their figures in `signoff/pending` where a check judges them):
 
-- release 1.1's `make signoff` at 0bd2af7, in a fresh clone with an empty build folder. The slice S23 gave SIGNOFF PASS (setup +0.278 ns, hold +0.053 ns, 16.76 mW). The top T28 on S23's views gave SIGNOFF PASS (setup +0.281 ns, hold +0.036 ns, 86.89 mW), and the floorplan targets pass with the slice's utilization open. Flat timing of this run fails at hold (below), and its views read-back, clock-pin slew, scan flush, four-state run and strict antenna check had not ended when this was written. The trial run's views read-back (S21, T27) passed at both levels, within 0.006 ns (slice) and 0.008 ns (top) of flat timing at every port, corner and mode;
-- hold at the top's return inputs in flat timing: `make flat-timing` of T28 with S23 misses it by 0.062 ns at the fast corner in both modes (4 endpoints, `mret_tag[9]` into `u_ret_route/ret_valid[1]`), where the top's sign-off reads +0.054 ns, because the slices' clock arrival and the top's tree grew (runs/release.rst, signoff/pending). Its cause is not traced;
+- release 1.1's `SIGNOFF_RECORD=1 make signoff` at 0bd2af7, in a fresh clone with an empty build folder. The slice S23 gave SIGNOFF PASS (setup +0.278 ns, hold +0.053 ns, 16.76 mW) and the top T28 on S23's views SIGNOFF PASS (setup +0.281 ns, hold +0.036 ns, 86.89 mW). The floorplan targets pass with the slice's utilization open, and the views read-back, clock-pin slew, scan flush and four-state run, run afterwards in the same clone and build, passed. Flat timing failed at hold at the return inputs (-0.062 ns at fast) and the strict antenna check at one gate of the top (ratio 276.0), so release 1.1 is not signed off (runs/release.rst, signoff/pending);
+- the fixes for both, built as T31 in the working build on S23's views, not from a fresh clone: every `core_clk` input may change from 0.2 ns before the mean clock arrival (1be6482), the repair stage is a flow stage of its own, repairs the return inputs against -0.35 ns (0fcdd55) and gives every gate on a slice output a diode (3192848). T31's sign-off passed 30 checks (setup +0.296 ns, hold +0.003 ns, 86.92 mW) and failed only the record, since two more endpoints lie under the reset bound in the shift mode, both router diodes; flat timing (hold +0.005 ns), the views read-back, clock-pin slew, scan flush, four-state run, floorplan targets and the strict antenna check pass. A release run of these commits has not been made (runs/signoff_rfs_top.rst);
+- the top's hold margin at the fast corner is +0.003 ns in T31's sign-off (T28: +0.036 ns), from `u_slice2` into `u_gather/channel_valid[2]`, which leaves no margin for the chip's fill; its cause is not traced;
 - the slice's utilization of 57.5% on S23 against the floorplan check's 56% (signoff/pending);
 - the port buffers move away from their pins in the later repairs, up to 104.4 um in S22, so the bound is 150 um where the buffers could be kept at their first legal place (runs/port_cells.rst);
 - the top's own logic, 24,008 final cells in T25 against an estimate of 13,000 (specification, Top size);
 - the arbiter's order is judged by the bench only where every burst was dispatched before the memory ran, since the specification gives no lower bound on the arbiter's request latency, and the stalled rounds' refill allowance is an assumption of the same kind (runs/bench_throughput.rst). The workload reached 998 at one of 27 further seeds.
 
-`.ci/run` in a fresh clone (empty HOME) at commit bcd4609, held to eight cores of this machine by `taskset` (one of them shared with a flow run): `ci: 10 passed, 0 failed` in 1,065 s (17.8 minutes), within the 20-minute aim. The benches of both levels, with coverage and mutants, run side by side at a lower priority beside the flow's steps, which set the length: the slice's synthesis and placement stage (334 s), its tree and its views for the top (about 5 minutes), then the top's synthesis and placement (about 7 minutes), with the two early sign-offs and the floorplan checks. The top's bench ended after 958 s and the slice's after 676 s. The same steps one after another took 1,666 s on an idle 8-core machine at 00eac12.
+`.ci/run` in a fresh clone (empty HOME) at commit bcd4609, held to eight cores of this machine by `taskset` (one of them shared with a flow run): `ci: 10 passed, 0 failed` in 1,065 s (17.8 minutes), within the 20-minute aim. The benches of both levels, with coverage and mutants, run side by side at a lower priority beside the flow's steps, which set the length: the slice's synthesis and placement stage (334 s), its tree and its views for the top (about 5 minutes), then the top's synthesis and placement (about 7 minutes), with the two early sign-offs and the floorplan checks. The top's bench ended after 958 s and the slice's after 676 s.
 
 ## Release
 
