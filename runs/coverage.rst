@@ -119,4 +119,4 @@ The runs still pass on both levels (``--only lock,design,bench,coverage``). The 
 In CI
 -----
 
-The bench step of ``make ci`` runs ``signoff run --only lock,design,bench,coverage,mutants`` on both levels, so every landing is held to the same line and branch figures as sign-off. In a fresh clone at commit 852de89 (``.ci/run``, empty HOME) both levels reached 100% of lines and branches, 216 lines and 55 branches in the slice and 798 lines and 267 branches in the top. Coverage runs beside the bench and the mutants, and its runs took 157 s (slice) and 188 s (top), against 211 s and 229 s for the bench and 320 s and 553 s for the mutants, so the step's length is still set by the top's mutants. The benches of both levels now run side by side beside the flow's steps, and at bcd4609 the top's bench step ended after 958 s and the slice's after 676 s, within a CI run of 1,065 s on eight cores (README).
+The bench step of ``make ci`` runs ``signoff run --only lock,design,bench,coverage,mutants`` on both levels, so every landing is held to the same line and branch figures as sign-off. In a fresh clone at commit 852de89 (``.ci/run``, empty HOME) both levels reached 100% of lines and branches, 216 lines and 55 branches in the slice and 798 lines and 267 branches in the top. Coverage runs beside the bench and the mutants, and its runs took 157 s (slice) and 188 s (top), against 211 s and 229 s for the bench and 320 s and 553 s for the mutants, so the step's length is still set by the top's mutants. The benches of both levels now run side by side beside the flow's steps, and at a62fd27 the top's bench step ended after 895 s and the slice's after 739 s, within a CI run of 896 s on eight cores (README).

@@ -99,7 +99,7 @@ Open (with their figures in `signoff/pending` where a check judges them):
 - the top's own logic, 24,008 final cells in T25 against an estimate of 13,000 (specification, Top size);
 - the arbiter's order is judged by the bench only where every burst was dispatched before the memory ran, since the specification gives no lower bound on the arbiter's request latency, and the stalled rounds' refill allowance is an assumption of the same kind (runs/bench_throughput.rst). The workload reached 998 at one of 27 further seeds.
 
-`.ci/run` in a fresh clone (empty HOME) at commit bcd4609, held to eight cores of this machine by `taskset` (one of them shared with a flow run): `ci: 10 passed, 0 failed` in 1,065 s (17.8 minutes), within the 20-minute aim. The benches of both levels, with coverage and mutants, run side by side at a lower priority beside the flow's steps, which set the length: the slice's synthesis and placement stage (334 s), its tree and its views for the top (about 5 minutes), then the top's synthesis and placement (about 7 minutes), with the two early sign-offs and the floorplan checks. The top's bench ended after 958 s and the slice's after 676 s.
+`.ci/run` in a fresh clone (empty HOME) at commit a62fd27, held to eight cores of this machine by `taskset` with the other seven idle: `ci: 10 passed, 0 failed` in 896 s (14.9 minutes), within the 20-minute aim. The benches of both levels, with coverage and mutants, run side by side at a lower priority beside the flow's steps: the slice's synthesis and placement stage (248 s), then its tree, its views for the top and the top's synthesis and placement with the top's early sign-off (609 s), beside the slice's early sign-off and floorplan check. The top's bench set the length at 895 s, and the slice's took 739 s. At bcd4609, with one of the eight cores shared with a flow run, the same steps took 1,065 s.
 
 ## Release
 
